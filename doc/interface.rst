@@ -1,0 +1,511 @@
+Pampero-LDC interface
+=====================
+
+Pampero-LDC warps one 12-bit image plane per pass by backward mapping with
+bilinear interpolation, at four output pixels per cycle. Everything that can
+be seen at its ports is specified here, fully enough to verify from. All
+ports are synchronous to the rising edge of ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronous reset, active low; also ARESETn of both AXI4 interfaces
+   * - ``map_data``
+     - in
+     - 128
+     - north
+     - map stream beat, four 32-bit entries
+   * - ``map_valid``, ``map_ready``
+     - in, out
+     - 1, 1
+     - north
+     - map stream handshake
+   * - ``map_done``
+     - out
+     - 1
+     - north
+     - one-cycle pulse when a pass has finished
+   * - ``map_error``
+     - out
+     - 1
+     - north
+     - errors of the current or last finished pass
+   * - ``m_axi_araddr``, ``m_axi_arlen``
+     - out
+     - 40, 8
+     - north
+     - AXI4 read address
+   * - ``m_axi_arvalid``, ``m_axi_arready``
+     - out, in
+     - 1, 1
+     - north
+     - AXI4 read address handshake
+   * - ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``
+     - in
+     - 128, 2, 1
+     - north
+     - AXI4 read data
+   * - ``m_axi_rvalid``, ``m_axi_rready``
+     - in, out
+     - 1, 1
+     - north
+     - AXI4 read data handshake
+   * - ``m_axi_awaddr``, ``m_axi_awlen``
+     - out
+     - 40, 8
+     - south
+     - AXI4 write address
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1, 1
+     - south
+     - AXI4 write address handshake
+   * - ``m_axi_wdata``, ``m_axi_wlast``
+     - out
+     - 128, 1
+     - south
+     - AXI4 write data
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - 1, 1
+     - south
+     - AXI4 write data handshake
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - south
+     - AXI4 write response
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1, 1
+     - south
+     - AXI4 write response handshake
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - south
+     - scan chains; ``scan_out`` is low until scan insertion
+   * - ``pt_in``
+     - in
+     - 384
+     - west
+     - pass-through bus from the ISP front end
+   * - ``pt_out``
+     - out
+     - 384
+     - east
+     - pass-through bus to the temporal noise reducer
+
+AXI4 fields that are not ports
+------------------------------
+
+Both masters use one ID, INCR bursts of 16-byte beats and full strobes. The
+integration ties the interconnect's inputs for the missing fields as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``ARID``, ``AWID``, ``WID``
+     - 0
+   * - ``ARSIZE``, ``AWSIZE``
+     - 3'b100 (16 bytes)
+   * - ``ARBURST``, ``AWBURST``
+     - 2'b01 (INCR)
+   * - ``ARLOCK``, ``AWLOCK``
+     - 0
+   * - ``ARCACHE``, ``AWCACHE``
+     - 4'b0011 (normal, non-cacheable, bufferable)
+   * - ``ARPROT``, ``AWPROT``
+     - 3'b000
+   * - ``ARQOS``, ``AWQOS``, ``ARREGION``, ``AWREGION``
+     - 0
+   * - ``WSTRB``
+     - all ones
+   * - ``RID``, ``BID``
+     - ignored; responses return in order
+
+Data formats
+------------
+
+A pixel is 12 bits in bits [11:0] of a 16-bit container. Bits [15:12] are
+ignored on input and written as zero.
+
+A quad is a 2x2 pixel group in one 64-bit word. Its pixels (x0,y0), (x1,y0),
+(x0,y1) and (x1,y1) lie in bits [15:0], [31:16], [47:32] and [63:48].
+
+A source tile is 16x16 pixels, stored as its 64 quads in row-major quad
+order, 512 bytes. Quad (qx, qy) of the tile, with qx and qy from 0 to 7, lies
+at byte offset 8 (8 qy + qx). Tile ``t`` lies at ``src_base + 512 t``.
+
+An output line is stored in raster order, two bytes a pixel. Output pixel x
+of stripe line j lies at byte address
+``dst_base + 16 dst_stride (y0 + j) + 2 (x0 + x)``, where ``x0`` and ``y0``
+come from the stripe's configuration. In a 128-bit write beat, pixel i of the
+beat lies in bits [16i+15:16i].
+
+Map stream
+----------
+
+A beat is transferred in a cycle in which ``map_valid`` and ``map_ready`` are
+both high. ``map_data[32i+31:32i]`` holds entry i, for i from 0 to 3. Bits
+[31:30] of every entry give its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - meaning
+   * - 0
+     - pixel
+     - one output pixel, interpolated from the cache
+   * - 1
+     - fill
+     - one output pixel of value 0, read from nowhere
+   * - 2
+     - configuration
+     - part of a configuration beat
+   * - 3
+     - reserved
+     - malformed
+
+A beat whose four entries all have kind 2 is a configuration beat. A beat
+whose entries all have kind 0 or 1 is a pixel beat, and its entry i is output
+pixel ``4 n + i`` of the current line, where n counts the pixel beats of the
+line from 0. Any other beat is malformed.
+
+Pixel entry
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [31:30]
+     - kind
+     - 0
+   * - [29:25]
+     - slot
+     - cache slot of the tile that holds the reference pixel
+   * - [24:21]
+     - ox
+     - reference pixel column in that tile, 0 to 15
+   * - [20:17]
+     - oy
+     - reference pixel row in that tile, 0 to 15
+   * - [16:11]
+     - a
+     - horizontal weight, 0 to 63
+   * - [10:5]
+     - b
+     - vertical weight, 0 to 63
+   * - [4:0]
+     - reserved
+     - ignored
+
+The reference pixel is I00. I01 lies one column to its right, I10 one row
+below it and I11 one column right and one row below. A corner that lies past
+the right edge of the tile is read from the slot's right neighbour, one past
+the lower edge from its lower neighbour, and one past both from its
+lower-right neighbour. The neighbour slots come from the load schedule
+(below). The output pixel is
+
+``I = ((64-b)((64-a) I00 + a I01) + b((64-a) I10 + a I11) + 2048) >> 12``
+
+computed exactly. It never exceeds 4095. A corner whose weight in this sum is
+zero (I01 and I11 when a = 0, I10 and I11 when b = 0) is never read and may
+lie in a slot that holds no valid tile, or outside the image.
+
+Configuration beat
+~~~~~~~~~~~~~~~~~~
+
+The 120-bit payload ``p`` of a configuration beat is formed from the low 30
+bits of its entries: ``p[30i+29:30i] = entry_i[29:0]``. ``p[3:0]`` is the
+opcode. Each configuration beat names itself, so no payload can be taken for
+the start of a packet. Bits not listed are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - beat
+     - fields
+   * - 1
+     - PASS
+     - ``p[34:4]`` src_base[39:9]; ``p[70:35]`` sched_base[39:4];
+       ``p[86:71]`` sched_len, the number of schedule entries;
+       ``p[102:87]`` pass_lines, the number of output lines in the pass
+   * - 2
+     - DEST
+     - ``p[39:4]`` dst_base[39:4]; ``p[55:40]`` dst_stride, the line pitch
+       in 16-byte units
+   * - 3
+     - STRIPE
+     - ``p[19:4]`` x0, the stripe's first output column, a multiple of 8;
+       ``p[35:20]`` y0, its first output line; ``p[44:36]`` width in pixels,
+       a multiple of 8 from 8 to 256; ``p[60:45]`` lines, at least 1
+   * - other
+     - reserved
+     - malformed
+
+``src_base`` is therefore 512-byte aligned, and ``sched_base`` and
+``dst_base`` are 16-byte aligned.
+
+Pass structure
+~~~~~~~~~~~~~~
+
+A pass is the stream PASS, DEST, then for each stripe a STRIPE beat followed
+by ``lines x width / 4`` pixel beats. The stripes' line counts add up to
+``pass_lines``. The lines of a pass are numbered from 0 across all its
+stripes in stream order. This global line number is the one that the load
+schedule counts in.
+
+A DEST beat may also stand between two stripes. It sets the destination of
+the stripes whose STRIPE beat follows it.
+
+A PASS beat opens a pass. It is acted upon only when no pass is open and the previous pass has finished (``map_done`` has
+pulsed), and the fetcher holds it until then, so ``map_ready`` falls once
+the fetcher's input buffer (two beats) is full. The fetcher accepts beats
+from the first cycle after reset.
+
+Outside a pass (after reset, and after the last line of a pass) every beat
+but PASS is accepted and discarded without error. This is how the stream
+restarts after a reset that struck in mid-pass, whatever the source does:
+the first PASS beat opens a new pass, and pixel beats, DEST, STRIPE and the
+rest of an interrupted packet are dropped.
+
+Inside a pass, these beats are malformed: a beat of kind 3 or mixed kinds, a
+reserved opcode, a PASS beat, a STRIPE beat before the current stripe's
+lines are complete, and a pixel beat with no stripe lines left. A malformed
+beat sets ``map_error`` and is discarded.
+
+Load schedule
+-------------
+
+The schedule is an array of ``sched_len`` 64-bit entries at ``sched_base``,
+two in each 16-byte word (entry 2k in bits [63:0], 2k+1 in [127:64]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [23:0]
+     - tile
+     - source tile number; the tile is read from ``src_base + 512 tile``
+   * - [28:24]
+     - slot
+     - destination slot
+   * - [33:29]
+     - right
+     - slot of the right neighbour tile
+   * - [38:34]
+     - lower
+     - slot of the lower neighbour tile
+   * - [43:39]
+     - lower_right
+     - slot of the lower-right neighbour tile
+   * - [59:44]
+     - after_lines
+     - global line number; the load may start once lines
+       0 to after_lines-1 have been read
+   * - [63:60]
+     - reserved
+     - ignored
+
+The entries must be sorted by ``after_lines``, and each ``after_lines`` must
+be less than ``pass_lines``. The loader checks both.
+
+Cache slots and the issue rule
+------------------------------
+
+The pixel cache has 32 slots of one tile each, in sixteen banks. Quad
+(qx, qy) of the tile in slot s lies in bank ``(qx mod 4) + 4 (qy mod 4)`` at
+word ``4 s + 2 (qy div 4) + (qx div 4)``. The 2x2 quad window that holds a
+reference pixel and its right and lower neighbours therefore always falls on
+four different banks, across tile edges too.
+
+Each slot has a pending bit, the pending load's ``after_lines``, the
+neighbour slots of its current tile and those of its pending tile.
+
+- The loader accepts schedule entries in order. Accepting an entry sets the
+  slot's pending bit and records its ``after_lines`` and neighbour slots. An
+  entry for a slot whose pending bit is set waits until that load completes.
+- A load with ``after_lines = K`` starts when ``lines_read >= K``.
+  ``lines_read`` counts the lines of the pass whose last beat has passed the
+  cache's address stage. When the load starts (its read address is
+  accepted), the pending neighbour slots become the current ones.
+- The pending bit clears in the cycle after the last quad of the tile is
+  written, so a read issued from then on reaches the memory after the write.
+- A pixel beat of line y issues only when, for each of its pixel entries,
+  no slot that holds a corner of nonzero weight is pending with
+  ``after_lines <= y``, when the loader has accepted every schedule entry
+  with ``after_lines <= y``, and when the output buffer words that the beat
+  will write have been drained.
+
+Slots are emptied only when a pass opens. Each tile is fetched once per
+frame, with one exception: a tile that straddles a stripe seam is read once
+by each stripe that uses it, since no schedule for 32 slots can keep the
+tiles of a seam column from one stripe to the next in general. The map
+compiler produces schedules in which no read meets a write of the same word
+in one cycle.
+
+Bank claims
+~~~~~~~~~~~
+
+A pixel entry claims the bank of each quad of its window that holds one of
+its corners of nonzero weight, and no other bank. Fill entries claim no
+bank. Two entries of one beat that claim the same bank at the same word
+share the read. Two entries that claim the same bank at different words are
+a map compiler fault: the entry in the lowest lane gets the bank, the other
+entry's pixel is undefined, and ``map_error`` is set. The map compiler
+rejects every warp in which such a claim can occur.
+
+Read latency
+~~~~~~~~~~~~
+
+From a beat's entries at the lane inputs to the four corner pixels of each
+entry registered at the interpolator takes exactly five cycles, from every
+bank.
+
+Output buffer and write master
+------------------------------
+
+Output word k of a line (pixels 4k to 4k+3) is held in the output buffer
+until drained. Each line carries the destination address and width that
+were in force when its first beat issued. A line is written once it is
+complete, as one burst of ``width / 8`` beats, split in two where it would
+cross a 4 KB boundary. Bursts leave in line order, at most one beat a cycle.
+Write data is never sent ahead of its address.
+
+Tile and schedule reads
+-----------------------
+
+A tile is read as one burst of 32 beats (``arlen = 31``). Beat k holds quads
+2k and 2k+1 of the tile. The schedule is read in bursts of at most 16 beats
+that never cross a 4 KB boundary. Reads of both kinds share the address
+channel and return in order. The engine keeps ``m_axi_rready`` high for every
+beat that it has asked for. Read data of a schedule beat past ``sched_len``
+is ignored.
+
+Errors
+------
+
+``map_error`` rises in the cycle after any of the events below and stays
+high until the next PASS beat is acted upon.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - two entries of a beat claim one bank at different words
+     - the lowest lane wins; the other entry's pixel is undefined
+   * - malformed beat inside a pass
+     - the beat is discarded
+   * - a schedule entry whose ``after_lines`` is below the previous entry's,
+       or not below ``pass_lines``
+     - the loader stops reading the schedule, and every slot interlock is
+       released for the rest of the pass; loads already accepted complete;
+       the pass ends with wrong pixels and never hangs
+   * - ``m_axi_rresp`` not OKAY on a schedule beat
+     - as for a failed schedule check
+   * - ``m_axi_rresp`` not OKAY on a tile beat
+     - the data is written to the cache as returned
+   * - ``m_axi_bresp`` not OKAY
+     - none beyond the flag
+
+Finishing a pass
+~~~~~~~~~~~~~~~~
+
+``map_done`` pulses for one cycle when every line of the pass has been
+written and its last write response has arrived, and every schedule and tile
+burst of the pass has returned its last beat. ``map_error`` then shows that
+pass's errors until the next PASS beat is acted upon. A PASS beat that
+arrives earlier waits in the input buffer.
+
+Reset
+-----
+
+``rst_n`` is sampled on the rising edge of ``clk``. From the first edge at
+which it is low, ``map_ready``, ``map_done``, ``map_error``,
+``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
+``m_axi_bready`` are low, every control state returns to idle, the input
+buffer and every slot empty, and bursts in progress are forgotten. From the
+first edge at which it is high again, the engine is idle outside a pass and
+``map_ready`` is high. The datapath has no reset, and its contents are
+undefined until rewritten.
+
+``rst_n`` is the ARESETn of both AXI4 interfaces. AXI4 resets both ends of an
+interface together, so the interconnect port of each instance must take the
+same reset. Without that, read beats of a burst cut by reset would land in a
+new pass's slots, and a write burst cut by reset would be completed with new
+data. The map source must either be reset with the engine or let the fetcher
+drop its beats up to the next PASS beat, as above.
+
+Pass-through bus
+----------------
+
+``pt_out`` equals ``pt_in`` two clock cycles earlier, bit for bit, through
+exactly two register stages. The stages have no reset and no enable and keep
+passing data during reset. ``pt_out[i]`` leaves the east edge at the height
+at which ``pt_in[i]`` enters the west edge.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two entries of one beat on one bank, same word
+     - both read it
+   * - two entries of one beat on one bank, different words
+     - lowest lane wins, ``map_error``
+   * - cache read and tile write of one word in one cycle
+     - cannot occur for a valid schedule; after a failed schedule check the
+       read data is undefined
+   * - a slot reload against the beats that still read its old tile
+     - the load starts only after every line below its ``after_lines`` has
+       been read, and beats that need the new tile wait for its last quad
+   * - schedule and tile bursts on the read address channel
+     - schedule reads go first when the schedule buffer has room for a
+       burst; data returns in order
+   * - a PASS beat while the previous pass drains
+     - held until ``map_done``
+   * - a STRIPE or DEST beat while earlier lines drain
+     - taken at once; each line keeps the address and width of its first
+       beat
+   * - error responses
+     - see Errors
+   * - reset in mid-burst
+     - the burst is forgotten at both ends, since the interconnect takes the
+       same reset
