@@ -1,0 +1,29 @@
+# Pampero-LDC build
+SHELL := /bin/bash
+NUM_THREADS ?= 8
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/pampero_ldc.toml
+
+.PHONY: all test ci cases model signoff clean
+
+all: place
+
+include $(sort $(wildcard mk/*.mk))
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	$(PYTHON) model/gen_cases.py --check
+
+# CONTINUOUS INTEGRATION
+ci: test-model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	$(MAKE) flow-ci
+	$(PYTHON) scripts/check_floorplan.py build/pampero_ldc/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/pampero_ldc/3_place.odb
+
+clean:
+	rm -rf build/pampero_ldc build/signoff_ci

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviews that had only the
+statement of work and the plan, each working concrete cases through it. A
+second reading of the plan and the requirements added cases R2-1 to R2-5.
+Each row gives the failing case, its severity, the fix, and the test or run
+that covers it. Bench runs are named by their ``+test`` argument. A row whose
+cover has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A half-pixel shift at stripe width 256 spans 17 tile columns, and
+       line 15 reads tile rows 0 and 1 together: 34 slots against 32. With
+       stripes fixed at multiples of 256, columns 240 to 255 of each 256
+       could never be written.
+     - serious
+     - Stripe origin and width are multiples of 8, the width at most 256,
+       chosen by the map compiler to fit 32 slots. The write master splits a
+       burst at a 4 KB boundary.
+     - model test of the compiler (rejects the shift at 256, accepts it at
+       128); runs ``narrow``, ``wide``, ``split4k``
+   * - DR-2
+     - Each output macro read 64 bits a cycle, the fill rate, and a line
+       issued only into a drained buffer: about 10 cycles lost every two
+       lines, 3.7 pixels a cycle at width 256 and 3.05 at 64.
+     - serious
+     - Words of a line alternate between the two macros, the drain reads
+       both at once (twice the fill rate), and the issue rule follows the
+       drain word by word.
+     - ``FIGURE pixels_per_kcycle`` of run ``workload``; runs ``narrow`` and
+       ``wide``
+   * - DR-3
+     - Slot 3 holds tile A with its right neighbour in slot 4. The entry
+       loading tile B into slot 3 (after_lines 16, right neighbour 9) is
+       accepted in line 1, and lanes reading A at x = 15 in lines 1 to 15
+       take their right quads from slot 9.
+     - moderate
+     - Each slot keeps current and pending neighbour fields. The pending
+       ones become current when the load starts.
+     - Murphi pipeline model; cases ``workload`` and ``narrow`` reload slots
+       whose tile has a live right neighbour
+   * - DR-4
+     - With every slot emptied at each stripe start, seam tiles were read
+       twice and each stripe waited for 17 tiles (544 beats) before issuing.
+     - moderate
+     - One schedule covers the pass and counts lines across stripes, so a
+       stripe's first tiles load during the previous stripe's last lines.
+       Slots empty only at pass start. A seam tile is read once by each
+       stripe that uses it, stated in the specification as the one case
+       outside "each tile is fetched once per frame".
+     - reads per tile checked in every bench run against the model's count
+   * - DR-5
+     - With three lanes and width 256, group 86 holds entry 255 of line y
+       and entries 0 and 1 of line y+1. Entry 0 waits for a load with
+       after_lines y+1, which waits for entry 255 to pass stage M: deadlock.
+     - serious
+     - No issue group spans the end of a line.
+     - Murphi pipeline model at three lanes. The RTL is built with four
+       lanes only, so no bench build at three lanes exists.
+   * - DR-6
+     - An identity warp (weights zero) still read the whole quad window, so
+       line 15 needed 34 slots or read words never written, and X times zero
+       stayed X in the bench and the four-state start-up check.
+     - moderate
+     - Pixel select zeroes each corner whose weight is zero, and the issue
+       rule and the compiler ignore slots used only by such corners.
+     - run ``identity``
+   * - DR-7
+     - A reset of the block alone with a read burst half received and a
+       write burst half sent: after reset the old read beats land in a new
+       slot and the old write burst is completed with new data.
+     - serious
+     - No change in hardware. ``rst_n`` is the ARESETn of both AXI4
+       interfaces, and the integration requires the interconnect port of
+       each instance to take it. The specification states what a reset does
+       to each port.
+     - run ``reset`` (memory models reset with the block, an access in the
+       first cycle after reset)
+   * - DR-8
+     - A configuration beat one cycle after the last pixel beat of a pass
+       cleared ``map_error`` before that pass's last write response, and a
+       new destination base could reach the old line.
+     - moderate
+     - Each line carries the address formed when its first beat issued. A
+       PASS beat waits until the previous pass has finished. ``map_error``
+       shows the errors of the pass that ``map_done`` closes.
+     - run ``back_to_back``
+   * - DR-9
+     - An unsorted schedule (slot 5 at 9, slot 5 at 20, slot 6 at 2) let
+       line 2 read slot 6's old tile, and an after_lines past the line count
+       hung the pass.
+     - moderate
+     - The loader checks that after_lines never decreases and stays below
+       the line count. A failed check or a schedule read error sets
+       ``map_error`` and releases every interlock for the rest of the pass.
+     - run ``bad_schedule``
+   * - DR-10
+     - With ``scan_en`` held at 1 in the flow's SDC, OpenSTA passes no edge
+       through the clock gates, so gated registers get no shift hold repair.
+     - moderate
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold
+       it by case analysis.
+     - sign-off hold slack in mode ``shift`` at the fast corner (not run
+       yet)
+   * - DR-11
+     - The south row copied the north row's orientation, so all 292
+       signals of each south channel left through its centre end.
+     - serious
+     - The south row is mirrored about the x axis, and a loader write stage
+       in the south band feeds its write pins from the south end.
+     - floorplan check of macro orientations; congestion at placement
+   * - DR-12
+     - The stage budget of 800 ps left out the flip-flops.
+     - moderate
+     - Every stage is budgeted at 650 ps of logic and wire (plan, "Stage
+       budget").
+     - placed timing at the slow corner with OCV and uncertainty
+   * - DR-13
+     - An outline sized at 48% from about 5,000 um2 of cells and 4,962 um2
+       of macros is about 132 by 158 um, but the fixed stack of bands was
+       139 by 175 um, which would start near 40%.
+     - moderate
+     - Band heights and strip widths follow from the synthesized area.
+     - floorplan script output and utilization check
+   * - DR-14
+     - The cell table left out 768 pass-through port buffers, hold buffers
+       on 1,436 SRAM inputs and scan-shift hold buffers, 3,350 to 9,100
+       cells.
+     - moderate
+     - The cell table has rows for port buffers, the clock tree, hold
+       buffers and repair. SRAM hold buffers sit at the channel ends.
+     - cell count by unit at synthesis and after placement
+   * - R2-1
+     - A mirrored 2:1 warp with lane references x = 6, 4, 2, 0 is legal by
+       its corners, but each lane claimed its whole quad window, so lane 0
+       also claimed quad 4, in the bank of quad 0 at another word.
+     - serious
+     - A lane claims a bank only for a window quad that holds a corner of
+       nonzero weight. The collision error and the map compiler use the
+       same rule.
+     - run ``mirror``; model test of the compiler
+   * - R2-2
+     - Tile and schedule bursts could cross a 4 KB boundary, since neither
+       base had an alignment rule.
+     - serious
+     - The tile base is 512-byte aligned by its encoding, the schedule base
+       16-byte aligned, and schedule bursts split at 4 KB.
+     - run ``split4k`` with the bench's 4 KB rule on every burst
+   * - R2-3
+     - A pass could finish with tile reads outstanding after a failed
+       schedule check, and their late beats then corrupted the next pass.
+     - serious
+     - ``map_done`` waits for every schedule and tile burst of the pass as
+       well as the last write response.
+     - runs ``bad_schedule`` and ``back_to_back`` (a good pass after a
+       failed one)
+   * - R2-4
+     - The last line of a 128-wide stripe could drain with the next
+       stripe's width of 64, losing half the line.
+     - serious
+     - Each line carries its width with its address, for the burst length,
+       the drain and the buffer check.
+     - run ``back_to_back`` (wide then narrow stripes and the reverse)
+   * - R2-5
+     - After a reset in mid-pass the map source may still present the next
+       beat, and the fetcher had no defined way to restart, nor a mark that
+       payload could not imitate.
+     - moderate
+     - Every configuration beat names itself by its kind bits and opcode.
+       Outside a pass the fetcher accepts and drops every beat but PASS.
+     - run ``reset`` (cut inside a configuration packet and inside pixel
+       data)
