@@ -1,0 +1,221 @@
+Pampero-LDC testbench
+=====================
+
+The testbench ``pampero_ldc_tb`` drives one ``pampero_ldc`` instance, named
+``dut``, with ``LANES`` left at 4. It sees only the ports. Everything it
+expects comes from the Pampero-LDC interface specification and from the
+test cases in ``tests/cases``, which the model's case generator writes. We
+wrote it from the specification alone, without reading the RTL.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - role
+   * - ``pampero_ldc_tb``
+     - clock and reset, map stream source, stream decoder, scoreboard, run
+       sequences and figures
+   * - ``ldc_axi_memory``
+     - AXI4 read and write slave over one array of 2^20 words of 128 bits,
+       indexed by address bits [23:4]
+   * - ``ldc_axi_checker``
+     - AXI4 rules on both masters
+   * - ``ldc_passthrough_check``
+     - random ``pt_in`` every cycle and the check of ``pt_out``
+
+The memory model takes ``rst_n`` with the engine, so a reset forgets every
+burst in progress at both ends. It has a read latency (cycles from the
+address handshake to the first data beat), a write response latency, a
+stall percentage that applies to ``arready``, ``rvalid``, ``awready``,
+``wready`` and ``bvalid`` every cycle, and two error injectors. The read
+injector returns SLVERR once, on the first beat read from a chosen word.
+The write injector returns SLVERR once, for the burst that starts at a
+chosen word. Data is always returned and written as usual.
+
+The map source sends the case's ``stream.hex`` in order, with an optional
+stall percentage on ``map_valid``, and holds a beat until ``map_ready``.
+The testbench decodes every beat that the engine accepts, following the
+map stream rules of the specification, and so knows each pass, its schedule
+and tile area, and the list of line bursts it must write.
+
+Running
+-------
+
+The bench is built by Verilator 5 with ``--binary --timing`` and runs from
+the repository root::
+
+   verilator --binary --timing -j 2 --top-module pampero_ldc_tb \
+     -Mdir build/bench/obj -o sim tb/*.sv rtl/*.sv rtl/models/*.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   build/bench/obj/sim +test=workload +period_ns=0.889
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - the run, from the table below
+   * - ``+period_ns=T``
+     - clock period in ns, required (the sign-off gives 0.889)
+   * - ``+seed=N``
+     - seed of the random stalls and of ``pt_in``, by default a hash of
+       the run's name
+   * - ``+cases=DIR``
+     - folder of the cases, ``tests/cases`` by default
+   * - ``+trace_from=N``, ``+trace_to=N``
+     - print the handshake ports for these cycles
+
+The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` with the number
+of errors. Each error is printed with its cycle as it is found, the first
+30 in full.
+
+Checks in every run
+-------------------
+
+Each check follows a section of the interface specification.
+
+- Destination data. At the end of each case, every word listed in
+  ``expect.hex`` must have been written since the case started (and since
+  the last reset), and must equal ``expect.hex`` under ``mask.hex``. A write
+  to any word that ``expect.hex`` does not list fails at once. (Data
+  formats, Output buffer and write master)
+- Line bursts. Every AW burst must be the next line of the accepted stream,
+  at ``dst_base + 16 dst_stride (y0 + j) + 2 x0`` with ``width / 8`` beats,
+  or one of its two halves where it crosses 4 KB. This also checks that
+  bursts leave in line order, that a DEST beat between stripes applies to
+  the following stripes only, and that no line of the next pass is written
+  before ``map_done``. (Pass structure, Output buffer and write master)
+- Reads. Every AR burst must lie in the schedule or the tile area of the
+  pass that the engine is working on. A tile burst starts on a tile and has
+  ``arlen`` 31, a schedule burst has ``arlen`` of 15 at most. Tile bursts
+  are counted per tile and compared with ``tile_reads.hex``. (Tile and
+  schedule reads, Cache slots and the issue rule)
+- AXI4 rules on both masters. ``arvalid``, ``awvalid`` and ``wvalid`` are
+  held with a stable payload until ready. No burst crosses 4 KB, addresses
+  are 16-byte aligned and below the 16 MB of the test memory. ``wlast`` is
+  set exactly on the last beat of each AW burst, and no W beat comes before
+  its address. ``rready`` is high whenever a beat is returned, since every
+  beat was asked for. (AXI4 fields that are not ports, Output buffer and
+  write master, Tile and schedule reads)
+- ``map_done``. It pulses for one cycle, exactly once per pass. When it
+  pulses, every line burst of the pass has been issued, all its W beats
+  sent, every write response received and every read burst returned.
+  (Finishing a pass)
+- ``map_error``. At ``map_done`` it must equal bit p of ``meta.hex`` word 3,
+  or-ed with the faults that the run injected into the pass and with any
+  malformed beat that the decoder found. It may rise only while a pass is
+  open, and may fall only after ``map_done`` once the next PASS beat has
+  been accepted. After an injected SLVERR it must be high in the next
+  cycle. After the last pass of a case it must still show that pass's
+  errors. (Errors, Finishing a pass)
+- Reset. From the first clock edge at which ``rst_n`` is low, ``map_ready``,
+  ``map_done``, ``map_error``, ``m_axi_arvalid``, ``m_axi_rready``,
+  ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` must be low, and
+  no handshake counts. In the first cycle after reset ``map_ready`` must be
+  high. Every run starts with a reset. (Reset)
+- Pass-through. ``pt_in`` takes a new random value every cycle, reset
+  included, and ``pt_out`` must equal ``pt_in`` of two cycles earlier in
+  every cycle from the third. By the end of the run every bit of ``pt_out``
+  must have risen and fallen. (Pass-through bus)
+- Case files. ``meta.hex`` must agree with the stream on the number of
+  passes, the first ``src_base``, the first stripe width, the start of pass
+  1, the number of output pixels and the lane count, so that a generator
+  change that the bench does not follow fails instead of passing quietly.
+- Watchdogs. A run fails when no handshake happens on any port for 5,000
+  cycles, or when a case takes more than 20,000 cycles plus 8 cycles a
+  stream beat.
+
+Runs
+----
+
+Unless stated, all ports are always ready, the read latency is 20 cycles and
+the write response comes 4 cycles after the last W beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+     - what it adds
+   * - ``workload``
+     - workload
+     - prints ``FIGURE pixels_per_kcycle``, ``FIGURE lanes 4`` and the
+       times of the first and last write beat, and gives the activity for
+       power
+   * - ``narrow``
+     - narrow
+     - stripes of 64 and their seams
+   * - ``wide``
+     - wide
+     - stripes of 256
+   * - ``backpressure``
+     - narrow
+     - 30% random stalls on ``map_valid``, ``arready``, ``rvalid``,
+       ``awready``, ``wready`` and ``bvalid``, read latency 8
+   * - ``reset``
+     - restart, twice
+     - a 1-cycle reset between the PASS and DEST beats while the schedule
+       burst returns, then a 3-cycle reset in the middle of the pixel data
+       while a write burst is under way. Each time a beat is presented in
+       the first cycle after reset, the rest of the stream follows, and the
+       complete pass is checked with its tile reads against its own
+       schedule
+   * - ``errors``
+     - narrow, twice
+     - SLVERR on one tile beat, then SLVERR on the write response of the
+       last line in a pass that follows without reset. The output is
+       checked both times
+   * - ``collision``
+     - collision
+     - a bank claimed at two words, ``map_error`` expected, loser masked
+   * - ``late_load``
+     - late_load
+     - read latency 150, so issue must stall for the late load
+   * - ``bad_schedule``
+     - unsorted, then schedule_error
+     - a schedule that fails the loader's check, then SLVERR on a schedule
+       beat in a pass that follows without reset
+   * - ``back_to_back``
+     - back_to_back
+     - three passes sent without a gap, with SLVERR on the first tile beat
+       of pass 1, so that pass 0 is good, pass 1 fails and pass 2 must be
+       good again
+   * - ``split4k``
+     - split4k
+     - lines and schedule bursts across 4 KB, ``src_base`` not 4 KB aligned
+   * - ``mirror``
+     - identity, then mirror
+     - a = b = 0 everywhere, then the mirrored 2:1 warp, without reset
+       between them
+
+The pixels-per-kilocycle figure is the number of output pixels times 1000,
+divided by the cycles from the first write beat to the last, both
+included.
+
+What is not checked
+-------------------
+
+- The pixel data of the ``bad_schedule`` cases, and their tile reads. After
+  a failed schedule check or a schedule SLVERR the specification allows
+  wrong pixels, and which loads were accepted depends on timing. Every line
+  must still be written, and ``map_done`` must come.
+- The tile reads of the interrupted pass in ``reset``, which depend on
+  where the reset falls. ``tile_reads.hex`` counts the whole case, so the
+  complete pass is checked against its own schedule instead (one burst per
+  entry), and ``tile_reads.hex`` must be at least that count.
+- Internal timing that does not reach a port: the five-cycle read latency,
+  the moment a PASS beat is acted upon, the issue rule's stall cycles and
+  the schedule-first arbitration. Their effects are seen only through the
+  data, the read counts and the figures.
+- ``map_error`` timing for malformed beats and bank collisions, because the
+  cycle in which a beat is processed is not visible at the ports. Only the
+  value at ``map_done`` is checked for them.
+- ``scan_out``, which is low only until scan insertion, so the same bench
+  can run on the netlists. ``scan_en`` and ``scan_in`` are held at 0.
+- Malformed beats and reserved opcodes: the decoder handles them, but no
+  case contains any.
+- The AXI4 fields that are not ports, since the integration ties them.

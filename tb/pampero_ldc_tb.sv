@@ -1,0 +1,1162 @@
+`timescale 1ns/1ps
+
+module pampero_ldc_tb;
+
+  localparam int     MEM_WORDS    = 1 << 20;
+  localparam int     STREAM_BEATS = 1 << 18;
+  localparam int     MAX_TILES    = 1 << 15;
+  localparam int     MAX_PASSES   = 64;
+  localparam int     MAX_BURSTS   = 1 << 17;
+  localparam longint IDLE_LIMIT   = 5000;      // cycles without a handshake on any port
+  localparam int     DRAIN_CYCLES = 200;
+  localparam int     MAX_MESSAGES = 30;
+
+  // CLOCK AND RESET
+  logic   clk = 1'b0;
+  logic   rst_n = 1'b0;
+  real    period_ns = 0.0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT
+  logic [127:0] map_data = '0;
+  logic         map_valid = 1'b0;
+  logic         map_ready;
+  logic         map_done;
+  logic         map_error;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic [383:0] pt_in;
+  logic [383:0] pt_out;
+
+  pampero_ldc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .map_data      (map_data),
+    .map_valid     (map_valid),
+    .map_ready     (map_ready),
+    .map_done      (map_done),
+    .map_error     (map_error),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .pt_in         (pt_in),
+    .pt_out        (pt_out)
+  );
+
+  // MEMORY
+  int unsigned read_latency = 20;
+  int unsigned write_latency = 4;
+  int unsigned stall_percent = 0;
+  logic        read_error_arm = 1'b0;
+  logic [19:0] read_error_word = '0;
+  logic        write_error_arm = 1'b0;
+  logic [19:0] write_error_word = '0;
+
+  ldc_axi_memory #(.WORDS(MEM_WORDS)) memory (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .read_latency     (read_latency),
+    .write_latency    (write_latency),
+    .stall_percent    (stall_percent),
+    .read_error_arm   (read_error_arm),
+    .read_error_word  (read_error_word),
+    .write_error_arm  (write_error_arm),
+    .write_error_word (write_error_word),
+    .araddr           (m_axi_araddr),
+    .arlen            (m_axi_arlen),
+    .arvalid          (m_axi_arvalid),
+    .arready          (m_axi_arready),
+    .rdata            (m_axi_rdata),
+    .rresp            (m_axi_rresp),
+    .rlast            (m_axi_rlast),
+    .rvalid           (m_axi_rvalid),
+    .rready           (m_axi_rready),
+    .awaddr           (m_axi_awaddr),
+    .awlen            (m_axi_awlen),
+    .awvalid          (m_axi_awvalid),
+    .awready          (m_axi_awready),
+    .wdata            (m_axi_wdata),
+    .wlast            (m_axi_wlast),
+    .wvalid           (m_axi_wvalid),
+    .wready           (m_axi_wready),
+    .bresp            (m_axi_bresp),
+    .bvalid           (m_axi_bvalid),
+    .bready           (m_axi_bready)
+  );
+
+  // PROTOCOL AND PASS-THROUGH CHECKERS
+  logic        reset_seen = 1'b0;     // rst_n has been sampled low once
+  int unsigned protocol_errors;
+  int unsigned passthrough_errors;
+  logic [383:0] pt_rose;
+  logic [383:0] pt_fell;
+
+  ldc_axi_checker axi_checker (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (reset_seen),
+    .cycle   (cycle),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .errors  (protocol_errors)
+  );
+
+  ldc_passthrough_check #(.WIDTH(384)) passthrough (
+    .clk    (clk),
+    .cycle  (cycle),
+    .pt_in  (pt_in),
+    .pt_out (pt_out),
+    .rose   (pt_rose),
+    .fell   (pt_fell),
+    .errors (passthrough_errors)
+  );
+
+  // RESULTS
+  string       test_name = "";
+  int unsigned bench_errors = 0;
+  bit          finished = 1'b0;
+
+  function automatic int unsigned total_errors();
+    return bench_errors + protocol_errors + passthrough_errors;
+  endfunction
+
+  function automatic void fail(input string message);
+    if (finished) return;
+    bench_errors++;
+    if (bench_errors <= MAX_MESSAGES) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // $finish takes effect at the end of the time step, so later calls must do nothing.
+  task automatic finish_run();
+    if (finished) return;
+    if (!(&pt_rose) || !(&pt_fell))
+      fail($sformatf("pt_out bits that never rose %h, never fell %h", ~pt_rose, ~pt_fell));
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors (bench %0d, AXI protocol %0d, pass-through %0d)",
+               total_errors(), bench_errors, protocol_errors, passthrough_errors);
+    end
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  task automatic abort_run(input string message);
+    if (finished) return;
+    fail(message);
+    $display("BENCH FAIL %0d errors, run stopped", total_errors());
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  // CASE FILES
+  logic [127:0] stream [STREAM_BEATS];
+  logic [31:0]  meta [16];
+  logic [31:0]  tile_reads_expected [MAX_TILES];
+  logic [127:0] expect_words [MEM_WORDS];
+  logic [127:0] mask_words [MEM_WORDS];
+  logic [127:0] mask_probe [MEM_WORDS];  // mask.hex over all ones, equal to mask_words where listed
+  string        case_name = "";
+  string        case_root = "tests/cases";
+  int unsigned  stream_length = 0;
+  int unsigned  tile_count = 0;
+  int unsigned  pass_beats [$];           // stream index of every PASS beat
+
+  function automatic bit listed(input logic [35:0] word);
+    return word < 36'(MEM_WORDS) && mask_words[word[19:0]] == mask_probe[word[19:0]];
+  endfunction
+
+  // STREAM DECODER
+  // Beats outside a pass are dropped and malformed beats inside one are flagged, as the fetcher
+  // does. Every completed line gives its destination word and length.
+  typedef struct {
+    bit           open;
+    int unsigned  pass_lines;
+    int unsigned  lines_done;
+    logic [35:0]  dst_word;
+    int unsigned  stride;
+    int unsigned  x0;
+    int unsigned  y0;
+    int unsigned  width;
+    int unsigned  stripe_lines;
+    int unsigned  stripe_line;
+    int unsigned  line_beat;
+    bit           opened;
+    bit           malformed;
+    bit           line_done;
+    bit           closed;
+    logic [35:0]  line_word;
+    int unsigned  line_beats;
+    logic [119:0] payload;
+  } decoder_t;
+
+  function automatic void decode_beat(inout decoder_t s, input logic [127:0] beat);
+    bit all_config = 1'b1;
+    bit all_pixel = 1'b1;
+    logic [119:0] p;
+    logic [3:0] opcode;
+
+    for (int i = 0; i < 4; i++) begin
+      if (beat[32*i+30 +: 2] != 2'd2) all_config = 1'b0;
+      if (beat[32*i+31]) all_pixel = 1'b0;
+      p[30*i +: 30] = beat[32*i +: 30];
+    end
+    opcode = p[3:0];
+    s.payload = p;
+    s.opened = 1'b0;
+    s.malformed = 1'b0;
+    s.line_done = 1'b0;
+    s.closed = 1'b0;
+
+    if (all_config && opcode == 4'd1) begin
+      if (s.open) begin
+        s.malformed = 1'b1;
+      end else begin
+        s.open = 1'b1;
+        s.opened = 1'b1;
+        s.pass_lines = int'(p[102:87]);
+        s.lines_done = 0;
+        s.stripe_lines = 0;
+        s.stripe_line = 0;
+        s.line_beat = 0;
+      end
+    end else if (!s.open) begin
+      // dropped outside a pass
+    end else if (all_config && opcode == 4'd2) begin
+      s.dst_word = p[39:4];
+      s.stride = int'(p[55:40]);
+    end else if (all_config && opcode == 4'd3) begin
+      if (s.stripe_line < s.stripe_lines) begin
+        s.malformed = 1'b1;
+      end else begin
+        s.x0 = int'(p[19:4]);
+        s.y0 = int'(p[35:20]);
+        s.width = int'(p[44:36]);
+        s.stripe_lines = int'(p[60:45]);
+        s.stripe_line = 0;
+        s.line_beat = 0;
+      end
+    end else if (all_pixel) begin
+      if (s.stripe_line >= s.stripe_lines || s.width < 8) begin
+        s.malformed = 1'b1;
+      end else begin
+        s.line_beat++;
+        if (s.line_beat == s.width / 4) begin
+          s.line_done = 1'b1;
+          s.line_word = s.dst_word
+                        + 36'(longint'(s.stride) * (longint'(s.y0) + longint'(s.stripe_line)))
+                        + 36'(s.x0 / 8);
+          s.line_beats = s.width / 8;
+          s.line_beat = 0;
+          s.stripe_line++;
+          s.lines_done++;
+          if (s.lines_done >= s.pass_lines) begin
+            s.open = 1'b0;
+            s.closed = 1'b1;
+          end
+        end
+      end
+    end else begin
+      s.malformed = 1'b1;
+    end
+  endfunction
+
+  // PHASE SETTINGS
+  int unsigned phase_request = 0;
+  int unsigned send_stop = 0;
+  int unsigned map_stall_percent = 0;
+  bit          check_data = 1'b1;
+  localparam int TILES_OFF = 0;
+  localparam int TILES_FROM_CASE = 1;            // tile_reads.hex
+  localparam int TILES_FROM_SCHEDULE = 2;        // the schedules of the passes since the last reset
+  int          tile_check = TILES_FROM_CASE;
+
+  // MAP SOURCE
+  int unsigned source_phase = 0;
+  int unsigned send_next = 0;
+  int unsigned present_index = 0;
+  int unsigned beats_accepted = 0;
+
+  always @(posedge clk) begin
+    if (phase_request != source_phase) begin
+      source_phase = phase_request;
+      send_next = 0;
+      beats_accepted = 0;
+      map_valid <= 1'b0;
+    end else begin
+      if (map_valid && map_ready && rst_n) beats_accepted = present_index + 1;
+      if (!map_valid || (map_ready && rst_n)) begin
+        if (send_next < send_stop
+            && !(map_stall_percent != 0 && $urandom_range(99) < map_stall_percent)) begin
+          map_valid <= 1'b1;
+          map_data <= stream[send_next];
+          present_index <= send_next;
+          send_next++;
+        end else begin
+          map_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // MONITOR STATE
+  typedef struct {
+    logic [35:0] word;
+    int unsigned beats;
+  } burst_t;
+
+  int unsigned phase_seen = 0;
+  decoder_t    decoder;
+  int unsigned pass_count = 0;         // passes opened by accepted PASS beats
+  int unsigned active_pass = 0;        // the pass the engine works on
+  int unsigned done_count = 0;         // map_done pulses since the phase start or the last reset
+  logic [35:0] pass_src_word [MAX_PASSES];
+  logic [35:0] pass_sched_word [MAX_PASSES];
+  int unsigned pass_sched_len [MAX_PASSES];
+  int unsigned pass_number [MAX_PASSES];     // pass number in the case files
+  int unsigned pass_end_burst [MAX_PASSES];
+  longint      pass_pixels [MAX_PASSES];
+  bit          pass_closed [MAX_PASSES];
+  bit          pass_malformed [MAX_PASSES];
+  bit          pass_injected [MAX_PASSES];
+  logic [35:0] burst_word [MAX_BURSTS];
+  int unsigned burst_beats [MAX_BURSTS];
+  int unsigned burst_pass [MAX_BURSTS];
+  int unsigned burst_count = 0;
+  int unsigned burst_next = 0;
+  burst_t      write_queue [$];
+  int unsigned write_beat = 0;
+  int unsigned reads_outstanding = 0;
+  int unsigned read_beats_seen = 0;
+  int unsigned responses_outstanding = 0;
+  int unsigned tile_reads_seen [MAX_TILES];
+  int unsigned written_epoch [MEM_WORDS];
+  longint      written_cycle [MEM_WORDS];
+  int unsigned epoch = 1;
+  longint      first_write_cycle = -1;
+  longint      last_write_cycle = -1;
+  realtime     first_write_time = 0;
+  realtime     last_write_time = 0;
+  longint      last_progress = 0;
+  int unsigned write_messages = 0;
+  logic        rst_n_1 = 1'b1;         // rst_n one edge back
+  logic        rst_n_2 = 1'b1;         // rst_n two edges back
+  logic        map_done_q = 1'b0;
+  logic        map_error_q = 1'b0;
+  bit          error_due = 1'b0;       // an error response was taken at the last edge
+  bit          error_may_fall = 1'b0;
+
+  function automatic bit expected_error(input int unsigned pass);
+    return meta[3][pass_number[pass] % 32] || pass_malformed[pass] || pass_injected[pass];
+  endfunction
+
+  function automatic void add_burst(input logic [35:0] word, input int unsigned beats);
+    if (burst_count >= MAX_BURSTS) begin
+      fail("more write bursts than the testbench can track");
+      return;
+    end
+    burst_word[burst_count] = word;
+    burst_beats[burst_count] = beats;
+    burst_pass[burst_count] = pass_count - 1;
+    burst_count++;
+  endfunction
+
+  // A line is one burst, split in two where it crosses 4 KB (256 words).
+  function automatic void add_line(input logic [35:0] word, input int unsigned beats);
+    int unsigned room = 256 - int'(word[7:0]);
+    if (beats > room) begin
+      add_burst(word, room);
+      add_burst(word + 36'(room), beats - room);
+    end else begin
+      add_burst(word, beats);
+    end
+  endfunction
+
+  function automatic int unsigned case_pass_number(input int unsigned index);
+    int unsigned number = 0;
+    foreach (pass_beats[i]) if (pass_beats[i] < index) number++;
+    return number;
+  endfunction
+
+  function automatic void forget_passes();
+    decoder = '{default: '0};
+    active_pass = pass_count;
+    burst_next = burst_count;
+    write_queue.delete();
+    write_beat = 0;
+    reads_outstanding = 0;
+    responses_outstanding = 0;
+    done_count = 0;
+    epoch++;
+    for (int t = 0; t < MAX_TILES; t++) tile_reads_seen[t] = 0;
+    first_write_cycle = -1;
+    last_write_cycle = -1;
+    error_due = 1'b0;
+  endfunction
+
+  function automatic void start_phase();
+    pass_count = 0;
+    burst_count = 0;
+    forget_passes();
+    error_may_fall = 1'b1;
+    read_beats_seen = 0;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void take_map_beat(input int unsigned index);
+    decode_beat(decoder, stream[index]);
+    if (decoder.opened) begin
+      if (pass_count >= MAX_PASSES) begin
+        fail("more passes than the testbench can track");
+        return;
+      end
+      pass_src_word[pass_count] = {decoder.payload[34:4], 5'd0};
+      pass_sched_word[pass_count] = decoder.payload[70:35];
+      pass_sched_len[pass_count] = int'(decoder.payload[86:71]);
+      pass_number[pass_count] = case_pass_number(index);
+      pass_end_burst[pass_count] = burst_count;
+      pass_pixels[pass_count] = 0;
+      pass_closed[pass_count] = 1'b0;
+      pass_malformed[pass_count] = 1'b0;
+      pass_injected[pass_count] = 1'b0;
+      pass_count++;
+    end
+    if (pass_count == 0) return;
+    if (decoder.malformed) pass_malformed[pass_count - 1] = 1'b1;
+    if (decoder.line_done) begin
+      add_line(decoder.line_word, decoder.line_beats);
+      pass_pixels[pass_count - 1] += 8 * decoder.line_beats;
+    end
+    if (decoder.closed) begin
+      pass_closed[pass_count - 1] = 1'b1;
+      pass_end_burst[pass_count - 1] = burst_count;
+    end
+  endfunction
+
+  function automatic void take_read_address(input logic [39:0] addr, input logic [7:0] len);
+    logic [35:0] word = addr[39:4];
+    logic [35:0] sched_end;
+    int unsigned pass = active_pass;
+    reads_outstanding++;
+    if (pass >= pass_count) begin
+      fail($sformatf("read of %h with no pass open", addr));
+      return;
+    end
+    sched_end = pass_sched_word[pass] + 36'((longint'(pass_sched_len[pass]) + 1) / 2);
+    if (word >= pass_sched_word[pass] && word < sched_end) begin
+      if (len > 8'd15)
+        fail($sformatf("schedule burst at %h has arlen %0d, above 15", addr, len));
+    end else if (word >= pass_src_word[pass]
+                 && word < pass_src_word[pass] + 36'(32 * longint'(tile_count))) begin
+      logic [35:0] offset = word - pass_src_word[pass];
+      if (offset[4:0] != 5'd0)
+        fail($sformatf("read at %h is inside tile %0d, not at its start", addr, offset / 32));
+      else begin
+        if (len != 8'd31)
+          fail($sformatf("tile burst at %h has arlen %0d, not 31", addr, len));
+        tile_reads_seen[15'(offset / 32)]++;
+      end
+    end else begin
+      fail($sformatf("read at %h is outside the schedule and the tiles of pass %0d", addr, pass));
+    end
+  endfunction
+
+  function automatic void take_write_address(input logic [39:0] addr, input logic [7:0] len);
+    logic [35:0] word = addr[39:4];
+    responses_outstanding++;
+    write_queue.push_back('{word: word, beats: int'(len) + 1});
+    if (burst_next >= burst_count) begin
+      fail($sformatf("write burst at %h, %0d beats, with no complete line waiting", addr,
+                     int'(len) + 1));
+      return;
+    end
+    if (burst_pass[burst_next] != active_pass)
+      fail($sformatf("write burst at %h belongs to pass %0d, before map_done of pass %0d",
+                     addr, burst_pass[burst_next], active_pass));
+    if (word != burst_word[burst_next] || int'(len) + 1 != burst_beats[burst_next])
+      fail($sformatf("write burst at %h, %0d beats; the next line burst is at %h, %0d beats",
+                     addr, int'(len) + 1, {burst_word[burst_next], 4'h0},
+                     burst_beats[burst_next]));
+    burst_next++;
+  endfunction
+
+  function automatic void take_write_beat();
+    logic [35:0] word;
+    if (write_queue.size() == 0) return;   // reported by the protocol checker
+    word = write_queue[0].word + 36'(write_beat);
+    if (!listed(word)) begin
+      write_messages++;
+      if (write_messages <= 5)
+        fail($sformatf("write to word %h (address %h) that expect.hex does not list", word,
+                       {word, 4'h0}));
+      else
+        bench_errors++;
+    end else begin
+      written_epoch[word[19:0]] = epoch;
+      written_cycle[word[19:0]] = cycle;
+    end
+    if (first_write_cycle < 0) begin
+      first_write_cycle = cycle;
+      first_write_time = $realtime;
+    end
+    last_write_cycle = cycle;
+    last_write_time = $realtime;
+    write_beat++;
+    if (write_beat == write_queue[0].beats) begin
+      void'(write_queue.pop_front());
+      write_beat = 0;
+    end
+  endfunction
+
+  function automatic void take_error_response(input string what);
+    int unsigned pass = active_pass;
+    if (pass >= pass_count) return;
+    if (!expected_error(pass) && map_error)
+      fail($sformatf("map_error already high when the %s error response was taken", what));
+    pass_injected[pass] = 1'b1;
+    error_due = 1'b1;
+  endfunction
+
+  function automatic void take_map_done();
+    int unsigned pass = active_pass;
+    if (pass >= pass_count) begin
+      fail("map_done with no pass open");
+      return;
+    end
+    if (!pass_closed[pass])
+      fail($sformatf("map_done of pass %0d before all its lines were sent", pass));
+    else if (burst_next != pass_end_burst[pass])
+      fail($sformatf("map_done of pass %0d with %0d of its line bursts not written", pass,
+                     pass_end_burst[pass] - burst_next));
+    if (write_queue.size() != 0)
+      fail($sformatf("map_done of pass %0d with write data still to send", pass));
+    if (responses_outstanding != 0)
+      fail($sformatf("map_done of pass %0d with %0d write responses outstanding", pass,
+                     responses_outstanding));
+    if (reads_outstanding != 0)
+      fail($sformatf("map_done of pass %0d with %0d read bursts outstanding", pass,
+                     reads_outstanding));
+    if (map_error != expected_error(pass))
+      fail($sformatf("map_error %0b at map_done of pass %0d (case pass %0d), expected %0b",
+                     map_error, pass, pass_number[pass], expected_error(pass)));
+    active_pass++;
+    done_count++;
+    error_may_fall = 1'b1;
+  endfunction
+
+  // MONITOR
+  int unsigned passes_before;
+
+  always @(posedge clk) begin
+    if (phase_request != phase_seen) begin
+      start_phase();
+      phase_seen = phase_request;
+    end
+
+    // Outputs while and after reset
+    if (reset_seen && !rst_n_1) begin
+      if (map_ready || map_done || map_error || m_axi_arvalid || m_axi_rready || m_axi_awvalid
+          || m_axi_wvalid || m_axi_bready)
+        fail({$sformatf("outputs not low in reset: map_ready %0b map_done %0b map_error %0b",
+                        map_ready, map_done, map_error),
+              $sformatf(" arvalid %0b rready %0b awvalid %0b wvalid %0b bready %0b",
+                        m_axi_arvalid, m_axi_rready, m_axi_awvalid, m_axi_wvalid, m_axi_bready)});
+    end else if (reset_seen && !rst_n_2 && !map_ready) begin
+      fail("map_ready low in the first cycle after reset");
+    end
+
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+      forget_passes();
+      error_may_fall = 1'b0;
+      map_done_q = 1'b0;
+      map_error_q = 1'b0;
+    end else if (reset_seen) begin
+      passes_before = pass_count;
+      if (error_due && !map_error)
+        fail("map_error did not rise in the cycle after an error response");
+      error_due = 1'b0;
+
+      // Handshakes
+      if (map_valid && map_ready) begin
+        take_map_beat(present_index);
+        last_progress = cycle;
+      end
+      if (m_axi_arvalid && m_axi_arready) begin
+        take_read_address(m_axi_araddr, m_axi_arlen);
+        last_progress = cycle;
+      end
+      if (m_axi_rvalid && m_axi_rready) begin
+        read_beats_seen++;
+        if (m_axi_rlast && reads_outstanding != 0) reads_outstanding--;
+        if (m_axi_rresp != 2'b00) take_error_response("read");
+        last_progress = cycle;
+      end
+      if (m_axi_awvalid && m_axi_awready) begin
+        take_write_address(m_axi_awaddr, m_axi_awlen);
+        last_progress = cycle;
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        take_write_beat();
+        last_progress = cycle;
+      end
+      if (m_axi_bvalid && m_axi_bready) begin
+        if (responses_outstanding != 0) responses_outstanding--;
+        if (m_axi_bresp != 2'b00) take_error_response("write");
+        last_progress = cycle;
+      end
+
+      // map_error moves only inside a pass, and falls only once the next PASS beat is in
+      if (map_error && !map_error_q && active_pass >= passes_before)
+        fail("map_error rose with no pass open");
+      if (!map_error && map_error_q) begin
+        if (!error_may_fall || active_pass >= passes_before)
+          fail("map_error fell before the next PASS beat was taken");
+        error_may_fall = 1'b0;
+      end
+
+      // map_done
+      if (map_done && map_done_q)
+        fail("map_done high for more than one cycle");
+      else if (map_done)
+        take_map_done();
+
+      map_done_q = map_done;
+      map_error_q = map_error;
+    end
+
+    rst_n_2 = rst_n_1;
+    rst_n_1 = rst_n;
+  end
+
+  // PORT TRACE
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  always @(posedge clk) begin
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      $write("trace %0d rst_n %b map %b%b done %b error %b ", cycle, rst_n, map_valid, map_ready,
+             map_done, map_error);
+      $write("ar %b%b %h/%0d r %b%b%b %0d ", m_axi_arvalid, m_axi_arready, m_axi_araddr,
+             m_axi_arlen, m_axi_rvalid, m_axi_rready, m_axi_rlast, m_axi_rresp);
+      $display("aw %b%b %h/%0d w %b%b%b b %b%b %0d", m_axi_awvalid, m_axi_awready, m_axi_awaddr,
+               m_axi_awlen, m_axi_wvalid, m_axi_wready, m_axi_wlast, m_axi_bvalid, m_axi_bready,
+               m_axi_bresp);
+    end
+  end
+
+  // CASE LOADING
+  function automatic string case_file(input string name, input string file);
+    return {case_root, "/", name, "/", file};
+  endfunction
+
+  task automatic load_case(input string name);
+    int unsigned passes;
+    int unsigned first_width = 0;
+    decoder_t    offline;
+    case_name = name;
+    for (int i = 0; i < 16; i++) meta[i] = '0;
+    meta[7] = 32'hffff_ffff;
+    $readmemh(case_file(name, "meta.hex"), meta);
+    stream_length = meta[0];
+    tile_count = meta[5];
+    if (stream_length == 0 || stream_length > STREAM_BEATS)
+      abort_run($sformatf("case %s has %0d stream beats, the testbench takes 1 to %0d", name,
+                          stream_length, STREAM_BEATS));
+    if (tile_count > MAX_TILES)
+      abort_run($sformatf("case %s has %0d tiles, the testbench takes %0d", name, tile_count,
+                          MAX_TILES));
+    if (meta[7] != 4)
+      abort_run($sformatf("case %s was made for %0d lanes, the design has 4", name, meta[7]));
+
+    for (int i = 0; i < STREAM_BEATS; i++) stream[i] = {4{32'hc000_0000}};
+    $readmemh(case_file(name, "stream.hex"), stream, 0, stream_length - 1);
+    for (int i = 0; i < MAX_TILES; i++) tile_reads_expected[i] = 32'hffff_ffff;
+    $readmemh(case_file(name, "tile_reads.hex"), tile_reads_expected, 0, tile_count - 1);
+    for (int i = 0; i < MEM_WORDS; i++) begin
+      expect_words[i] = '0;
+      mask_words[i] = '0;
+      mask_probe[i] = '1;
+    end
+    $readmemh(case_file(name, "expect.hex"), expect_words);
+    $readmemh(case_file(name, "mask.hex"), mask_words);
+    $readmemh(case_file(name, "mask.hex"), mask_probe);
+    memory.load(case_file(name, "mem.hex"));
+
+    // Every file must have been read in full.
+    if (stream[stream_length - 1] == {4{32'hc000_0000}})
+      abort_run({"stream.hex is shorter than meta.hex says in case ", name});
+    if (tile_count != 0 && tile_reads_expected[tile_count - 1] == 32'hffff_ffff)
+      abort_run({"tile_reads.hex is shorter than meta.hex says in case ", name});
+
+    pass_beats.delete();
+    offline = '{default: '0};
+    passes = 0;
+    for (int i = 0; i < stream_length; i++) begin
+      decode_beat(offline, stream[i]);
+      if (first_width == 0) first_width = offline.width;
+      if (offline.opened) begin
+        pass_beats.push_back(i);
+        passes++;
+        if (passes == 1 && {offline.payload[34:4], 5'd0} != 36'(meta[4]))
+          abort_run($sformatf("case %s: meta.hex gives tile 0 at word %h, the PASS beat at %h",
+                              name, meta[4], {offline.payload[34:4], 5'd0}));
+      end
+    end
+    if (first_width != meta[6])
+      abort_run($sformatf("case %s: meta.hex gives a first stripe %0d wide, the stream %0d",
+                          name, meta[6], first_width));
+    if (passes != meta[1])
+      abort_run($sformatf("case %s: meta.hex gives %0d passes, the stream opens %0d", name,
+                          meta[1], passes));
+    if (passes > 1 && pass_beats[1] != meta[8])
+      abort_run($sformatf("case %s: meta.hex gives pass 1 at beat %0d, the stream at %0d", name,
+                          meta[8], pass_beats[1]));
+  endtask
+
+  // PHASE CONTROL
+  longint phase_deadline = 0;
+
+  // A phase may take 20,000 cycles plus 8 a stream beat, ten times what a correct design needs.
+  task automatic new_phase();
+    phase_deadline = cycle + 20000 + 8 * longint'(stream_length);
+    send_stop = 0;
+    phase_request = phase_request + 1;
+    @(negedge clk);
+    while (phase_seen != phase_request || source_phase != phase_request) @(negedge clk);
+  endtask
+
+  task automatic apply_reset(input int unsigned edges, input bit resume);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+    if (resume) send_stop = stream_length;
+  endtask
+
+  task automatic wait_done(input int unsigned passes);
+    while (done_count < passes) begin
+      @(negedge clk);
+      if (cycle - last_progress > IDLE_LIMIT)
+        abort_run({$sformatf("watchdog: no handshake for %0d cycles in case %s, ", IDLE_LIMIT,
+                             case_name),
+                   $sformatf("%0d of %0d passes done, %0d of %0d beats taken, ", done_count,
+                             passes, beats_accepted, stream_length),
+                   $sformatf("%0d read bursts and %0d write responses outstanding",
+                             reads_outstanding, responses_outstanding)});
+      if (cycle > phase_deadline)
+        abort_run($sformatf("watchdog: case %s still running in cycle %0d, %0d of %0d passes done",
+                            case_name, cycle, done_count, passes));
+    end
+  endtask
+
+  // PHASE CHECKS
+  task automatic check_outputs();
+    int unsigned missing = 0;
+    int unsigned wrong = 0;
+    int unsigned words = 0;
+    for (int i = 0; i < MEM_WORDS; i++) begin
+      logic [127:0] got;
+      logic [127:0] diff;
+      if (mask_words[i] != mask_probe[i]) continue;
+      words++;
+      if (written_epoch[i] != epoch) begin
+        missing++;
+        if (missing <= 5)
+          fail($sformatf("case %s: word %h (address %h) never written", case_name, i,
+                         {20'(i), 4'h0}));
+        else
+          bench_errors++;
+        continue;
+      end
+      if (!check_data) continue;
+      got = memory.peek(i);
+      diff = (got ^ expect_words[i]) & mask_words[i];
+      if (diff != '0) begin
+        wrong++;
+        if (wrong <= 8) begin
+          for (int p = 0; p < 8; p++) begin
+            if (diff[16*p +: 16] != '0)
+              fail({$sformatf("case %s: word %h (address %h) pixel %0d is %h, expected %h",
+                              case_name, i, {20'(i), 4'h0}, p, got[16*p +: 16],
+                              expect_words[i][16*p +: 16]),
+                    $sformatf(" (last written in cycle %0d)", written_cycle[i])});
+          end
+        end else begin
+          bench_errors++;
+        end
+      end
+    end
+    if (words == 0) fail({"expect.hex lists no word in case ", case_name});
+    if (check_data)
+      $display("case %s: %0d words checked, %0d not written, %0d wrong", case_name, words,
+               missing, wrong);
+    else
+      $display("case %s: %0d words listed, %0d not written, data not checked", case_name, words,
+               missing);
+  endtask
+
+  // Each schedule entry is one tile burst.
+  int unsigned tile_reads_scheduled [MAX_TILES];
+
+  function automatic void count_schedule_loads(input int unsigned pass);
+    for (int e = 0; e < int'(pass_sched_len[pass]); e++) begin
+      logic [127:0] word = memory.peek(int'(pass_sched_word[pass][19:0]) + e / 2);
+      logic [23:0]  tile = word[64 * (e % 2) +: 24];
+      if (tile < 24'(tile_count)) tile_reads_scheduled[15'(tile)]++;
+    end
+  endfunction
+
+  task automatic check_tile_reads(input int unsigned passes);
+    int unsigned wrong = 0;
+    for (int t = 0; t < MAX_TILES; t++) tile_reads_scheduled[t] = 0;
+    if (tile_check == TILES_FROM_SCHEDULE)
+      for (int p = int'(active_pass - passes); p < int'(active_pass); p++)
+        count_schedule_loads(p);
+    for (int t = 0; t < int'(tile_count); t++) begin
+      int unsigned expected = tile_check == TILES_FROM_SCHEDULE ? tile_reads_scheduled[t]
+                                                                : tile_reads_expected[t];
+      if (tile_reads_seen[t] != expected) begin
+        wrong++;
+        if (wrong <= 5)
+          fail($sformatf("case %s: tile %0d read %0d times, expected %0d", case_name, t,
+                         tile_reads_seen[t], expected));
+        else
+          bench_errors++;
+      end
+      if (tile_check == TILES_FROM_SCHEDULE && expected > tile_reads_expected[t])
+        fail($sformatf("case %s: the schedule loads tile %0d more often than tile_reads.hex",
+                       case_name, t));
+    end
+  endtask
+
+  task automatic finish_phase(input int unsigned passes);
+    longint pixels = 0;
+    wait_done(passes);
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    if (done_count != passes)
+      fail($sformatf("case %s: %0d map_done pulses for %0d passes", case_name, done_count,
+                     passes));
+    if (active_pass > 0 && map_error != expected_error(active_pass - 1))
+      fail($sformatf("case %s: map_error %0b after the last pass, expected %0b", case_name,
+                     map_error, expected_error(active_pass - 1)));
+    check_outputs();
+    if (tile_check != TILES_OFF) check_tile_reads(passes);
+    for (int p = int'(pass_count - passes); p < int'(pass_count); p++) pixels += pass_pixels[p];
+    if (pixels != longint'(meta[2]) && passes == meta[1])
+      fail($sformatf("case %s: the stream holds %0d output pixels, meta.hex says %0d",
+                     case_name, pixels, meta[2]));
+  endtask
+
+  function automatic int unsigned count_pass_beats(input int unsigned from);
+    int unsigned count = 0;
+    foreach (pass_beats[i]) if (pass_beats[i] >= from) count++;
+    return count;
+  endfunction
+
+  // PHASES
+  task automatic run_case(input string name, input bit reset_first);
+    load_case(name);
+    new_phase();
+    if (reset_first) apply_reset(4, 1'b0);
+    send_stop = stream_length;
+    finish_phase(pass_beats.size());
+  endtask
+
+  task automatic run_workload();
+    longint pixels = 0;
+    longint cycles;
+    run_case("workload", 1'b1);
+    for (int p = 0; p < int'(pass_count); p++) pixels += pass_pixels[p];
+    cycles = last_write_cycle - first_write_cycle + 1;
+    if (first_write_cycle < 0) begin
+      fail("no write beat in the workload");
+      return;
+    end
+    $display("FIGURE pixels_per_kcycle %0d", pixels * 1000 / cycles);
+    $display("FIGURE lanes 4");
+    $display("FIGURE first_write_ns %0.3f", first_write_time);
+    $display("FIGURE last_write_ns %0.3f", last_write_time);
+    $display("workload: %0d pixels written in %0d cycles", pixels, cycles);
+  endtask
+
+  // A tile beat in the middle of the read tiles, so that it is surely read.
+  function automatic logic [19:0] tile_error_word();
+    int unsigned read_tiles = 0;
+    int unsigned chosen = 0;
+    for (int t = 0; t < int'(tile_count); t++) if (tile_reads_expected[t] != 0) read_tiles++;
+    for (int t = 0; t < int'(tile_count); t++) begin
+      if (tile_reads_expected[t] != 0) begin
+        if (chosen == read_tiles / 2) return 20'(meta[4] + 32 * t + 5);
+        chosen++;
+      end
+    end
+    return '0;
+  endfunction
+
+  // Start of the last burst of the last line
+  function automatic logic [35:0] last_line_burst();
+    decoder_t    offline = '{default: '0};
+    logic [35:0] word = '0;
+    for (int i = 0; i < int'(stream_length); i++) begin
+      decode_beat(offline, stream[i]);
+      if (offline.line_done) begin
+        int unsigned room = 256 - int'(offline.line_word[7:0]);
+        word = offline.line_word;
+        if (offline.line_beats > room) word = offline.line_word + 36'(room);
+      end
+    end
+    return word;
+  endfunction
+
+  task automatic run_errors();
+    logic [35:0] word;
+
+    // Tile SLVERR, with the data used as returned
+    load_case("narrow");
+    read_error_word = tile_error_word();
+    read_error_arm = 1'b1;
+    new_phase();
+    apply_reset(4, 1'b0);
+    send_stop = stream_length;
+    finish_phase(pass_beats.size());
+    if (!pass_injected[0]) fail("the tile read error was never returned");
+    read_error_arm = 1'b0;
+
+    // Write SLVERR on the last line, in a pass that opens on the failed one
+    load_case("narrow");
+    word = last_line_burst();
+    write_error_word = word[19:0];
+    write_error_arm = 1'b1;
+    new_phase();
+    send_stop = stream_length;
+    finish_phase(pass_beats.size());
+    if (!pass_injected[0]) fail("the write error response was never returned");
+    write_error_arm = 1'b0;
+  endtask
+
+  // The case has no failing pass of its own. The first tile beat of pass 1 returns SLVERR, so
+  // that pass 0 is good, pass 1 fails and pass 2 must be good again.
+  task automatic run_back_to_back();
+    decoder_t     offline = '{default: '0};
+    logic [127:0] entries;
+    load_case("back_to_back");
+    if (pass_beats.size() != 3) abort_run("case back_to_back does not hold three passes");
+    decode_beat(offline, stream[pass_beats[1]]);
+    entries = memory.peek(int'(offline.payload[54:35]));
+    read_error_word = 20'({offline.payload[34:4], 5'd0} + 36'(32 * entries[23:0]));
+    new_phase();
+    apply_reset(4, 1'b0);
+    send_stop = stream_length;
+    wait_done(1);
+    read_error_arm = 1'b1;
+    finish_phase(3);
+    if (!pass_injected[1] || pass_injected[0] || pass_injected[2])
+      fail("the tile read error did not fall in pass 1");
+    read_error_arm = 1'b0;
+  endtask
+
+  task automatic run_bad_schedule();
+    check_data = 1'b0;
+    tile_check = TILES_OFF;
+    run_case("unsorted", 1'b1);
+
+    // SLVERR on a schedule beat, with no reset after the failed pass
+    load_case("schedule_error");
+    begin
+      decoder_t    offline = '{default: '0};
+      logic [35:0] sched_word;
+      int unsigned sched_len;
+      decode_beat(offline, stream[pass_beats[0]]);
+      sched_word = offline.payload[70:35];
+      sched_len = int'(offline.payload[86:71]);
+      read_error_word = 20'(sched_word + 36'((longint'(sched_len) + 1) / 4));
+      read_error_arm = 1'b1;
+    end
+    new_phase();
+    send_stop = stream_length;
+    finish_phase(pass_beats.size());
+    if (!pass_injected[0]) fail("the schedule read error was never returned");
+    read_error_arm = 1'b0;
+  endtask
+
+  task automatic run_restart();
+    int unsigned first_pass;
+    int unsigned complete_pass;
+    int unsigned cut;
+    int unsigned waited;
+
+    // Cut inside the configuration packet, while the schedule is being read
+    load_case("restart");
+    first_pass = pass_beats[0];
+    complete_pass = meta[8];
+    if (pass_beats.size() < 2 || complete_pass <= first_pass + 2)
+      abort_run("case restart has no interrupted pass ahead of the complete one");
+    tile_check = TILES_FROM_SCHEDULE;
+    new_phase();
+    apply_reset(4, 1'b0);
+    send_stop = first_pass + 1;
+    waited = 0;
+    while ((beats_accepted <= first_pass || read_beats_seen == 0) && waited < 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (read_beats_seen == 0) fail("no schedule beat returned before the reset in the packet");
+    $display("restart: reset in the configuration packet after beat %0d, cycle %0d",
+             beats_accepted, cycle);
+    apply_reset(1, 1'b1);
+    finish_phase(count_pass_beats(beats_accepted));
+
+    // Cut inside the pixel data, while a write burst is under way
+    load_case("restart");
+    new_phase();
+    apply_reset(4, 1'b0);
+    send_stop = complete_pass;
+    cut = first_pass + (complete_pass - first_pass) / 2;
+    waited = 0;
+    while (beats_accepted < cut && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (!(write_queue.size() != 0 && write_beat != 0) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (beats_accepted >= complete_pass)
+      fail("the pixel data of the interrupted pass ran out before the reset");
+    if (write_queue.size() != 0 && write_beat != 0)
+      $display("restart: reset in pixel data after beat %0d, cycle %0d, inside a write burst",
+               beats_accepted, cycle);
+    else
+      $display("restart: reset in pixel data after beat %0d, cycle %0d, between write bursts",
+               beats_accepted, cycle);
+    apply_reset(3, 1'b1);
+    finish_phase(count_pass_beats(present_index));
+  endtask
+
+  // RUN
+  initial begin
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test=NAME");
+      $finish;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name.getc(i));
+    end
+    void'($urandom(seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    for (int i = 0; i < MEM_WORDS; i++) written_epoch[i] = 0;
+    @(negedge clk);
+    $display("test %s, seed %0d, period %0.4f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "narrow": run_case("narrow", 1'b1);
+      "wide": run_case("wide", 1'b1);
+      "backpressure": begin
+        stall_percent = 30;
+        map_stall_percent = 30;
+        read_latency = 8;
+        run_case("narrow", 1'b1);
+      end
+      "reset": run_restart();
+      "errors": run_errors();
+      "collision": run_case("collision", 1'b1);
+      "late_load": begin
+        read_latency = 150;
+        run_case("late_load", 1'b1);
+      end
+      "bad_schedule": run_bad_schedule();
+      "back_to_back": run_back_to_back();
+      "split4k": run_case("split4k", 1'b1);
+      "mirror": begin
+        run_case("identity", 1'b1);
+        run_case("mirror", 1'b0);
+      end
+      default: abort_run({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  // CLOCK
+  initial begin
+    int unsigned period_ps;
+    real high_ns;
+    real low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 0.1 || period_ns > 1000.0) begin
+      $display("BENCH FAIL: no usable +period_ns=VALUE");
+      finished = 1'b1;
+      $finish;
+    end else begin
+      period_ps = int'($rtoi(period_ns * 1000.0 + 0.5));
+      high_ns = real'(period_ps / 2) / 1000.0;
+      low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+      forever begin
+        #(low_ns) clk = 1'b1;
+        #(high_ns) clk = 1'b0;
+      end
+    end
+  end
+
+endmodule
