@@ -1,0 +1,76 @@
+MODEL_DIR     := build/model
+MODEL_SOURCES := model/slot_messages.m model/slot_pipeline.m
+MODEL_LIMIT   := 300
+
+# runs are named model.lanesN.mutM
+MODEL_RUNS := slot_messages.lanes4.mut0 slot_messages.lanes3.mut0 \
+              slot_pipeline.lanes4.mut0 slot_pipeline.lanes3.mut0
+
+# Every mutant must end with its own error, except the pending clear moved
+# into the write cycle, which the pipeline model shows to be still safe.
+MODEL_MUTANTS := slot_pipeline.lanes4.mut1 slot_pipeline.lanes4.mut2 \
+                 slot_pipeline.lanes4.mut3 slot_pipeline.lanes3.mut4 \
+                 slot_pipeline.lanes4.mut5 slot_pipeline.lanes4.mut6 \
+                 slot_messages.lanes4.mut1 slot_messages.lanes4.mut2 \
+                 slot_messages.lanes4.mut3
+
+model_expect.slot_pipeline.lanes4.mut1 := No error found
+model_expect.slot_pipeline.lanes4.mut2 := read and write of one word in one cycle
+model_expect.slot_pipeline.lanes4.mut3 := read returns a stale or half-loaded tile
+model_expect.slot_pipeline.lanes3.mut4 := read returns a stale or half-loaded tile
+model_expect.slot_pipeline.lanes4.mut5 := deadlock
+model_expect.slot_pipeline.lanes4.mut6 := slot written by a load that does not own it
+model_expect.slot_messages.lanes4.mut1 := pending clear before the last quad write
+model_expect.slot_messages.lanes4.mut2 := read of a slot that holds no tile
+model_expect.slot_messages.lanes4.mut3 := read of a slot that is pending for its line
+
+model_name  = $(word 1,$(subst ., ,$*))
+model_lanes = $(patsubst lanes%,%,$(word 2,$(subst ., ,$*)))
+model_mut   = $(patsubst mut%,%,$(word 3,$(subst ., ,$*)))
+
+.PHONY: model model-mutants
+
+# Runs take the machine's whole share of threads, so they run one at a time
+# even under make -j.
+.NOTPARALLEL: model model-mutants
+.PRECIOUS: $(MODEL_DIR)/%.verifier
+
+model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.log)
+
+model-mutants: $(MODEL_MUTANTS:%=$(MODEL_DIR)/%.mutant)
+
+# VERIFIERS
+# Lane count and mutation are constants of the model, so each run gets its
+# own copy of the source with the two lines rewritten.
+$(MODEL_DIR)/%.verifier: $(MODEL_SOURCES) mk/model.mk
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^  LANES    : 4;/  LANES    : $(model_lanes);/' \
+	    -e 's/^  MUTATION : 0;/  MUTATION : $(model_mut);/' \
+	    model/$(model_name).m > $(MODEL_DIR)/$*.m
+	grep -q '^  LANES    : $(model_lanes);' $(MODEL_DIR)/$*.m
+	grep -q '^  MUTATION : $(model_mut);' $(MODEL_DIR)/$*.m
+	rumur --quiet --threads $(if $(filter mut0,$(word 3,$(subst ., ,$*))),4,1) \
+	    --output $(MODEL_DIR)/$*.c $(MODEL_DIR)/$*.m
+	cc -O2 -mcx16 -o $@ $(MODEL_DIR)/$*.c -lpthread
+
+# CHECKS
+$(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
+	rm -f $@
+	timeout $(MODEL_LIMIT) $< > $(MODEL_DIR)/$*.out 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: over $(MODEL_LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then tail -40 $(MODEL_DIR)/$*.out; echo "$*: exit status $$status"; exit 1; fi
+	grep -q 'No error found' $(MODEL_DIR)/$*.out
+	grep 'rules fired in' $(MODEL_DIR)/$*.out | sed 's/^[[:space:]]*/$*: /'
+	mv $(MODEL_DIR)/$*.out $@
+
+$(MODEL_DIR)/%.mutant: $(MODEL_DIR)/%.verifier
+	rm -f $@
+	test -n '$(model_expect.$*)'
+	timeout $(MODEL_LIMIT) $< > $(MODEL_DIR)/$*.out 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: over $(MODEL_LIMIT) s"; exit 1; fi; \
+	if [ '$(model_expect.$*)' = 'No error found' ]; then test $$status -eq 0; else test $$status -eq 1; fi
+	grep -q -F '$(model_expect.$*)' $(MODEL_DIR)/$*.out
+	grep 'rules fired in' $(MODEL_DIR)/$*.out | sed 's/^[[:space:]]*/$*: $(model_expect.$*): /'
+	mv $(MODEL_DIR)/$*.out $@
