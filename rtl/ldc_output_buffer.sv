@@ -1,7 +1,8 @@
 // Output line buffer, line descriptor queue and AXI4 write master.
 module ldc_output_buffer (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst_n,       // registered copy of the reset port
+  input  logic         port_rst_n,  // reset port, for the AXI4 handshake outputs only
   input  logic         scan_en,
   input  logic         px_valid,
   input  logic [63:0]  px_data,
@@ -156,13 +157,23 @@ module ldc_output_buffer (
     m_axi_awlen <= next_awlen;
   end
 
+  // The valid flops take the reset port, so they are low from its first low edge, one cycle
+  // before the registered copy reaches the rest of the buffer. The registered copy keeps them
+  // low as well, so that a one-cycle reset pulse cannot raise them from the state that is
+  // still being reset.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      m_axi_awvalid <= 1'b0;
+    end else begin
+      m_axi_awvalid <= address_load || (m_axi_awvalid && !m_axi_awready);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_awvalid <= 1'b0;
       address_lines <= '0;
       address_second <= 1'b0;
     end else begin
-      m_axi_awvalid <= address_load || (m_axi_awvalid && !m_axi_awready);
       if (address_load) begin
         address_lines <= address_lines + 3'(next_line_end);
         address_second <= !next_line_end;
@@ -260,7 +271,7 @@ module ldc_output_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       m_axi_wvalid <= 1'b0;
     end else begin
       m_axi_wvalid <= data_load || (m_axi_wvalid && !m_axi_wready);
@@ -277,16 +288,17 @@ module ldc_output_buffer (
   assign response_accept = m_axi_bvalid && m_axi_bready;
 
   always_ff @(posedge clk) begin
+    m_axi_bready <= port_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_bready <= 1'b0;
       response_line_end <= '0;
       response_write <= '0;
       response_read <= '0;
       response_count <= '0;
       line_finished <= 1'b0;
-      write_error <= 1'b0;
     end else begin
-      m_axi_bready <= 1'b1;
       if (address_load) begin
         response_line_end[response_write] <= next_line_end;
       end
@@ -294,9 +306,12 @@ module ldc_output_buffer (
       response_read <= response_read + 3'(response_accept);
       response_count <= response_count + 4'(address_load) - 4'(response_accept);
       line_finished <= response_accept && response_line_end[response_read];
-      write_error <= response_accept && m_axi_bresp != 2'b00;
     end
   end
+
+  // The fetcher registers this pulse into map_error, so it is left combinational. It is two
+  // gates from the response ports.
+  assign write_error = m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00;
 
   // CHECKS
   always_ff @(posedge clk) begin

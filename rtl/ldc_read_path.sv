@@ -195,7 +195,6 @@ module ldc_read_path #(
   end
 
   logic [LANES-1:0][5:0]             c_weight_a;
-  logic [LANES-1:0][6:0]             c_weight_left;   // 64 - a, ready for the first product
   logic [LANES-1:0][5:0]             c_weight_b;
   logic                              c_half;
   logic [5:0]                        c_word;
@@ -203,9 +202,6 @@ module ldc_read_path #(
 
   always_ff @(posedge stage_clock[STAGE_C]) begin
     c_weight_a <= x_weight_a;
-    for (int lane = 0; lane < LANES; lane++) begin
-      c_weight_left[lane] <= 7'd64 - 7'(x_weight_a[lane]);
-    end
     c_weight_b <= x_weight_b;
     c_half <= x_half;
     c_word <= x_word;
@@ -320,7 +316,6 @@ module ldc_read_path #(
       .stage_enable ({v_valid, h_valid, c_valid}),
       .corner       (c_corner[lane]),
       .right_weight (c_weight_a[lane]),
-      .left_weight  (c_weight_left[lane]),
       .lower_weight (c_weight_b[lane]),
       .pixel        (lane_pixel)
     );
