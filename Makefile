@@ -23,6 +23,7 @@ ci: test-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
 	$(MAKE) flow-ci
 	$(PYTHON) scripts/check_floorplan.py build/pampero_ldc/3_place.odb
+	$(PYTHON) scripts/check_targets.py build/pampero_ldc/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/pampero_ldc/3_place.odb
 
 clean:
