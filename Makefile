@@ -19,7 +19,7 @@ test-model:
 	$(PYTHON) model/gen_cases.py --check
 
 # CONTINUOUS INTEGRATION
-ci: test-model
+ci: test-model xcheck
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
 	$(MAKE) flow-ci
 	$(PYTHON) scripts/check_floorplan.py build/pampero_ldc/3_place.odb

@@ -258,16 +258,24 @@ module ldc_output_buffer (
   // WRITE DATA
   logic wdata_clock;
 
+  // The gate also opens in reset, so that wlast is known from the first cycle after reset.
   ldc_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      (data_load),
+    .enable      (data_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (wdata_clock)
   );
 
   always_ff @(posedge wdata_clock) begin
     m_axi_wdata <= {odd_data, even_data};
-    m_axi_wlast <= read_last;
+  end
+
+  always_ff @(posedge wdata_clock) begin
+    if (!rst_n) begin
+      m_axi_wlast <= 1'b0;
+    end else begin
+      m_axi_wlast <= read_last;
+    end
   end
 
   always_ff @(posedge clk) begin

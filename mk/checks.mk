@@ -1,0 +1,19 @@
+# OWN CHECKS
+XCHECK_OUT := build/xcheck
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: xcheck
+
+# Icarus cannot read the RTL as written, so Yosys elaborates it to plain Verilog first; the
+# registers keep their X start, which is what the check needs.
+xcheck:
+	mkdir -p $(XCHECK_OUT)
+	yosys -q -l $(XCHECK_OUT)/elaborate.log -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
+	  read_liberty -lib $(LIB_DIR)/fakeregfile_128x64.lib; read_liberty -lib $(LIB_DIR)/fakeregfile_64x64.lib; \
+	  read_slang --ignore-assertions $(RTL_FILES); hierarchy -top pampero_ldc; proc; flatten; bwmuxmap; opt_clean; \
+	  write_verilog -noattr $(XCHECK_OUT)/pampero_ldc_flat.v"
+	iverilog -g2012 -o $(XCHECK_OUT)/sim -s ldc_startup_x_tb tb/ldc_startup_x_tb.v $(XCHECK_OUT)/pampero_ldc_flat.v \
+	  rtl/models/*.sv $(CELL_MODEL) 2> $(XCHECK_OUT)/compile.log || { cat $(XCHECK_OUT)/compile.log; exit 1; }
+	vvp -n $(XCHECK_OUT)/sim | tee $(XCHECK_OUT)/sim.log
+	grep -q "^X CHECK PASS" $(XCHECK_OUT)/sim.log
