@@ -132,17 +132,21 @@ figure("clk from the north centre", f"{offset:.2f} um", offset <= 1.0, "within 1
 width = len([b for b in block.getBTerms() if b.getName().startswith("pt_in[")])
 unequal = []
 wrong_half = []
-middle = (die.yMin() + die.yMax()) / 2
+# The low half of the bus crosses the south bank row and the high half the north row.
+south_span = (banks[8].getBBox().yMin(), banks[8].getBBox().yMax())
+north_span = (banks[0].getBBox().yMin(), banks[0].getBBox().yMax())
 for bit in range(width):
     inside = pin_box(f"pt_in[{bit}]")
     outside = pin_box(f"pt_out[{bit}]")
     if inside is None or outside is None or inside.yMin() != outside.yMin() or inside.yMax() != outside.yMax():
         unequal.append(bit)
-    elif (inside.yMax() <= middle) != (bit < width // 2):
+        continue
+    low, high = south_span if bit < width // 2 else north_span
+    if not (low <= inside.yMin() and inside.yMax() <= high):
         wrong_half.append(bit)
 figure("pass-through bits", width, width == 384, "384")
 figure("pt_out[i] not at the height of pt_in[i]", len(unequal), not unequal, "none")
-figure("pass-through bits in the wrong half", len(wrong_half), not wrong_half, "0 to 191 south, 192 to 383 north")
+figure("pass-through bits off their bank row", len(wrong_half), not wrong_half, "0 to 191 over the south row, 192 to 383 over the north")
 
 
 # LAYERS
