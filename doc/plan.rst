@@ -184,7 +184,11 @@ Floorplan
 ---------
 
 The outline is a rectangle with height over width about 1.2, sized from the
-first synthesis as (cell area + macro area) / 0.48. From north to south:
+synthesized cell area and the macro area at 48% utilization. At commit
+14ff913 (run place-b) that gave a die of 151.85 x 181.44 um (27,552 um2,
+height over width 1.195), larger than the plan's estimate of 132 x 158 um
+because synthesis gave more cells than estimated (see Cells). From north to
+south:
 
 - North band: map fetcher, configuration, schedule buffer and tile loader,
   next to the north pins.
@@ -300,39 +304,63 @@ Pin counts
 Cells
 ~~~~~
 
-The estimate for four lanes before trial synthesis:
+The estimate for four lanes before trial synthesis, against the synthesized
+netlist of commit 14ff913 counted by module before flattening (run
+place-b). Pipeline registers are counted in the units that hold them.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
+     - estimate
+     - synthesis
    * - crossbar and pixel select
      - 10,000
+     - 14,009
    * - bank address stage
      - 2,500
+     - 2,959
    * - interpolators
      - 10,000
+     - 8,092
    * - fetcher, configuration and slot table
      - 5,000
-   * - loader and AXI4 read
+     - 17,840
+   * - loader, schedule buffer and AXI4 read
      - 3,500
+     - 11,780
    * - output buffer, drain and AXI4 write
      - 2,500
+     - 1,315
    * - pass-through registers
      - 800
-   * - pipeline registers (L0 to C)
+     - 1,536
+   * - read path pipeline registers (L0 to C) and cache write stage
      - 3,000
+     - 1,704
    * - port buffers
      - 1,500
+     - after placement
    * - clock tree
      - 300
+     - after the tree
    * - SRAM-input and scan-shift hold buffers
      - 3,000 to 6,000
+     - after the tree
    * - timing repair
      - 5,000
+     - after placement
    * - total
      - 47,000 to 50,000
+     - 59,255 (55,541 flat); 56,217 placed
+
+The slot table and schedule buffer take most of the excess. The slot table
+keeps its blocked vectors and neighbour lookups precomputed from next-state
+values, so that the issue rule fits one cycle, and the schedule buffer holds
+32 entries of 60 bits in flops. A three-lane build, which the statement of
+work allows, would save roughly a quarter of the crossbar, interpolator and
+bank address cells (about 6,000) and has not been written: the RTL accepts
+``LANES`` = 4 only.
 
 Power
 ~~~~~
