@@ -5,7 +5,9 @@ The testbench ``pampero_ldc_tb`` drives one ``pampero_ldc`` instance, named
 ``dut``, with ``LANES`` left at 4. It sees only the ports. Everything it
 expects comes from the Pampero-LDC interface specification and from the
 test cases in ``tests/cases``, which the model's case generator writes. We
-wrote it from the specification alone, without reading the RTL.
+wrote it from the specification alone. For the checks added after the
+mutation run we read the RTL lines of the surviving mutants to see what
+went unobserved, and wrote each check from the specification's rule.
 
 Structure
 ---------
@@ -33,10 +35,14 @@ stall percentage that applies to ``arready``, ``rvalid``, ``awready``,
 ``wready`` and ``bvalid`` every cycle, and two error injectors. The read
 injector returns SLVERR once, on the first beat read from a chosen word.
 The write injector returns SLVERR once, for the burst that starts at a
-chosen word. Data is always returned and written as usual.
+chosen word. Data is always returned and written as usual. The testbench can
+also rewrite memory words before a case starts, which is how a schedule is
+edited.
 
 The map source sends the case's ``stream.hex`` in order, with an optional
 stall percentage on ``map_valid``, and holds a beat until ``map_ready``.
+Some runs insert beats into the stream after it is loaded, so the case files
+stay as the generator wrote them.
 The testbench decodes every beat that the engine accepts, following the
 map stream rules of the specification, and so knows each pass, its schedule
 and tile area, and the list of line bursts it must write.
@@ -129,6 +135,12 @@ Each check follows a section of the interface specification.
   cycles, or when a case takes more than 20,000 cycles plus 8 cycles a
   stream beat.
 
+The ``bad_schedule`` run adds one check of its own. Once ``map_error`` has
+risen in a pass, no schedule read may be presented on the AR channel for the
+rest of that pass (the loader stops reading the schedule). A request that
+first appears two or more cycles after the rise fails, which leaves room for
+a request made in the cycle of the failing beat. (Errors)
+
 Runs
 ----
 
@@ -147,8 +159,9 @@ the write response comes 4 cycles after the last W beat.
        times of the first and last write beat, and gives the activity for
        power
    * - ``narrow``
-     - narrow
-     - stripes of 64 and their seams
+     - narrow, twice
+     - stripes of 64 and their seams, then the same pass without reset
+       with six malformed beats inserted (see below)
    * - ``wide``
      - wide
      - stripes of 256
@@ -163,7 +176,7 @@ the write response comes 4 cycles after the last W beat.
        while a write burst is under way. Each time a beat is presented in
        the first cycle after reset, the rest of the stream follows, and the
        complete pass is checked with its tile reads against its own
-       schedule
+       schedule. Then ten more cuts and an idle cut (see below)
    * - ``errors``
      - narrow, twice
      - SLVERR on one tile beat, then SLVERR on the write response of the
@@ -173,12 +186,16 @@ the write response comes 4 cycles after the last W beat.
      - collision
      - a bank claimed at two words, ``map_error`` expected, loser masked
    * - ``late_load``
-     - late_load
-     - read latency 150, so issue must stall for the late load
+     - late_load, then narrow
+     - read latency 150, so issue must stall for the late load, then narrow
+       at latency 20 with the load of the first beat's slot moved to the
+       end of the loads with ``after_lines`` 0
    * - ``bad_schedule``
-     - unsorted, then schedule_error
+     - unsorted, schedule_error, narrow
      - a schedule that fails the loader's check, then SLVERR on a schedule
-       beat in a pass that follows without reset
+       beat in a pass that follows without reset, then SLVERR on the first
+       beat of a schedule of two bursts. The schedule stop is checked in
+       all three
    * - ``back_to_back``
      - back_to_back
      - three passes sent without a gap, with SLVERR on the first tile beat
@@ -195,6 +212,52 @@ the write response comes 4 cycles after the last W beat.
 The pixels-per-kilocycle figure is the number of output pixels times 1000,
 divided by the cycles from the first write beat to the last, both
 included.
+
+Malformed beats
+~~~~~~~~~~~~~~~
+
+The second pass of ``narrow`` carries one beat of each malformed kind that
+the specification lists. They are placed between lines of the first stripe
+so that each one lands inside the open pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after line
+     - beat
+   * - 2
+     - four kind 3 entries
+   * - 3
+     - one configuration entry and three pixel entries
+   * - 4
+     - a configuration beat with opcode 15
+   * - 5
+     - a copy of the pass's own PASS beat
+   * - 6
+     - a copy of the first STRIPE beat, with 26 lines of the stripe left
+   * - 32, the end of the first stripe
+     - a fill beat, with no stripe line left
+
+Every beat must be dropped, so the lines, their bursts and the data must be
+exactly those of the clean pass, and ``map_error`` must be high at
+``map_done``.
+
+Reset cuts
+~~~~~~~~~~
+
+After the two cuts in the table, the ``reset`` run cuts the first pass of
+``restart`` ten more times with a single reset cycle, each in its own phase.
+The cut is placed while beats are taken every cycle (at least 8 in a row), 1
+to 10 beats after the last beat of a line was taken, so that a line end
+meets the reset in each stage of the read pipeline. Nothing of the cut pass
+may reach the output buffer or the memory after reset: every write burst
+must belong to the new pass, and its data must be right.
+
+The last cut stops the source after five lines, waits until those lines
+have been written and answered, and resets for two cycles in the idle gap.
+A line count kept through the reset would then stall or disturb the next
+pass, which a cut after a multiple of eight lines (as in the earlier cuts)
+can hide.
 
 What is not checked
 -------------------
@@ -216,6 +279,12 @@ What is not checked
   value at ``map_done`` is checked for them.
 - ``scan_out``, which is low only until scan insertion, so the same bench
   can run on the netlists. ``scan_en`` and ``scan_in`` are held at 0.
-- Malformed beats and reserved opcodes: the decoder handles them, but no
-  case contains any.
+- The cycle in which an accepted schedule entry starts to block its slot.
+  The issue rule only needs the slot blocked before a beat that reads the
+  new tile can issue, and in the RTL the loader's own check holds back every
+  beat of a line that the entry is due for in the cycle after the
+  acceptance. No run shows a difference if the slot is blocked one cycle
+  later. The early block for the next line at a line end saves a stall
+  cycle and changes no data, so it is seen only in the cycle counts, which
+  are not checked.
 - The AXI4 fields that are not ports, since the integration ties them.

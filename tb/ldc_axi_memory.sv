@@ -88,6 +88,10 @@ module ldc_axi_memory #(
     return mem[index];
   endfunction
 
+  function automatic void poke(input int unsigned index, input logic [127:0] value);
+    mem[index] = value;
+  endfunction
+
   function automatic bit stall();
     return stall_percent != 0 && $urandom_range(99) < stall_percent;
   endfunction

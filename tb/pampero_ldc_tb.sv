@@ -401,6 +401,11 @@ module pampero_ldc_tb;
   logic        map_error_q = 1'b0;
   bit          error_due = 1'b0;       // an error response was taken at the last edge
   bit          error_may_fall = 1'b0;
+  bit          check_schedule_stop = 1'b0;
+  bit          schedule_stopped = 1'b0;  // map_error rose in the active pass
+  int unsigned stopped_cycles = 0;      // since that rise
+  logic        ar_waiting = 1'b0;       // an AR request is presented and not yet taken
+  bit          ar_after_stop = 1'b0;    // the presented request came after the schedule failed
 
   function automatic bit expected_error(input int unsigned pass);
     return meta[3][pass_number[pass] % 32] || pass_malformed[pass] || pass_injected[pass];
@@ -448,6 +453,8 @@ module pampero_ldc_tb;
     first_write_cycle = -1;
     last_write_cycle = -1;
     error_due = 1'b0;
+    schedule_stopped = 1'b0;
+    ar_waiting = 1'b0;
   endfunction
 
   function automatic void start_phase();
@@ -489,7 +496,8 @@ module pampero_ldc_tb;
     end
   endfunction
 
-  function automatic void take_read_address(input logic [39:0] addr, input logic [7:0] len);
+  function automatic void take_read_address(input logic [39:0] addr, input logic [7:0] len,
+                                            input bit after_stop);
     logic [35:0] word = addr[39:4];
     logic [35:0] sched_end;
     int unsigned pass = active_pass;
@@ -502,6 +510,8 @@ module pampero_ldc_tb;
     if (word >= pass_sched_word[pass] && word < sched_end) begin
       if (len > 8'd15)
         fail($sformatf("schedule burst at %h has arlen %0d, above 15", addr, len));
+      if (check_schedule_stop && after_stop)
+        fail($sformatf("schedule burst at %h requested after the schedule failed", addr));
     end else if (word >= pass_src_word[pass]
                  && word < pass_src_word[pass] + 36'(32 * longint'(tile_count))) begin
       logic [35:0] offset = word - pass_src_word[pass];
@@ -598,6 +608,7 @@ module pampero_ldc_tb;
     active_pass++;
     done_count++;
     error_may_fall = 1'b1;
+    schedule_stopped = 1'b0;
   endfunction
 
   // MONITOR
@@ -638,10 +649,14 @@ module pampero_ldc_tb;
         take_map_beat(present_index);
         last_progress = cycle;
       end
+      // A request placed in the cycle of the failing beat can appear one cycle after the
+      // rise of map_error, so only later requests count.
+      if (m_axi_arvalid && !ar_waiting) ar_after_stop = schedule_stopped && stopped_cycles >= 2;
       if (m_axi_arvalid && m_axi_arready) begin
-        take_read_address(m_axi_araddr, m_axi_arlen);
+        take_read_address(m_axi_araddr, m_axi_arlen, ar_after_stop);
         last_progress = cycle;
       end
+      ar_waiting = m_axi_arvalid && !m_axi_arready;
       if (m_axi_rvalid && m_axi_rready) begin
         read_beats_seen++;
         if (m_axi_rlast && reads_outstanding != 0) reads_outstanding--;
@@ -665,6 +680,11 @@ module pampero_ldc_tb;
       // map_error moves only inside a pass, and falls only once the next PASS beat is in
       if (map_error && !map_error_q && active_pass >= passes_before)
         fail("map_error rose with no pass open");
+      if (schedule_stopped) stopped_cycles++;
+      if (map_error && !map_error_q && active_pass < pass_count) begin
+        schedule_stopped = 1'b1;
+        stopped_cycles = 0;
+      end
       if (!map_error && map_error_q) begin
         if (!error_may_fall || active_pass >= passes_before)
           fail("map_error fell before the next PASS beat was taken");
@@ -769,6 +789,126 @@ module pampero_ldc_tb;
       abort_run($sformatf("case %s: meta.hex gives pass 1 at beat %0d, the stream at %0d", name,
                           meta[8], pass_beats[1]));
   endtask
+
+  // STREAM EDITS
+  function automatic void insert_beat(input int unsigned index, input logic [127:0] beat);
+    if (stream_length >= STREAM_BEATS) begin
+      fail("no room in the stream for an inserted beat");
+      return;
+    end
+    for (int i = int'(stream_length); i > int'(index); i--) stream[i] = stream[i - 1];
+    stream[index] = beat;
+    stream_length++;
+  endfunction
+
+  function automatic void find_passes();
+    decoder_t offline = '{default: '0};
+    pass_beats.delete();
+    for (int i = 0; i < int'(stream_length); i++) begin
+      decode_beat(offline, stream[i]);
+      if (offline.opened) pass_beats.push_back(i);
+    end
+  endfunction
+
+  // Stream index just after the given number of complete lines of the first pass
+  function automatic int unsigned beat_after_line(input int unsigned lines);
+    decoder_t    offline = '{default: '0};
+    int unsigned done = 0;
+    for (int i = 0; i < int'(stream_length); i++) begin
+      decode_beat(offline, stream[i]);
+      if (offline.line_done) done++;
+      if (done == lines) return i + 1;
+    end
+    return stream_length;
+  endfunction
+
+  // One beat of each malformed kind, placed between lines of the first pass. The last one
+  // follows the final line of the first stripe, so it finds no stripe line left.
+  function automatic void insert_malformed();
+    decoder_t     offline = '{default: '0};
+    int unsigned  line_end [$];
+    int unsigned  stripe_end = 0;
+    int unsigned  stripe_index = 0;
+    int unsigned  pass_index = 0;
+    int unsigned  place [6];
+    logic [127:0] beat [6];
+
+    for (int i = 0; i < int'(stream_length) && stripe_end == 0; i++) begin
+      decode_beat(offline, stream[i]);
+      if (offline.opened) pass_index = i;
+      if ({stream[i][127:126], stream[i][95:94], stream[i][63:62], stream[i][31:30]} == 8'haa
+          && offline.payload[3:0] == 4'd3 && line_end.size() == 0)
+        stripe_index = i;
+      if (offline.line_done) begin
+        line_end.push_back(i + 1);
+        if (offline.stripe_line == offline.stripe_lines && !offline.closed) stripe_end = i + 1;
+      end
+    end
+    if (stripe_end == 0 || line_end.size() < 7) begin
+      fail({"case ", case_name, " has no second stripe to place malformed beats in"});
+      return;
+    end
+
+    place[0] = line_end[1];
+    beat[0] = {4{32'hc000_0000}};                                      // kind 3
+    place[1] = line_end[2];
+    beat[1] = {32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h8000_0003};  // mixed kinds
+    place[2] = line_end[3];
+    beat[2] = {32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 32'h8000_000f};  // opcode 15
+    place[3] = line_end[4];
+    beat[3] = stream[pass_index];                                      // PASS in the pass
+    place[4] = line_end[5];
+    beat[4] = stream[stripe_index];                                    // STRIPE too early
+    place[5] = stripe_end;
+    beat[5] = {4{32'h4000_0000}};                                      // fill, no line left
+
+    for (int k = 5; k >= 0; k--) insert_beat(place[k], beat[k]);
+    find_passes();
+  endfunction
+
+  // The load of the slot that the first pixel beat reads moves to the end of the loads with
+  // after_lines 0, so that the beat can issue only once that entry is accepted. Loads with
+  // equal after_lines may come in any order, so expect.hex still holds.
+  function automatic void hold_back_first_load();
+    decoder_t     offline = '{default: '0};
+    logic [35:0]  sched_word;
+    int unsigned  sched_len;
+    int unsigned  group = 0;
+    int           chosen = -1;
+    logic [4:0]   slot;
+    logic [63:0]  entry [$];
+    logic [63:0]  moved;
+    logic [127:0] word;
+
+    decode_beat(offline, stream[pass_beats[0]]);
+    sched_word = offline.payload[70:35];
+    sched_len = int'(offline.payload[86:71]);
+    for (int i = pass_beats[0]; i < int'(stream_length); i++) begin
+      if (stream[i][31:30] == 2'd0) begin
+        slot = stream[i][29:25];
+        break;
+      end
+    end
+    for (int e = 0; e < int'(sched_len); e++) begin
+      word = memory.peek(int'(sched_word[19:0]) + e / 2);
+      entry.push_back(word[64 * (e % 2) +: 64]);
+    end
+    while (group < sched_len && entry[group][59:44] == 16'd0) group++;
+    for (int e = 0; e < int'(group); e++) if (entry[e][28:24] == slot) chosen = e;
+    if (chosen < 0) begin
+      fail($sformatf("case %s loads slot %0d of the first beat after line 0", case_name, slot));
+      return;
+    end
+    moved = entry[chosen];
+    entry.delete(chosen);
+    entry.insert(group - 1, moved);
+    for (int e = 0; e + 1 < int'(sched_len); e += 2)
+      memory.poke(int'(sched_word[19:0]) + e / 2, {entry[e + 1], entry[e]});
+    if (sched_len % 2 == 1) begin
+      word = memory.peek(int'(sched_word[19:0]) + sched_len / 2);
+      memory.poke(int'(sched_word[19:0]) + sched_len / 2, {word[127:64], entry[sched_len - 1]});
+    end
+  endfunction
 
   // PHASE CONTROL
   longint phase_deadline = 0;
@@ -936,6 +1076,18 @@ module pampero_ldc_tb;
     $display("workload: %0d pixels written in %0d cycles", pixels, cycles);
   endtask
 
+  task automatic run_narrow();
+    run_case("narrow", 1'b1);
+
+    // Malformed beats inside the pass, which follows the clean one without reset
+    load_case("narrow");
+    insert_malformed();
+    new_phase();
+    send_stop = stream_length;
+    finish_phase(pass_beats.size());
+    if (!pass_malformed[0]) fail("no malformed beat was taken inside the pass");
+  endtask
+
   // A tile beat in the middle of the read tiles, so that it is surely read.
   function automatic logic [19:0] tile_error_word();
     int unsigned read_tiles = 0;
@@ -1015,6 +1167,7 @@ module pampero_ldc_tb;
   task automatic run_bad_schedule();
     check_data = 1'b0;
     tile_check = TILES_OFF;
+    check_schedule_stop = 1'b1;
     run_case("unsorted", 1'b1);
 
     // SLVERR on a schedule beat, with no reset after the failed pass
@@ -1034,6 +1187,22 @@ module pampero_ldc_tb;
     finish_phase(pass_beats.size());
     if (!pass_injected[0]) fail("the schedule read error was never returned");
     read_error_arm = 1'b0;
+
+    // SLVERR on the first beat of a schedule that takes two bursts
+    load_case("narrow");
+    begin
+      decoder_t offline = '{default: '0};
+      decode_beat(offline, stream[pass_beats[0]]);
+      if (offline.payload[86:71] <= 16'd32)
+        abort_run("case narrow has a schedule of one burst");
+      read_error_word = offline.payload[54:35];
+    end
+    new_phase();
+    read_error_arm = 1'b1;
+    send_stop = stream_length;
+    finish_phase(pass_beats.size());
+    if (!pass_injected[0]) fail("the schedule read error was never returned");
+    read_error_arm = 1'b0;
   endtask
 
   task automatic run_restart();
@@ -1041,6 +1210,8 @@ module pampero_ldc_tb;
     int unsigned complete_pass;
     int unsigned cut;
     int unsigned waited;
+    int unsigned streak;   // cycles in a row with a map beat taken
+    int unsigned taken;
 
     // Cut inside the configuration packet, while the schedule is being read
     load_case("restart");
@@ -1089,6 +1260,51 @@ module pampero_ldc_tb;
                beats_accepted, cycle);
     apply_reset(3, 1'b1);
     finish_phase(count_pass_beats(present_index));
+
+    // Single reset cycles while beats stream into the read pipeline. The cut moves one beat
+    // further past a line end each time, so that the line's last beat meets the reset in
+    // every pipeline stage.
+    for (int offset = 1; offset <= 10; offset++) begin
+      load_case("restart");
+      new_phase();
+      apply_reset(4, 1'b0);
+      send_stop = complete_pass;
+      waited = 0;
+      streak = 0;
+      while (!(decoder.lines_done >= 4 && decoder.line_beat == offset && streak >= 8)
+             && waited < 20000) begin
+        taken = beats_accepted;
+        @(negedge clk);
+        streak = beats_accepted != taken ? streak + 1 : 0;
+        waited++;
+      end
+      if (streak < 8)
+        fail($sformatf("no run of 8 beats before the cut %0d beats after a line end", offset));
+      $display("restart: 1-cycle reset %0d beats after a line end, beat %0d, cycle %0d", offset,
+               beats_accepted, cycle);
+      apply_reset(1, 1'b1);
+      finish_phase(count_pass_beats(present_index));
+    end
+
+    // Cut in an idle gap after five lines, so that the line counts since reset are not a
+    // multiple of eight and a count that kept its value would show
+    load_case("restart");
+    new_phase();
+    apply_reset(4, 1'b0);
+    send_stop = beat_after_line(5);
+    waited = 0;
+    while (!(beats_accepted == send_stop && burst_next == burst_count && write_queue.size() == 0
+             && responses_outstanding == 0) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (burst_next != burst_count || decoder.lines_done != 5)
+      fail($sformatf("%0d lines taken and %0d of %0d bursts written before the idle cut",
+                     decoder.lines_done, burst_next, burst_count));
+    repeat (20) @(negedge clk);
+    $display("restart: reset in an idle gap after 5 lines, cycle %0d", cycle);
+    apply_reset(2, 1'b1);
+    finish_phase(count_pass_beats(present_index));
   endtask
 
   // RUN
@@ -1112,7 +1328,7 @@ module pampero_ldc_tb;
 
     case (test_name)
       "workload": run_workload();
-      "narrow": run_case("narrow", 1'b1);
+      "narrow": run_narrow();
       "wide": run_case("wide", 1'b1);
       "backpressure": begin
         stall_percent = 30;
@@ -1126,6 +1342,15 @@ module pampero_ldc_tb;
       "late_load": begin
         read_latency = 150;
         run_case("late_load", 1'b1);
+
+        // Loads of one after_lines in another order
+        read_latency = 20;
+        load_case("narrow");
+        hold_back_first_load();
+        new_phase();
+        apply_reset(4, 1'b0);
+        send_stop = stream_length;
+        finish_phase(pass_beats.size());
       end
       "bad_schedule": run_bad_schedule();
       "back_to_back": run_back_to_back();
