@@ -20,7 +20,7 @@ test-model:
 
 # CONTINUOUS INTEGRATION
 ci: test-model xcheck
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	$(MAKE) flow-ci
 	$(PYTHON) scripts/check_floorplan.py build/pampero_ldc/3_place.odb
 	$(PYTHON) scripts/check_targets.py build/pampero_ldc/3_place.odb
