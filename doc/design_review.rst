@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviews that had only the
 statement of work and the plan, each working concrete cases through it. A
-second reading of the plan and the requirements added cases R2-1 to R2-5.
+second reading of the plan and the requirements added cases R2-1 to R2-5,
+and the Murphi models of the slot protocol added MC-1 to MC-3.
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument. A row whose
 cover has not run yet says so.
@@ -179,3 +180,29 @@ cover has not run yet says so.
        Outside a pass the fetcher accepts and drops every beat but PASS.
      - run ``reset`` (cut inside a configuration packet and inside pixel
        data)
+   * - MC-1
+     - An unsorted schedule whose failing entry waits at the head for its
+       slot, which is pending with a load that the failing entry's own
+       after_lines holds back: the pass deadlocks before the check runs.
+     - serious
+     - The loader checks each entry at the head of the schedule buffer
+       before it waits for its slot (interface specification, "Load
+       schedule").
+     - Murphi pipeline model (mutation "check after the slot wait" gives the
+       deadlock); run ``bad_schedule``
+   * - MC-2
+     - Neighbour fields switched when an entry is accepted rather than when
+       its load starts: lanes still reading the old tile at x = 15 take their
+       right quads from the new neighbour slot (DR-3 at three slots).
+     - serious
+     - Neighbour fields switch at the load start, as DR-3 fixed.
+     - Murphi message and pipeline models (mutation gives a stale read)
+   * - MC-3
+     - The pending bit cleared in the cycle the last tile beat arrives, one
+       cycle before the write stage writes it: a read meets the write of the
+       same word.
+     - serious
+     - The pending bit clears in the cycle after the last quad reaches the
+       macro. The models show one cycle to spare, because the cache is read
+       at stage A.
+     - Murphi pipeline model; run ``late_load``

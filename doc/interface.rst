@@ -341,7 +341,10 @@ two in each 16-byte word (entry 2k in bits [63:0], 2k+1 in [127:64]).
      - ignored
 
 The entries must be sorted by ``after_lines``, and each ``after_lines`` must
-be less than ``pass_lines``. The loader checks both.
+be less than ``pass_lines``. The loader checks both on each entry when it
+reaches the head of the schedule buffer, before the entry waits for its
+slot, so that an unsorted schedule cannot hang the pass. Every entry ahead of
+the first failing one is loaded as usual.
 
 Cache slots and the issue rule
 ------------------------------
