@@ -118,20 +118,23 @@ cover has not run yet says so.
      - serious
      - The south row is mirrored about the x axis, and a loader write stage
        in the south band feeds its write pins from the south end.
-     - floorplan check of macro orientations; congestion at placement
+     - floorplan check of macro orientations (passes); no global-route
+       overflow at run place-b
    * - DR-12
      - The stage budget of 800 ps left out the flip-flops.
      - moderate
      - Every stage is budgeted at 650 ps of logic and wire (plan, "Stage
        budget").
-     - placed timing at the slow corner with OCV and uncertainty
+     - placed timing at the slow corner with OCV and uncertainty: +25.6 ps
+       at run place-b, before scan flops and the clock tree
    * - DR-13
      - An outline sized at 48% from about 5,000 um2 of cells and 4,962 um2
        of macros is about 132 by 158 um, but the fixed stack of bands was
        139 by 175 um, which would start near 40%.
      - moderate
      - Band heights and strip widths follow from the synthesized area.
-     - floorplan script output and utilization check
+     - floorplan check: 48.0% at the start, 151.85 x 181.44 um at run
+       place-b
    * - DR-14
      - The cell table left out 768 pass-through port buffers, hold buffers
        on 1,436 SRAM inputs and scan-shift hold buffers, 3,350 to 9,100
@@ -139,7 +142,8 @@ cover has not run yet says so.
      - moderate
      - The cell table has rows for port buffers, the clock tree, hold
        buffers and repair. SRAM hold buffers sit at the channel ends.
-     - cell count by unit at synthesis and after placement
+     - cell count by unit in the plan ("Cells"), run place-b: 56,217 placed
+       cells before the tree and hold repair
    * - R2-1
      - A mirrored 2:1 warp with lane references x = 6, 4, 2, 0 is legal by
        its corners, but each lane claimed its whole quad window, so lane 0
