@@ -8,6 +8,14 @@ SIGNOFF_CONFIG := signoff/pampero_ldc.toml
 
 all: place
 
+# CONTENT STAMPS
+# A stage depends on a stamp that is rewritten only when the content of its sources changes, so a
+# checkout laid anew (new dates, same content) does not rebuild a database kept under build/.
+STAMP_DIR := build/stamps
+content = $(shell mkdir -p $(STAMP_DIR); sum=$$(cat $(2) | sha256sum); \
+  [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMP_DIR)/$(1); \
+  echo $(STAMP_DIR)/$(1))
+
 include $(sort $(wildcard mk/*.mk))
 
 # MODEL AND CASES
