@@ -1,0 +1,81 @@
+# Pampero-LDC
+
+Pampero-LDC is the lens-distortion correction engine of a camera ISP. It warps
+one 12-bit image plane per pass by backward mapping with bilinear
+interpolation, at four output pixels per cycle on one 1.125 GHz clock. Source
+tiles come over an AXI4 read master into a scheduled pixel cache of 32 tile
+slots that never misses, and output lines leave over an AXI4 write master. A
+384-bit pass-through bus crosses the block in two register stages. The block
+is flat on ASAP7, with sixteen fakeregfile_128x64 cache banks and two
+fakeregfile_64x64 line buffers.
+
+![placed layout](runs/pampero_ldc_placed.png)
+
+## Status
+
+The design is **not signed off**: no complete `signoff run` has passed yet. The
+table gives each target against the latest measured figure and the run that
+made it. Runs are recorded in `runs/` (`runs/runs.csv` and one record per
+run); bench figures come from `signoff run --only lock,design,bench,coverage,mutants`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 990 (3,961 at 4 lanes) | bench workload, commit 5d1d492 |
+| bench runs | all pass | 12 of 12 | commit 5052ae6 |
+| coverage, lines / branches | 90% / 90% | 99.7% / 98.3% | commit 5052ae6 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | commit 5052ae6 |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion, every bench run) | commit 5052ae6 |
+| setup at SS, after placement | within 5% of 889 ps | +27.7 ps | place-c, commit 0fc379f |
+| utilization at the start | 48% | 48.0% | place-c |
+| height over width | 1.0 to 1.3 | 1.195 (151.85 x 181.44 um) | place-c |
+| SLVT share of cells | at most 32% | 5.2% of 56,251 | place-c |
+| pass-through stages | exactly 2 on every bit | 384 of 384 | place-c, `scripts/check_targets.py` |
+| pin edges, pt bit heights, layers | as planned | all met | place-c, `scripts/check_floorplan.py` |
+| placed cells | about 49,000 | 56,251 (15% over) | place-c |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, commit 5d1d492 |
+| setup and hold after the clock tree, both modes | no negative slack | BACKEND_SETUP | BACKEND_RUN |
+| clock skew at port registers | within 30 ps of the mean | BACKEND_SKEW | BACKEND_RUN |
+| routing, DRC, LVS | clean | BACKEND_ROUTE | BACKEND_RUN |
+| static IR drop | 3% per rail | not measured yet | none |
+
+### Open
+
+- No clock tree, routed database, GDS or sign-off run has passed yet; see the back-end record in `runs/`.
+- The RTL accepts `LANES` = 4 only. A three-lane build, nearer the 49,000-cell estimate, has not been written, so the
+  three-lane deadlock case of the design review rests on the Murphi model alone.
+- Scan shift simulation through every chain has not been written.
+- Two surviving mutants (listed in `doc/testbench.rst`) have no port-level test.
+- The RTL is not frozen.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `doc/` | plan (specification with floorplan and clocking), interface specification, design review, slot protocol note, testbench note |
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` the SRAM simulation models |
+| `tb/` | self-checking top-level testbench; `tb/pending` lists its misses |
+| `model/` | Python reference model, map compiler, case generator and their tests; Murphi models |
+| `tests/cases/` | bench cases written by `model/gen_cases.py` |
+| `constraints/` | SDC for the modes `func` and `shift`, and the flow's own SDC |
+| `flow/`, `mk/` | OpenROAD and Yosys stages under make, OpenDB scripts for floorplan, pins and scan |
+| `scripts/` | the project's own checks of targets that `signoff` does not measure |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | table of runs, run records, layout pictures and report excerpts |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off;
+only its verdict SIGNOFF PASS counts as signed off), OpenROAD, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, rumur, Python 3 with numpy
+and pytest, and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`. `.ci/run` installs what is missing.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, the bench through `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` |
+| `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
+| `make model` | the Murphi models (outside CI, about six minutes) |
+| `make cases` | regenerates `tests/cases/` |
+| `make signoff` | the whole flow to GDS and the full sign-off run |
