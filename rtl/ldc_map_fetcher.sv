@@ -73,7 +73,7 @@ module ldc_map_fetcher #(
   // Two beats in a shift pair, so that the head is a register and needs no read mux.
   // map_ready is a register, high when the buffer will hold at most one beat after this
   // cycle.
-  logic [127:0] head;
+  logic [127:0] head_q;
   logic [127:0] second_q;
   logic         head_clock;
   logic         second_clock;
@@ -112,7 +112,7 @@ module ldc_map_fetcher #(
   );
 
   always_ff @(posedge head_clock) begin
-    head <= count_q[1] ? second_q : map_data;
+    head_q <= count_q[1] ? second_q : map_data;
   end
 
   ldc_clock_gate u_second_gate (
@@ -137,10 +137,10 @@ module ldc_map_fetcher #(
   logic         beat_stripe;
 
   assign head_valid = count_q != 2'd0;
-  assign payload = {head[108:96], head[93:64], head[61:32], head[29:0]};
+  assign payload = {head_q[108:96], head_q[93:64], head_q[61:32], head_q[29:0]};
   assign opcode = payload[3:0];
-  assign beat_pixel = ~head[127] & ~head[95] & ~head[63] & ~head[31];
-  assign beat_config = (head[127:126] == 2'b10) & (head[95:94] == 2'b10) & (head[63:62] == 2'b10) & (head[31:30] == 2'b10);
+  assign beat_pixel = ~head_q[127] & ~head_q[95] & ~head_q[63] & ~head_q[31];
+  assign beat_config = (head_q[127:126] == 2'b10) & (head_q[95:94] == 2'b10) & (head_q[63:62] == 2'b10) & (head_q[31:30] == 2'b10);
   assign beat_pass = beat_config & (opcode == 4'd1);
   assign beat_dest = beat_config & (opcode == 4'd2);
   assign beat_stripe = beat_config & (opcode == 4'd3);
@@ -152,7 +152,7 @@ module ldc_map_fetcher #(
   logic        busy_q;            // pass opened and map_done not given yet
   logic        issuing_q;         // lines of the pass left to issue
   logic [15:0] lines_left_q;      // of the current stripe
-  logic        stripe_open;       // lines_left_q != 0
+  logic        stripe_open_q;     // lines_left_q != 0
   logic [2:0]  mult_count_q;
   logic        mult_busy;
   logic        act_pass;
@@ -174,9 +174,9 @@ module ldc_map_fetcher #(
   assign act_pass = head_valid & ~issuing_q & beat_pass & ~busy_q;
   assign drop = head_valid & ~issuing_q & ~beat_pass;
   assign act_dest = head_valid & issuing_q & beat_dest;
-  assign act_stripe = head_valid & issuing_q & beat_stripe & ~stripe_open & ~mult_busy;
-  assign pixel_ready = head_valid & issuing_q & beat_pixel & stripe_open;
-  assign malformed = head_valid & issuing_q & ~beat_dest & ~(beat_stripe & ~stripe_open) & ~pixel_ready;
+  assign act_stripe = head_valid & issuing_q & beat_stripe & ~stripe_open_q & ~mult_busy;
+  assign pixel_ready = head_valid & issuing_q & beat_pixel & stripe_open_q;
+  assign malformed = head_valid & issuing_q & ~beat_dest & ~(beat_stripe & ~stripe_open_q) & ~pixel_ready;
   assign issue = pixel_ready & ~mult_busy & schedule_clear & output_clear & ~line_hold & ~blocked;
   assign advance = issue & last_q;
   assign first_beat = issue & (word_q == 6'd0);
@@ -253,8 +253,8 @@ module ldc_map_fetcher #(
   // first, in carry-save form. dst_base and x0 div 8 enter with the last digit. The two
   // halves are then added in two cycles of 18 bits, the upper half by carry select. The first
   // pixel beat of a stripe therefore waits six cycles. Each further line adds the stride to
-  // the lower half and takes the upper half or its increment, formed a cycle earlier; the
-  // base never changes in two cycles running, so that increment is always up to date.
+  // the lower half and takes the upper half or its increment, which is formed a cycle earlier.
+  // The base never changes in two cycles running, so that increment is always up to date.
   function automatic logic [1:0][35:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
     logic [1:0][35:0] result;
     result[0] = a ^ b ^ c;
@@ -296,12 +296,21 @@ module ldc_map_fetcher #(
   assign mult_low = mult_count_q == 3'd2;
   assign mult_high = mult_count_q == 3'd1;
 
-  always_ff @(posedge clk) begin
+  logic count_clock;
+
+  ldc_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (act_stripe | mult_busy | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (!rst_n) begin
       mult_count_q <= '0;
     end else if (act_stripe) begin
       mult_count_q <= 3'd6;
-    end else if (mult_busy) begin
+    end else begin
       mult_count_q <= mult_count_q - 3'd1;
     end
   end
@@ -450,13 +459,13 @@ module ldc_map_fetcher #(
   always_ff @(posedge left_clock) begin
     if (!rst_n || act_pass) begin
       lines_left_q <= '0;
-      stripe_open <= 1'b0;
+      stripe_open_q <= 1'b0;
     end else if (act_stripe) begin
       lines_left_q <= payload[60:45];
-      stripe_open <= payload[60:45] != 16'd0;
+      stripe_open_q <= payload[60:45] != 16'd0;
     end else begin
       lines_left_q <= lines_left_q - 16'd1;
-      stripe_open <= lines_left_q != 16'd1;
+      stripe_open_q <= lines_left_q != 16'd1;
     end
   end
 
@@ -509,7 +518,7 @@ module ldc_map_fetcher #(
   logic advanced_q;
   logic ahead_missed_q;
 
-  assign line_ahead = head_valid & issuing_q & stripe_open & last_q & ~ahead_missed_q;
+  assign line_ahead = head_valid & issuing_q & stripe_open_q & last_q & ~ahead_missed_q;
   assign line_hold = (ahead_q ^ advanced_q) & due_next_line;
 
   always_ff @(posedge clk) begin
@@ -527,7 +536,7 @@ module ldc_map_fetcher #(
   // LANES
   // Window quad q of an entry lies in slot s or in a neighbour of s when the reference quad
   // sits on the right or lower tile edge. A quad is used when it holds a corner of nonzero
-  // weight; fill entries use none.
+  // weight, and fill entries use none.
   logic [LANES-1:0]           lane_pixel;
   logic [LANES-1:0][3:0][4:0] lane_slot;
   logic [LANES-1:0][3:0]      lane_use;
@@ -541,7 +550,7 @@ module ldc_map_fetcher #(
     logic        use_right;
     logic        use_lower;
 
-    assign entry = head[32 * lane + 5 +: 27];
+    assign entry = head_q[32 * lane + 5 +: 27];
     assign slot = entry[29:25];
     assign edge_x = entry[24:22] == 3'd7;
     assign edge_y = entry[20:18] == 3'd7;
@@ -581,12 +590,12 @@ module ldc_map_fetcher #(
     l0_word <= word_q;
     l0_last <= last_q;
     for (int lane = 0; lane < LANES; lane++) begin
-      l0_qx[lane] <= head[32 * lane + 22 +: 3];
-      l0_qy[lane] <= head[32 * lane + 18 +: 3];
-      l0_px[lane] <= head[32 * lane + 21];
-      l0_py[lane] <= head[32 * lane + 17];
-      l0_a[lane] <= head[32 * lane + 11 +: 6];
-      l0_b[lane] <= head[32 * lane + 5 +: 6];
+      l0_qx[lane] <= head_q[32 * lane + 22 +: 3];
+      l0_qy[lane] <= head_q[32 * lane + 18 +: 3];
+      l0_px[lane] <= head_q[32 * lane + 21];
+      l0_py[lane] <= head_q[32 * lane + 17];
+      l0_a[lane] <= head_q[32 * lane + 11 +: 6];
+      l0_b[lane] <= head_q[32 * lane + 5 +: 6];
     end
   end
 

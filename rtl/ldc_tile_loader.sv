@@ -292,9 +292,11 @@ module ldc_tile_loader (
   end
 
   assign sched_request = burst_ready_q & ~released_q & ~sched_busy_q & (outstanding_q != 3'd4);
-  // A load may start once its after_lines is reached. Registered for timing: the queue head
-  // only changes when a request is placed, and the address register is busy in the cycle
-  // after that, while lines_read only grows.
+
+  // LOAD START
+  // A load may start once lines_read has reached its after_lines. The condition is registered
+  // for timing. The queue head only changes when a request is placed, the address register is
+  // busy in the next cycle, and lines_read only grows, so the registered value is never early.
   logic tile_ready_q;
 
   always_ff @(posedge clk) begin
@@ -451,18 +453,31 @@ module ldc_tile_loader (
     tw_beat <= beat_q;
   end
 
+  logic beat_clock;
+
+  ldc_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (read_accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    if (!rst_n || m_axi_rlast) begin
+      beat_q <= '0;
+    end else begin
+      beat_q <= beat_q + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_q <= '0;
       tw_valid <= 1'b0;
       tile_end_q <= 1'b0;
       sched_beat_q <= 1'b0;
       sched_end_q <= 1'b0;
       sched_fault_q <= 1'b0;
     end else begin
-      if (read_accept) begin
-        beat_q <= m_axi_rlast ? 5'd0 : beat_q + 5'd1;
-      end
       tw_valid <= read_accept & route_tile;
       tile_end_q <= burst_end & route_tile;
       sched_beat_q <= read_accept & ~route_tile;
