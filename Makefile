@@ -10,11 +10,13 @@ all: place
 
 # CONTENT STAMPS
 # A stage depends on a stamp that is rewritten only when the content of its sources changes, so a
-# checkout laid anew (new dates, same content) does not rebuild a database kept under build/.
+# checkout laid anew (new dates, same content) does not rebuild a database kept under build/. A new
+# stamp is dated at the epoch, so that databases built before it existed are kept.
 STAMP_DIR := build/stamps
-content = $(shell mkdir -p $(STAMP_DIR); sum=$$(cat $(2) | sha256sum); \
-  [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMP_DIR)/$(1); \
-  echo $(STAMP_DIR)/$(1))
+content = $(shell mkdir -p $(STAMP_DIR); sum=$$(cat $(2) | sha256sum); stamp=$(STAMP_DIR)/$(1); \
+  if [ ! -f $$stamp ]; then echo "$$sum" > $$stamp; touch -d @0 $$stamp; \
+  elif [ "$$(cat $$stamp)" != "$$sum" ]; then echo "$$sum" > $$stamp; fi; \
+  echo $$stamp)
 
 include $(sort $(wildcard mk/*.mk))
 
