@@ -34,6 +34,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted on the placed database; the RTL leaves scan_in unread and ties scan_out low"
 
+# STRUCTURE
+# Synthesis ties these outputs. Every AXI4 address is 16-byte aligned, a read burst is at most 32 beats
+# and a write burst at most 32 beats (width / 8, width at most 256).
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+         "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "beats are 16 bytes and no burst is longer than 32 beats, so these address and length bits are always zero"
+
 # POWER
 # The block is fed where the top's vias land on its supply pins, at the crossings of its own M8 and M9
 # pin straps (21.6 um pitch), and not along the whole length of every M9 strap.
