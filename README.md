@@ -20,19 +20,19 @@ run); bench figures come from `signoff run --only lock,design,bench,coverage,mut
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 990 (3,961 at 4 lanes) | bench workload, commit 5d1d492 |
-| bench runs | all pass | 12 of 12 | commit 5052ae6 |
-| coverage, lines / branches | 90% / 90% | 99.7% / 98.3% | commit 5052ae6 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | commit 5052ae6 |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion, every bench run) | commit 5052ae6 |
-| setup at SS, after placement | within 5% of 889 ps | +27.7 ps | place-c, commit 0fc379f |
-| utilization at the start | 48% | 48.0% | place-c |
-| height over width | 1.0 to 1.3 | 1.195 (151.85 x 181.44 um) | place-c |
-| SLVT share of cells | at most 32% | 5.2% of 56,251 | place-c |
-| pass-through stages | exactly 2 on every bit | 384 of 384 | place-c, `scripts/check_targets.py` |
-| pin edges, pt bit heights, layers | as planned | all met | place-c, `scripts/check_floorplan.py` |
-| placed cells | about 49,000 | 56,251 (15% over) | place-c |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, commit 5d1d492 |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 990 (3,961 at 4 lanes) | bench workload, commit 9f9a3be |
+| bench runs | all pass | 12 of 12 | commit 9f9a3be |
+| coverage, lines / branches | 90% / 90% | 99.7% / 98.3% | commit 9f9a3be |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | commit 9f9a3be |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion, every bench run) | commit 9f9a3be |
+| setup at SS, after placement | within 5% of 889 ps | +18.1 ps | place-d, commit 9f9a3be |
+| utilization at the start | 48% | 48.0% | place-d |
+| height over width | 1.0 to 1.3 | 1.195 (151.85 x 181.44 um) | place-d |
+| SLVT share of cells | at most 32% | 5.3% of 56,192 | place-d |
+| pass-through stages | exactly 2 on every bit | 384 of 384 | place-d, `scripts/check_targets.py` |
+| pin edges, pt bit heights, layers | as planned | all met | place-d, `scripts/check_floorplan.py` |
+| placed cells | about 49,000 | 56,192 (15% over) | place-d |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, commit 9f9a3be |
 | setup and hold after the clock tree, both modes | no negative slack | BACKEND_SETUP | BACKEND_RUN |
 | clock skew at port registers | within 30 ps of the mean | BACKEND_SKEW | BACKEND_RUN |
 | routing, DRC, LVS | clean | BACKEND_ROUTE | BACKEND_RUN |
