@@ -33,17 +33,18 @@ run); bench figures come from `signoff run --only lock,design,bench,coverage,mut
 | pin edges, pt bit heights, layers | as planned | all met | place-d, `scripts/check_floorplan.py` |
 | placed cells | about 49,000 | 56,192 (15% over) | place-d |
 | control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, commit 9f9a3be |
-| setup and hold after the clock tree, both modes | no negative slack | BACKEND_SETUP | BACKEND_RUN |
-| clock skew at port registers | within 30 ps of the mean | BACKEND_SKEW | BACKEND_RUN |
-| routing, DRC, LVS | clean | BACKEND_ROUTE | BACKEND_RUN |
+| setup and hold after the clock tree | no negative slack in either mode | setup -195.9 ps (slow), hold +0.5 ps (fast), func flow SDC only | backend-1, earlier RTL |
+| clock skew | within 30 ps of the mean at port registers | 261 to 284 ps setup skew over all registers | backend-1, earlier RTL |
+| routing, DRC, LVS | clean | global route without overflow; detailed route not finished; DRC and LVS not run | backend-1 |
 | static IR drop | 3% per rail | not measured yet | none |
 
 ### Open
 
-- No clock tree, routed database, GDS or sign-off run has passed yet; see the back-end record in `runs/`.
+- No routed database, GDS or sign-off run exists yet. The back end's first pass (`runs/backend_first_pass.rst`) ran on an
+  earlier placement and shows a clock tree with about 416 ps of insertion and 261 to 284 ps of skew, which must be rebuilt.
 - The RTL accepts `LANES` = 4 only. A three-lane build, nearer the 49,000-cell estimate, has not been written, so the
   three-lane deadlock case of the design review rests on the Murphi model alone.
-- Scan shift simulation through every chain has not been written.
+- Scan shift simulation through every chain and a clock skew script of our own have not been written (`signoff/pending`).
 - Two surviving mutants (listed in `doc/testbench.rst`) have no port-level test.
 - The RTL is not frozen.
 
@@ -53,7 +54,7 @@ run); bench figures come from `signoff run --only lock,design,bench,coverage,mut
 |---|---|
 | `doc/` | plan (specification with floorplan and clocking), interface specification, design review, slot protocol note, testbench note |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the SRAM simulation models |
-| `tb/` | self-checking top-level testbench; `tb/pending` lists its misses |
+| `tb/` | self-checking top-level testbench and the four-state start-up bench |
 | `model/` | Python reference model, map compiler, case generator and their tests; Murphi models |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's own SDC |
@@ -68,14 +69,16 @@ The project needs the installed `signoff` command (the project's sign-off;
 only its verdict SIGNOFF PASS counts as signed off), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, rumur, Python 3 with numpy
 and pytest, and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`. `.ci/run` installs what is missing.
+`$FLOW_HOME`. `.ci/run` installs the packages that CI uses (pytest, numpy,
+make); `make model` also needs Debian's rumur.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` |
+| `make ci` | the test command (`.ci/run` calls it, about 23 minutes): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make cases` | regenerates `tests/cases/` |
-| `make signoff` | the whole flow to GDS and the full sign-off run |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's own checks on the final database |
+| `make xcheck` | the four-state start-up simulation alone |
