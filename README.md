@@ -44,7 +44,8 @@ run); bench figures come from `signoff run --only lock,design,bench,coverage,mut
   earlier placement and shows a clock tree with about 416 ps of insertion and 261 to 284 ps of skew, which must be rebuilt.
 - The RTL accepts `LANES` = 4 only. A three-lane build, nearer the 49,000-cell estimate, has not been written, so the
   three-lane deadlock case of the design review rests on the Murphi model alone.
-- Scan shift simulation through every chain and a clock skew script of our own have not been written (`signoff/pending`).
+- Scan shift simulation through every chain has not been written (`signoff/pending`). Skew at the port registers and
+  insertion delay are judged by the sign-off command's `clocks` check, so the project keeps no script of its own for them.
 - Two surviving mutants (listed in `doc/testbench.rst`) have no port-level test.
 - The RTL is not frozen.
 
