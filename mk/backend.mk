@@ -46,4 +46,5 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) -j $(BACKEND_THREADS); status=$$?; \
 	for script in $(SIGNOFF_SCRIPTS); do $(PYTHON) $$script $(FLOW_OUT)/6_final.odb || status=1; done; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-shift || status=1; \
 	exit $$status

@@ -17,3 +17,9 @@ xcheck:
 	  rtl/models/*.sv $(CELL_MODEL) 2> $(XCHECK_OUT)/compile.log || { cat $(XCHECK_OUT)/compile.log; exit 1; }
 	vvp -n $(XCHECK_OUT)/sim | tee $(XCHECK_OUT)/sim.log
 	grep -q "^X CHECK PASS" $(XCHECK_OUT)/sim.log
+
+# Shift a random pattern through every chain of the scan-inserted netlist, in Icarus with the kit's
+# cell models.
+.PHONY: scan-shift
+scan-shift: $(FLOW_OUT)/3_scan.v
+	$(PYTHON) scripts/scan_shift.py $(FLOW_OUT)/3_scan.v $(FLOW_OUT)/scan_chains.json
