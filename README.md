@@ -55,7 +55,7 @@ run); bench figures come from `signoff run --only lock,design,bench,coverage,mut
 
 | folder | content |
 |---|---|
-| `doc/` | plan (specification with floorplan and clocking), interface specification, design review, slot protocol note, testbench note |
+| `doc/` | plan (specification with floorplan and clocking), interface specification, integration notes, design review, slot protocol note, testbench note |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the SRAM simulation models |
 | `tb/` | self-checking top-level testbench and the four-state start-up bench |
 | `model/` | Python reference model, map compiler, case generator and their tests; Murphi models |
