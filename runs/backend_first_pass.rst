@@ -46,9 +46,17 @@ M3 42.8%)::
    global route slow: setup WNS -241.0 TNS -19504.5, hold WNS -5.3 TNS -14.0 ps
    global route fast: setup WNS 129.0 TNS 0.0, hold WNS -26.2 TNS -1083.5 ps
 
-Detailed routing was at 90% of its first pass with 30,206 markers after 53
-minutes when this record was written. The first pass always leaves markers
-for the later passes, so this count says little yet.
+The first pass of detailed routing ended after 66 minutes (six threads)
+with 43,826 violations::
+
+   [INFO DRT-0199]   Number of violations = 43826.
+   [INFO DRT-0267] cpu time = 06:28:38, elapsed time = 01:06:31, memory = 24092.11 (MB), peak = 25204.97 (MB)
+
+The later passes were still running when this record was written. A first
+pass always leaves markers for the later ones, but this count is high for
+a block of this size, and the cause (pin access at the SRAM channel ends,
+the hold buffers packed there, or M2 and M3 crowding) has not been read out
+of the violation report yet.
 
 What follows
 ------------
