@@ -73,8 +73,9 @@ report_checks -path_delay max -group_path_count 20 -corner slow -fields {fanout 
 report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $out/reports/grt_hold.rpt
 
 # DETAILED ROUTE
+# ROUTE_ITERATIONS bounds a trial route; the router's own limit is 64.
 tee -variable detail_log {detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/route_maze.log \
-                            -drc_report_iter_step 10 -verbose 1}
+                            -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1}
 
 # DRC MARKERS
 # Sign-off runs the router's checker again. The count here is for the run record, and a count that cannot

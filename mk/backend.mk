@@ -5,6 +5,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 BACKEND_LOGS := build/backend
 BACKEND_THREADS := 6
+ROUTE_ITERATIONS ?= 64
 # Own sign-off scripts, run after the signoff command
 SIGNOFF_SCRIPTS ?= scripts/check_floorplan.py scripts/check_targets.py
 
@@ -30,7 +31,8 @@ $(FLOW_OUT)/4_cts.odb: flow/cts.tcl constraints/pampero_ldc.flow.sdc $(FLOW_OUT)
 
 $(FLOW_OUT)/5_2_route.odb: flow/route.tcl constraints/pampero_ldc.flow.sdc $(FLOW_OUT)/4_cts.odb
 	mkdir -p $(BACKEND_LOGS)
-	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -exit flow/route.tcl > $(BACKEND_LOGS)/5_route.log 2>&1 \
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) -no_init -exit flow/route.tcl > $(BACKEND_LOGS)/5_route.log 2>&1 \
 	  || { rm -f $@; tail -20 $(BACKEND_LOGS)/5_route.log; exit 1; }
 	grep -E "^(global route|detailed route)" $(BACKEND_LOGS)/5_route.log
 

@@ -58,6 +58,24 @@ a block of this size, and the cause (pin access at the SRAM channel ends,
 the hold buffers packed there, or M2 and M3 crowding) has not been read out
 of the violation report yet.
 
+Run backend-2
+-------------
+
+A second pass took a placement of the current RTL (built in the back end's
+own folder from the RTL of commit 5d1d492) through scan and the clock tree::
+
+   tree built slow: setup WNS -135.3 TNS -3507.6, hold WNS -131.0 TNS -56225.0 ps
+   hold repaired slow: setup WNS -31.3 TNS -125.7, hold WNS 6.8 TNS 0.0 ps
+   placed slow: setup WNS -31.3 TNS -126.3, hold WNS 6.8 TNS 0.0 ps
+   placed fast: setup WNS 161.0 TNS 0.0, hold WNS -5.1 TNS -5.1 ps
+   cells 64846
+
+Hold repair needed 2,362 buffers instead of 7,775, and setup after the tree
+is within 4% of the period. The reported setup skew is still 231 ps, between
+a fetcher register (410.8 ps source latency) and the L0 clock gate, and
+between the output buffer and its line macro's read clock. A trial route of
+one detailed-routing iteration was running when this record was written.
+
 What follows
 ------------
 

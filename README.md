@@ -34,15 +34,16 @@ run); bench figures come from `signoff run --only lock,design,bench,coverage,mut
 | placed cells | about 49,000 | 56,192 (15% over) | place-d |
 | control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, commit 9f9a3be |
 | scan shift through every chain | 16 chains shift | 16 chains of 640 shift 704 random bits, inversion as recorded | `make scan-shift` on backend-1's netlist |
-| setup and hold after the clock tree | no negative slack in either mode | setup -195.9 ps (slow), hold +0.5 ps (fast), func flow SDC only | backend-1, earlier RTL |
-| clock skew | within 30 ps of the mean at port registers | 261 to 284 ps setup skew over all registers | backend-1, earlier RTL |
+| setup and hold after the clock tree | no negative slack in either mode | setup -31.3 ps (slow), hold -5.1 ps (fast), flow SDC only | backend-2, RTL of 5d1d492 |
+| clock skew | within 30 ps of the mean at port registers | 231 ps setup skew over all registers | backend-2 |
 | routing, DRC, LVS | clean | global route without overflow; detailed route not finished; DRC and LVS not run | backend-1 |
 | static IR drop | 3% per rail | not measured yet | none |
 
 ### Open
 
-- No routed database, GDS or sign-off run exists yet. The back end's first pass (`runs/backend_first_pass.rst`) ran on an
-  earlier placement and shows a clock tree with about 416 ps of insertion and 261 to 284 ps of skew, which must be rebuilt.
+- No routed database, GDS or sign-off run exists yet. The back end's passes (`runs/backend_first_pass.rst`) reach the
+  clock tree at -31 ps of setup with 2,362 hold buffers, but the tree's skew (231 ps) is far over 30 ps and the first
+  detailed route, on an earlier placement, left 43,826 violations after its first pass.
 - The RTL accepts `LANES` = 4 only. A three-lane build, nearer the 49,000-cell estimate, has not been written, so the
   three-lane deadlock case of the design review rests on the Murphi model alone.
 - The scan shift simulation (`make scan-shift`) has run only on the first pass's scan netlist, from an earlier RTL.
