@@ -33,7 +33,7 @@ run); bench figures come from `signoff run --only lock,design,bench,coverage,mut
 | pin edges, pt bit heights, layers | as planned | all met | place-d, `scripts/check_floorplan.py` |
 | placed cells | about 49,000 | 56,192 (15% over) | place-d |
 | control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, commit 9f9a3be |
-| scan shift through every chain | 16 chains shift | 16 chains of 640 shift 704 random bits, inversion as recorded | `make scan-shift` on backend-1's netlist |
+| scan shift through every chain | 16 chains shift | 16 chains of 668 shift 732 random bits, inversion as recorded | `make scan-shift` on backend-2's netlist (RTL of 5d1d492) |
 | setup and hold after the clock tree | no negative slack in either mode | setup -31.3 ps (slow), hold -5.1 ps (fast), flow SDC only | backend-2, RTL of 5d1d492 |
 | clock skew | within 30 ps of the mean at port registers | 231 ps setup skew over all registers | backend-2 |
 | routing, DRC, LVS | clean | global route without overflow; detailed route not finished; DRC and LVS not run | backend-1 |
@@ -46,8 +46,7 @@ run); bench figures come from `signoff run --only lock,design,bench,coverage,mut
   detailed route, on an earlier placement, left 43,826 violations after its first pass.
 - The RTL accepts `LANES` = 4 only. A three-lane build, nearer the 49,000-cell estimate, has not been written, so the
   three-lane deadlock case of the design review rests on the Murphi model alone.
-- The scan shift simulation (`make scan-shift`) has run only on the first pass's scan netlist, from an earlier RTL.
-  Skew at the port registers and insertion delay are judged by the sign-off command's `clocks` check, so the project
+- The scan shift simulation (`make scan-shift`) has run on the back end's scan netlists, not yet on a final one. Skew at the port registers and insertion delay are judged by the sign-off command's `clocks` check, so the project
   keeps no script of its own for them.
 - Two surviving mutants (listed in `doc/testbench.rst`) have no port-level test.
 - The RTL is not frozen.
