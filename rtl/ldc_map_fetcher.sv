@@ -501,11 +501,24 @@ module ldc_map_fetcher #(
 
   // OUTPUT BUFFER CONDITION
   // drained_lines counts from reset, not from the pass, so the distance is taken from a
-  // count of issued lines that never restarts.
+  // count of issued lines that never restarts. The drain position comes from the far side of
+  // the block and is registered here first. A position one cycle old only holds issue back.
   logic [2:0] buffer_distance;
+  logic [2:0] drained_lines_q;
+  logic [6:0] drain_word_q;
 
-  assign buffer_distance = issued_lines_q - drained_lines;
-  assign output_clear = (buffer_distance < 3'd2) | ((buffer_distance == 3'd2) & (drain_word > {1'b0, word_q}));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_lines_q <= '0;
+      drain_word_q <= '0;
+    end else begin
+      drained_lines_q <= drained_lines;
+      drain_word_q <= drain_word;
+    end
+  end
+
+  assign buffer_distance = issued_lines_q - drained_lines_q;
+  assign output_clear = (buffer_distance < 3'd2) | ((buffer_distance == 3'd2) & (drain_word_q > {1'b0, word_q}));
 
   // LINE CHANGE
   // The loader builds the blocked vectors one cycle ahead for line_q, or for line_next_q when
