@@ -193,8 +193,8 @@ south:
 - North band: map fetcher, configuration, schedule buffer and tile loader,
   next to the north pins.
 - North bank row: banks 0 to 7 as four facing pairs. The left bank of a pair
-  is MY with its pins east, the right bank R0 with its pins west, and an
-  8 um pin channel lies between them. Pairs abut back to back and are
+  is MY with its pins east, the right bank R0 with its pins west, and a
+  16 um pin channel lies between them. Pairs abut back to back and are
   centred. Read data pins (the lowest 9 um of each bank) face the centre
   band and write pins face the north band.
 - Centre band: the A registers at the channel ends, the R registers along
@@ -212,7 +212,18 @@ south:
   north row, so the bus stays out of the centre band.
 
 SRAM-input hold buffers are placed at the channel ends beside the A
-registers, and the channels keep room for them. Signals route on M1 to M7.
+registers, and the channels keep room for them.
+
+A channel takes the pins of two banks, 424 in all, of which 128 are write
+masks tied high. Its wires leave it on the vertical layers M3, M5 and M7.
+With the first 8 um channels the global router could not clear the channels
+at a 25% layer reserve, and the detailed router left 14,719 violations after
+two passes, most of them at the channel ends of the south row (run
+backend-2). At 16 um the vertical layers give about 480 tracks a channel
+after the router's reserve. The bands share the height left by the bank
+rows in proportion to their synthesized cell area, except that the centre
+band's area counts 1.6 times, because the crossbar needs wires more than
+cell area. The south band keeps at least the line buffers' height and 4 um. Signals route on M1 to M7.
 M8 and M9 carry power only.
 
 Power grid

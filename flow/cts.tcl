@@ -64,8 +64,12 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
   -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
 
 # MACROS ON THE REGISTER TREE
-# Each SRAM's clock pins join the nearest leaf net of the ungated register tree, one SRAM a leaf, so the
-# SRAM is clocked with the registers around it. The two pins add 50 fF to that leaf.
+# Each SRAM is clocked ahead of the registers around it. Its clock pins get a buffer of their own,
+# driven from a net above the nearest register leaf and placed beside the tree buffer on that net, so
+# the nets of the tree keep their length. A bank takes the net three levels above the leaf, so it reads
+# out early for the R stage and its 50 ps of hold at the inputs is mostly covered by the registers'
+# later clock. A line buffer takes the net two levels above, because its read enable comes from the
+# AXI4 ready inputs and needs the later clock.
 set leaf_buffers {}
 set pending [list $clock_net]
 while {[llength $pending]} {
@@ -93,6 +97,16 @@ while {[llength $pending]} {
 if {![llength $leaf_buffers]} {
   error "no leaf buffer of the clock tree drives a register"
 }
+
+proc driving_buffer {inst} {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
 dict for {macro iterms} $macro_clocks {
   set pin_box [[lindex $iterms 0] getBBox]
@@ -101,6 +115,9 @@ dict for {macro iterms} $macro_clocks {
   set best ""
   set best_distance 0
   foreach leaf $leaf_buffers {
+    if {[driving_buffer $leaf] eq ""} {
+      continue
+    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -108,9 +125,23 @@ dict for {macro iterms} $macro_clocks {
       set best_distance $distance
     }
   }
-  set leaf_buffers [lsearch -all -inline -not -exact $leaf_buffers $best]
+  if {$best eq ""} {
+    error "no register leaf below a tree buffer for [$macro getName]"
+  }
+  set branch [driving_buffer $best]
+  if {[[$macro getMaster] getName] eq "fakeregfile_128x64" && [driving_buffer $branch] ne ""} {
+    set branch [driving_buffer $branch]
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
+  set net [odb::dbNet_create $block clknet_macro_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$branch findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  lassign [$branch getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   foreach iterm $iterms {
-    $iterm connect [[$best findITerm Y] getNet]
+    $iterm connect $net
   }
   incr count
 }
@@ -128,6 +159,7 @@ if {[regexp {WARNING STA-} $sdc_log]} {
   error "the flow SDC has warnings on the built tree"
 }
 estimate_parasitics -placement
+
 
 proc report_corners {title} {
   foreach corner {slow fast} {
@@ -154,7 +186,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 report_corners "hold repaired"
 
 # SRAM INPUT HOLD BUFFERS
-# The resizer puts them beside the SRAM pins, inside the 8 um pin channels. They move to the end of the
+# The resizer puts them beside the SRAM pins, inside the pin channels. They move to the end of the
 # channel that faces their source, beside the A registers, and leave the channel to the wires.
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
@@ -190,6 +222,10 @@ foreach macro [dict keys $macro_clocks] {
   }
 }
 puts "moved $moved SRAM input hold buffers to the channel ends"
+
+# SLEW AFTER REPAIR
+# The scan_en tree was repaired before the clock tree, and the hold buffers since then load it again.
+repair_design
 
 detailed_placement
 check_placement -verbose

@@ -9,7 +9,7 @@ import odb
 from openroad import Design, Tech
 
 TOP = "pampero_ldc"
-OUT = "build/pampero_ldc"
+OUT = os.environ["FLOW_OUT"]
 PLATFORM = os.environ["FLOW_HOME"] + "/platforms/asap7"
 
 
@@ -104,9 +104,11 @@ bank_height = um(bank_master.getHeight())
 line_width = um(line_master.getWidth())
 line_height = um(line_master.getHeight())
 
+# The crossbar's wiring, not its cell area, sets the centre band, so its area counts 1.6 times.
+band_weight = {"north": 1.0, "centre": 1.6, "south": 1.0}
 free_height = core_height - 2 * bank_height
-total_band_area = sum(band_area.values())
-band_height = {band: free_height * area / total_band_area for band, area in band_area.items()}
+total_band_area = sum(band_area[band] * band_weight[band] for band in band_area)
+band_height = {band: free_height * area * band_weight[band] / total_band_area for band, area in band_area.items()}
 band_height["north"] = max(band_height["north"], 0.1 * free_height)
 band_height["south"] = max(band_height["south"], line_height + 4.0)
 band_height["centre"] = free_height - band_height["north"] - band_height["south"]
@@ -168,7 +170,9 @@ def bank_number(inst):
 banks = sorted((inst for inst in macros if inst.getMaster() == bank_master), key=bank_number)
 if [bank_number(inst) for inst in banks] != list(range(16)):
     fail("expected banks 0 to 15, found " + ", ".join(inst.getName() for inst in banks))
-channel = 8.0
+# A channel takes the pins of two banks (424, of which 128 are tied write masks). Its escape runs on the
+# vertical layers M3, M5 and M7, which at 16 um give about 480 tracks after the router's reserve.
+channel = float(os.environ.get("BANK_CHANNEL", "16.0"))
 pair_width = 2 * bank_width + channel
 row_x = on_site_x(core[0] + (core_width - 4 * pair_width) / 2)
 for index, inst in enumerate(banks):

@@ -1,4 +1,4 @@
-set out build/pampero_ldc
+set out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_THREADS)
 file mkdir $out/reports

@@ -1,7 +1,7 @@
 yosys -import
 
 set top pampero_ldc
-set out build/pampero_ldc
+set out $::env(FLOW_OUT)
 file mkdir $out/reports
 
 # LIBRARIES

@@ -3,44 +3,50 @@
 FLOW_OUT ?= build/pampero_ldc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
-BACKEND_LOGS := build/backend
-BACKEND_THREADS := 6
+BACKEND_THREADS ?= 6
+# Detailed routing needs about 25 GB, so it runs alone on most of the machine.
+ROUTE_THREADS ?= 12
 ROUTE_ITERATIONS ?= 64
+GRT_ADJUST ?= 0.20
+GRT_ADJUST_M2 ?= 0.30
 # Own sign-off scripts, run after the signoff command
 SIGNOFF_SCRIPTS ?= scripts/check_floorplan.py scripts/check_targets.py
 
-.PHONY: scan cts route finish gds signoff
+.PHONY: scan cts groute route finish gds signoff
 
 scan: $(FLOW_OUT)/3_scan.odb
 cts: $(FLOW_OUT)/4_cts.odb
+groute: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
-$(FLOW_OUT)/3_scan.odb: flow/scan.py $(FLOW_OUT)/3_place.odb
-	mkdir -p $(BACKEND_LOGS)
-	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -python -exit flow/scan.py > $(BACKEND_LOGS)/3_scan.log 2>&1 \
-	  || { rm -f $@; tail -20 $(BACKEND_LOGS)/3_scan.log; exit 1; }
-	grep -E "^(swapped|chain)" $(BACKEND_LOGS)/3_scan.log
+$(FLOW_OUT)/3_scan.odb: $(call content,scan,flow/scan.py) $(FLOW_OUT)/3_place.odb
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -python -exit flow/scan.py > $(FLOW_OUT)/logs/3_scan.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/3_scan.log; exit 1; }
+	grep -E "^(swapped|chain)" $(FLOW_OUT)/logs/3_scan.log
 
-$(FLOW_OUT)/4_cts.odb: flow/cts.tcl constraints/pampero_ldc.flow.sdc $(FLOW_OUT)/3_scan.odb
-	mkdir -p $(BACKEND_LOGS)
-	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -exit flow/cts.tcl > $(BACKEND_LOGS)/4_cts.log 2>&1 \
-	  || { rm -f $@; tail -20 $(BACKEND_LOGS)/4_cts.log; exit 1; }
-	grep -E "^(tree built|setup repaired|hold repaired|placed|cells) " $(BACKEND_LOGS)/4_cts.log
+$(FLOW_OUT)/4_cts.odb: $(call content,cts,flow/cts.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/3_scan.odb
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -exit flow/cts.tcl > $(FLOW_OUT)/logs/4_cts.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/4_cts.log; exit 1; }
+	grep -E "^(tree built|setup repaired|hold repaired|placed|cells) " $(FLOW_OUT)/logs/4_cts.log
 
-$(FLOW_OUT)/5_2_route.odb: flow/route.tcl constraints/pampero_ldc.flow.sdc $(FLOW_OUT)/4_cts.odb
-	mkdir -p $(BACKEND_LOGS)
-	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(OPENROAD) -no_init -exit flow/route.tcl > $(BACKEND_LOGS)/5_route.log 2>&1 \
-	  || { rm -f $@; tail -20 $(BACKEND_LOGS)/5_route.log; exit 1; }
-	grep -E "^(global route|detailed route)" $(BACKEND_LOGS)/5_route.log
+$(FLOW_OUT)/5_1_grt.odb: $(call content,groute,flow/global_route.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/4_cts.odb
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
+	  $(OPENROAD) -no_init -exit flow/global_route.tcl > $(FLOW_OUT)/logs/5_1_grt.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_1_grt.log; exit 1; }
+	grep -E "^global route" $(FLOW_OUT)/logs/5_1_grt.log
 
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: flow/finish.tcl $(FLOW_OUT)/5_2_route.odb
-	mkdir -p $(BACKEND_LOGS)
+$(FLOW_OUT)/5_2_route.odb: $(call content,droute,flow/detail_route.tcl) $(FLOW_OUT)/5_1_grt.odb
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) -no_init -exit flow/detail_route.tcl > $(FLOW_OUT)/logs/5_2_route.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_2_route.log; exit 1; }
+	grep -E "^detailed route" $(FLOW_OUT)/logs/5_2_route.log
+
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: $(call content,finish,flow/finish.tcl) $(FLOW_OUT)/5_2_route.odb
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) KLAYOUT=$(KLAYOUT) $(OPENROAD) -no_init -exit flow/finish.tcl \
-	  > $(BACKEND_LOGS)/6_finish.log 2>&1 \
-	  || { rm -f $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds; tail -20 $(BACKEND_LOGS)/6_finish.log; exit 1; }
+	  > $(FLOW_OUT)/logs/6_finish.log 2>&1 \
+	  || { rm -f $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds; tail -20 $(FLOW_OUT)/logs/6_finish.log; exit 1; }
 
 # SIGN-OFF
 # The verdict's exit code is kept while the own scripts still run.

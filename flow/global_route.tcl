@@ -1,0 +1,90 @@
+set out $::env(FLOW_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(NUM_THREADS)
+file mkdir $out/reports
+
+read_db $out/4_cts.odb
+
+# CORNERS
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group [list AO_${vt}_${process}_nldm_211120 INVBUF_${vt}_${process}_nldm_220122 \
+                        OA_${vt}_${process}_nldm_211120 SIMPLE_${vt}_${process}_nldm_211120 SEQ_${vt}_${process}_nldm_220123] {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_$group.lib*]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+tee -variable sdc_log -quiet {read_sdc constraints/pampero_ldc.flow.sdc}
+puts $sdc_log
+if {[regexp {WARNING STA-} $sdc_log]} {
+  error "the flow SDC has warnings"
+}
+source $platform/setRC.tcl
+
+proc report_corners {title} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach value [list [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
+                        [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]] {
+      lappend figures [sta::time_sta_ui $value]
+    }
+    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $title $corner {*}$figures]
+  }
+}
+
+# GLOBAL ROUTE
+# Signals and the clock stay on M2 to M7, with M1 for pin access only. M8 and M9 carry the supply mesh.
+# The reserve keeps the global router's demand to what the detailed router can finish. M2 holds the
+# cells' pin access, so it keeps the most. With 16 um pin channels, 20% and 30% on M2 converge
+# without overflow, while 30% and 50% still had overflow after 18 extra iterations.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUST)
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+pin_access
+set command [list global_route -allow_congestion -congestion_iterations 30 -verbose \
+               -congestion_report_file $out/reports/route_congestion.rpt]
+tee -variable route_log $command
+
+# OVERFLOW CHECK
+# The router is told to go on through congestion, so that the report is written. Any overflow left in
+# its final table stops the stage here.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
+  error "no overflow figure in the global route report"
+}
+puts "global route overflow: $overflow (worst gcell $horizontal horizontal, $vertical vertical)"
+if {$overflow > 0} {
+  write_db $out/5_1_grt_congested.odb
+  error "global route left $overflow overflow; see $out/reports/route_congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# REPAIR ON ROUTED PARASITICS
+# Hold was repaired on placement estimates, and the routed wires move it by up to 40 ps at the fast
+# corner. The repair runs again on the global route's parasitics, and the changed nets are routed again.
+repair_design
+repair_timing -setup -repair_tns 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners "global route repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $out/5_1_grt.odb
+set fields {fanout capacitance slew}
+report_checks -path_delay max -group_path_count 20 -corner slow -fields $fields -digits 1 > $out/reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 20 -corner fast -digits 1 > $out/reports/grt_hold.rpt
+
