@@ -21,6 +21,9 @@ foreach corner {slow fast} process {SS FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
 }
 
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3*}
+set_dont_use [get_lib_cells $dont_use]
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 tee -variable sdc_log -quiet {read_sdc constraints/pampero_ldc.flow.sdc}

@@ -1,88 +1,173 @@
-Back end, first pass
-====================
+First back-end pass
+===================
 
-Run backend-1 takes the database of run place-a (RTL from before the
-registered reset, not committed) through scan, the clock tree and routing,
-to learn how the design behaves there. It is not a sign-off candidate: its
-RTL has since changed, and its placement missed setup by 267 ps. The stages
-are ``make scan cts route`` with ``FLOW_OUT=build/backend/run1`` at six
-threads.
+The back end takes a placed database to GDS in four make stages, each an
+OpenROAD session at 6 threads with its log in ``build/backend``:
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-``flow/scan.py`` swapped 10,232 flip-flops to SDFHx1 and stitched 16 chains
-of 640 by location, from ``scan_in[i]`` to ``scan_out[i]``. The chains'
-order and inversion parity are written to ``scan_chains.json`` beside the
-database. No shift simulation has run on them yet.
+   * - stage
+     - script
+     - writes
+   * - ``scan``
+     - ``flow/scan.py``
+     - ``3_scan.odb``, ``3_scan.v``, ``scan_chains.json``
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``4_cts.odb``
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``5_1_grt.odb``, ``5_2_route.odb``
+   * - ``finish``
+     - ``flow/finish.tcl``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds``
 
-Clock tree
-----------
+Synthesis and placement kept changing in ``build/pampero_ldc`` while these
+runs went on, so each run worked on a frozen copy of one placed database and
+its synthesis netlist (``make finish FLOW_OUT=build/backend/runN``), and
+``make signoff`` hands the same folder to the sign-off command. Both runs
+are from 20 December 2026. The back end has since been split into five
+stages (see "Second back-end pass").
 
-The tool's own summary lines::
+Run backend-1
+-------------
 
-   tree built slow: setup WNS -567.4 TNS -78656.6, hold WNS -131.0 TNS -84173.7 ps
-   setup repaired slow: setup WNS -195.1 TNS -8516.4, hold WNS -150.3 TNS -113779.0 ps
-   hold repaired slow: setup WNS -195.1 TNS -8650.3, hold WNS 15.2 TNS 0.0 ps
-   hold repaired fast: setup WNS 146.7 TNS 0.0, hold WNS 5.0 TNS 0.0 ps
-   placed slow: setup WNS -195.9 TNS -9151.1, hold WNS 15.2 TNS 0.0 ps
-   placed fast: setup WNS 146.7 TNS 0.0, hold WNS 0.5 TNS 0.0 ps
-   cells 71975
+Backend-1 started from a placement of the working build that was never
+recorded as a run (61,834 cells, setup WNS -314.5 ps with ideal clocks). It
+did not reach GDS, but it set most of the choices in the scripts.
 
-The tree reaches the flops about 416 ps after the clock port, and the
-reported setup skew is 261 ps (284 ps after repair). Hold repair needed
-7,775 buffers, 14% of the cells. An earlier attempt stopped at the
-resizer's buffer limit (RSZ-0060) after 13,911 hold buffers, with -81 ps
-left on scan inputs. Most of the setup loss after the tree comes from the
-skew, not from the logic: the worst path, in the schedule buffer, starts
-416 ps late.
+**Scan and hold.** The first chains followed location only. Most chain
+steps then joined flops under different clock gates, whose subtrees differ
+by up to 85 ps, and hold repair stopped::
 
-Global and detailed routing
----------------------------
+   [INFO RSZ-0046] Found 7996 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 13911 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
 
-Global routing finished with no overflow (26.6% of the resources, M2 39.2%,
-M3 42.8%)::
+The chains now keep the flops of one clock gate together along their path.
+With that and a hold margin of 5 ps in place of 10, the same tree took 7,775
+hold buffers.
 
-   global route slow: setup WNS -241.0 TNS -19504.5, hold WNS -5.3 TNS -14.0 ps
-   global route fast: setup WNS 129.0 TNS 0.0, hold WNS -26.2 TNS -1083.5 ps
+**SRAM clocks.** The SRAM clock pins are taken off the clock net before the
+tree is built. The first version hung a buffer for each SRAM on the net
+above the nearest register leaf. That stretched the net across the channel,
+and one leaf then took 166 ps. A buffer below the leaf clocked the SRAMs
+about 100 ps after their A registers, which makes the 50 ps hold at the SRAM
+inputs worse, not better. The clock pins now join the nearest leaf net
+directly, one SRAM a leaf.
 
-The first pass of detailed routing ended after 66 minutes (six threads)
-with 43,826 violations::
+**Skew.** The reported setup skew (261 ps) is between a register and the
+clock pin of a clock gate, which sits one gate and one subtree ahead of its
+flops. Between registers the latencies spread from 340 to 425 ps at the slow
+corner (mean 377 ps), and 93% lie within 30 ps of the mean. The pass-through
+registers are at +8 to +37 ps, so ``pt_out`` is over the 30 ps by up to
+7 ps. The clock gates' early clock costs the enable paths about 180 ps: the
+worst setup paths after repair end on gate enables
+(``u_map_fetcher.u_left_gate``, ``u_l0_gate``) or in the schedule address
+adder.
 
-   [INFO DRT-0199]   Number of violations = 43826.
-   [INFO DRT-0267] cpu time = 06:28:38, elapsed time = 01:06:31, memory = 24092.11 (MB), peak = 25204.97 (MB)
+**Global route.** With the platform's 25% reserve on M2 to M7 the router was
+still removing overflow after 100 extra iterations (20 minutes), and the run
+was stopped. With 10% it converged, M3 being the busiest layer at 43%.
 
-The later passes were still running when this record was written. A first
-pass always leaves markers for the later ones, but this count is high for
-a block of this size, and the cause (pin access at the SRAM channel ends,
-the hold buffers packed there, or M2 and M3 crowding) has not been read out
-of the violation report yet.
+**Detailed route.** The first iteration ended with 43,826 violations after
+66 minutes, and the second had done 10% after 7 minutes. The run was stopped
+there, since its placement was already superseded.
 
 Run backend-2
 -------------
 
-A second pass took a placement of the current RTL (built in the back end's
-own folder from the RTL of commit 5d1d492) through scan and the clock tree::
+Backend-2 started from the placed database of the build folder at 17:31
+(56,217 cells, no setup path failing with ideal clocks). The SRAM input hold
+buffers now move to the end of their channel after hold repair. Detailed
+routing was bounded with ``ROUTE_ITERATIONS=1`` (iterations 0 and 1) so that
+the run would reach GDS in the time left. Its routing is therefore not
+clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - scan
+     - 6 s
+     - 10,675 flops in 16 chains of 667 or 668
+   * - cts
+     - 3 min 10 s
+     - 2,362 hold buffers, 2,237 of them moved to the channel ends
+   * - route, global
+     - 8 min 30 s
+     - no overflow, 787,811 um
+   * - route, detailed
+     - 2 h 13 min
+     - 46,079 violations after iteration 0, 14,719 after iteration 1
+   * - finish
+     - 24 s
+     - 368,540 filler and tap cells, database, DEF, netlist and GDS
+
+The tool's own lines after each stage::
 
    tree built slow: setup WNS -135.3 TNS -3507.6, hold WNS -131.0 TNS -56225.0 ps
-   hold repaired slow: setup WNS -31.3 TNS -125.7, hold WNS 6.8 TNS 0.0 ps
+   setup repaired slow: setup WNS -31.3 TNS -84.7, hold WNS -131.0 TNS -56269.7 ps
+   hold repaired fast: setup WNS 161.2 TNS 0.0, hold WNS -8.3 TNS -8.3 ps
    placed slow: setup WNS -31.3 TNS -126.3, hold WNS 6.8 TNS 0.0 ps
    placed fast: setup WNS 161.0 TNS 0.0, hold WNS -5.1 TNS -5.1 ps
-   cells 64846
+   global route slow: setup WNS -61.3 TNS -1480.9, hold WNS -13.8 TNS -60.5 ps
+   global route fast: setup WNS 185.7 TNS 0.0, hold WNS -48.0 TNS -3452.9 ps
+   [INFO DRT-0199]   Number of violations = 46079.
+   [INFO DRT-0199]   Number of violations = 14719.
+   detailed route: 14719 DRC markers left
 
-Hold repair needed 2,362 buffers instead of 7,775, and setup after the tree
-is within 4% of the period. The reported setup skew is still 231 ps, between
-a fetcher register (410.8 ps source latency) and the L0 clock gate, and
-between the output buffer and its line macro's read clock. A trial route of
-one detailed-routing iteration was running when this record was written.
+Hold at the fast corner falls from -5 ps to -48 ps between placement
+parasitics and global-route parasitics. The hold repair runs on placement
+estimates only, so these paths need a second repair after global routing.
+Five clock-gate test enables break the slow-corner slew limit (379.7 ps
+against 320 ps), because ``repair_design`` runs before the tree and the
+``scan_en`` tree is not repaired again afterwards.
 
-What follows
-------------
+Figures
+-------
 
-- The tree must be balanced to the mean arrival with less insertion delay:
-  the skew is ten times the 30 ps that the port registers allow, and it
-  drives both the setup loss and the hold buffer count.
-- The next pass starts from the placement of the committed RTL (runs
-  place-c and place-d, +18 to +28 ps before the tree).
-- Not run: finish, GDS, the sign-off command in full, IR drop, DRC, LVS,
-  the scan shift simulation and a skew check of our own.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - backend-1
+     - backend-2
+   * - flops in the chains
+     - 10,232
+     - 10,675
+   * - hold buffers
+     - 7,775
+     - 2,362
+   * - cells after the tree (without taps)
+     - 71,975
+     - 64,846
+   * - utilization after the tree
+     - 58%
+     - 56%
+   * - setup WNS / TNS after the tree, slow (ps)
+     - -195.9 / -9,151
+     - -31.3 / -126
+   * - setup WNS / TNS at global route, slow (ps)
+     - -241.0 / -19,505
+     - -61.3 / -1,481
+   * - hold WNS / TNS at global route, fast (ps)
+     - -26.2 / -1,084
+     - -48.0 / -3,453
+   * - global route overflow
+     - 0
+     - 0
+   * - wire length at global route (um)
+     - 765,634
+     - 787,811
+   * - detailed-route violations after iteration 0 / 1
+     - 43,826 / not finished
+     - 46,079 / 14,719
+   * - cell area without taps and fill (um2)
+     - not finished
+     - 9,478
+
+VERDICT

@@ -6,3 +6,10 @@ place-d,9f9a3be,3_place,18.1,0.0,-18.8,0,not routed,7811,56192,.ci/run in a fres
 backend-1,before 14ff913 (placement of place-a RTL),4_cts,-195.9,-9151.1,0.5,n/a,not routed,n/a,71975,scan swap and 16 chains of 640; tree insertion about 416 ps and setup skew 261 to 284 ps; 7775 hold buffers
 backend-1,before 14ff913 (placement of place-a RTL),5_1_grt,-241.0,-19504.5,-26.2,0,not routed,n/a,71975,global route 26.6% usage; hold -5.3 ps slow and -26.2 ps fast; detailed route first pass 43826 violations after 66 min; later passes not finished
 backend-2,near 14ff913 (RTL of 5d1d492 placed in the back end's own folder),4_cts,-31.3,-126.3,-5.1,n/a,not routed,n/a,64846,2362 hold buffers; setup skew 231 ps reported; hold -5.1 ps left at the fast corner
+backend-2,near 14ff913 (RTL of 5d1d492 placed in the back end's own folder),5_1_grt,-61.3,-1480.9,-48.0,0,not routed,n/a,64846,global route 27.8% usage (M3 44.7%) at a 10% layer reserve; 787811 um; hold -13.8 ps slow and -48.0 ps fast before any repair at global route
+grt-a,eb1bc93 scripts (RTL before 0651914),5_1_grt,-176.0,-17436.1,-171.1,0,not routed,n/a,65527,16 um channels; 30% reserve (50% on M2) still had overflow after 18 extra iterations and was stopped; at 20% (30%) no overflow after 5; numbers are before the repair at global route
+grt-d,eb1bc93 scripts (RTL before 0651914),5_1_grt,-84.6,-3258.9,-28.4,0,not routed,n/a,65564,12 um channels; 20% reserve (30% on M2); after the repair at global route; 30% (50%) had overflow after 17 extra iterations (grt-b)
+cts-d,eb1bc93 scripts (RTL before 0651914),4_cts,-40.4,-181.7,4.9,n/a,not routed,n/a,65564,12 um channels; SRAM clock buffers three levels above the leaf for banks; 1307 SRAM-input hold buffers (2082 with the SRAMs on the leaf)
+cts-f,trial script (not committed),4_cts,-58.1,-582.7,4.8,n/a,not routed,n/a,66698,late leaves moved up the tree; pass-through registers 13 ps later; not kept
+backend-3,0651914 RTL with eb1bc93 scripts,4_cts,-16.0,-54.8,2.5,n/a,not routed,n/a,64691,3582 hold buffers (1193 at SRAM inputs); mean register clock arrival 349.1 ps slow
+backend-3,0651914 RTL with eb1bc93 scripts,5_1_grt,-25.9,-426.5,-21.2,0,not routed,n/a,n/a,after repair on global-route parasitics; before it -53.8 ps setup and -71.7 ps hold; 32.3% usage; 790432 um

@@ -1,0 +1,138 @@
+Second back-end pass
+====================
+
+Run backend-3 is the first to take the full-size design from RTL to GDS and
+through the whole sign-off. It uses the RTL of commit 0651914 and the flow
+scripts of commit eb1bc93, in ``build/pnr_e``. Synthesis, floorplan and
+placement ran at 6 threads, as did scan, clock tree and global route.
+Detailed route ran at 12 threads. The trials that set its floorplan and
+clock tree (runs grt-a, grt-b, grt-d, cts-c, cts-d, cts-f and cts-g) used
+copies of two earlier placements, listed in ``runs/runs.csv``.
+
+Bank channels
+-------------
+
+Backend-2 left 14,719 detailed-route markers after two passes. Counted in
+10 um bins, most of them sat between x = 60 and 120 um and y = 60 and
+80 um, at the channel ends of the south bank row and in the centre band
+above them::
+
+   2078 (80, 60)    1481 (110, 60)    1348 (90, 60)    763 (80, 80)
+
+Each 8 um channel took the pins of two banks, 424 in all (128 of them
+write masks tied high, each with a tie cell beside its pin), and its wires
+could only leave on the vertical layers. The global router converged only
+with a 10% layer reserve, so it had planned more wire there than the
+detailed router could lay. The channels are now 16 um wide, and the
+centre band's synthesized area counts 1.6 times when the band heights are
+set, which gives it 29.05 um in place of 21.34 um.
+
+.. list-table:: Global route after the tree, same scripts otherwise
+   :header-rows: 1
+
+   * - run
+     - channel
+     - layer reserve (M2)
+     - result
+   * - grt-a
+     - 16 um
+     - 30% (50%)
+     - overflow still open after 18 extra iterations, stopped
+   * - grt-b
+     - 12 um
+     - 30% (50%)
+     - overflow still open after 17 extra iterations, stopped
+   * - grt-d
+     - 12 um
+     - 20% (30%)
+     - no overflow after 5 extra iterations, 32.4% usage
+   * - grt-a
+     - 16 um
+     - 20% (30%)
+     - no overflow after 5 extra iterations, 33.3% usage
+   * - backend-3
+     - 16 um
+     - 20% (30%)
+     - no overflow after 6 extra iterations, 32.3% usage
+
+The first detailed-route pass then left 32,945 violations after 32
+minutes at 12 threads, against 46,079 after 57 minutes at 6 threads for
+backend-2.
+
+SRAM clocks
+-----------
+
+With the SRAM clock pins hung on the nearest register leaf, the banks and
+line buffers were clocked 55 to 150 ps after the mean register arrival
+(366 ps at the slow corner). That costs the R stage its setup and makes
+the SRAMs' 50 ps input hold larger. Each SRAM now gets a clock buffer of
+its own, fed from a net above that leaf. Three trees were built on one
+placement (12 um channels, commit eb1bc93's placement scripts, RTL before
+0651914):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock
+     - bank clock arrival, slow (ps)
+     - SRAM-input hold buffers
+     - setup WNS after the tree (ps)
+   * - on the nearest leaf (cts-b)
+     - 423 to 479
+     - 2,082
+     - -46.5
+   * - own buffer, two levels up (cts-c)
+     - 382 to 434
+     - 1,383
+     - -32.5
+   * - own buffer, three levels up for banks (cts-d)
+     - 367 to 432
+     - 1,307
+     - -40.4
+
+The buffers stand beside the tree buffer that they branch from, so the
+wire to the SRAM is theirs. The banks are still not ahead of the mean
+register arrival (368 ps), because that wire is up to 30 um long. The
+flow keeps the cts-d form.
+
+Two trials that failed
+~~~~~~~~~~~~~~~~~~~~~~
+
+- cts-f moved 82 leaf buffers whose registers came more than 20 ps late
+  to the input net of an ancestor. The pass-through registers, which it
+  was meant for, came out 13 ps later (453 ps mean against 441 ps),
+  because the ancestor's net now ran out to the edge strips, and setup
+  after the tree fell from -40.4 to -58.1 ps. Not kept.
+- cts-g built the tree with clusters of at most 12 sinks and 20 um. Hold
+  after the tree fell from -71,229 to -114,812 ps of TNS at the fast
+  corner. Not kept.
+
+Setup
+-----
+
+After the first tree on the grt-a placement the worst paths ended on the
+fetcher's clock-gate enables, from ``u_output_buffer.drained_lines`` at the
+south edge (-64.9 ps). The gates are clocked about 180 ps ahead of the
+registers, because each drives a subtree of up to 184 flops. Commit
+0651914 registers the drain position in the fetcher. Backend-3 after the
+tree::
+
+   tree built slow: setup WNS -259.3 TNS -2943.2, hold WNS -104.6 TNS -30366.2 ps
+   setup repaired slow: setup WNS -15.3 TNS -40.6, hold WNS -104.6 TNS -30366.2 ps
+   hold repaired fast: setup WNS 169.3 TNS 0.0, hold WNS 5.0 TNS 0.0 ps
+   placed slow: setup WNS -16.0 TNS -54.8, hold WNS 7.8 TNS 0.0 ps
+   placed fast: setup WNS 169.8 TNS 0.0, hold WNS 2.5 TNS 0.0 ps
+   cells 64691
+
+Global route now repairs on its own parasitics::
+
+   global route slow: setup WNS -53.8 TNS -1577.3, hold WNS -33.8 TNS -267.7 ps
+   global route fast: setup WNS 203.9 TNS 0.0, hold WNS -71.7 TNS -7152.4 ps
+   global route repaired slow: setup WNS -25.9 TNS -426.5, hold WNS 11.1 TNS 0.0 ps
+   global route repaired fast: setup WNS 211.9 TNS 0.0, hold WNS -21.2 TNS -122.6 ps
+
+The global-route stage of eb1bc93 set no list of cells not to use, so its
+repair resized 1,684 hold buffers to HB4xp67, ten scan flops to SDFHx2 and
+SDFHx4 and one clock gate to its SLVT variant. The platform bars these
+cells because of their pin access. The stage sets the list since; the
+run keeps them.
