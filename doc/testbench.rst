@@ -166,9 +166,12 @@ the write response comes 4 cycles after the last W beat.
      - wide
      - stripes of 256
    * - ``backpressure``
-     - narrow
+     - narrow, twice
      - 30% random stalls on ``map_valid``, ``arready``, ``rvalid``,
-       ``awready``, ``wready`` and ``bvalid``, read latency 8
+       ``awready``, ``wready`` and ``bvalid``, read latency 8. Then the same
+       pass without reset and with 90% stalls on ``awready`` and ``wready``
+       only, so that the output buffer stays full and the fetcher waits on
+       the drain position at every word of a line
    * - ``reset``
      - restart, twice
      - a 1-cycle reset between the PASS and DEST beats while the schedule
@@ -288,3 +291,28 @@ What is not checked
   cycle and changes no data, so it is seen only in the cycle counts, which
   are not checked.
 - The AXI4 fields that are not ports, since the integration ties them.
+
+Surviving mutants
+-----------------
+
+The sign-off mutation run catches 29 of 30 mutants and 19 of 20 in control
+logic. The two survivors change only cycles that no port shows, as listed
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect
+   * - ``u_slot_table.accept_due`` stuck at 0 in the slot's own blocked bit
+       (``rtl/ldc_slot_table.sv``)
+     - an accepted entry blocks its slot one cycle later. The loader's own
+       check still holds back every beat that reads the new tile
+   * - ``u_map_fetcher.head_valid`` stuck at 0 in ``line_ahead``
+       (``rtl/ldc_map_fetcher.sv``)
+     - the loader never builds the blocked vectors one line ahead, so a
+       last beat of a line waits one cycle more. Only the cycle counts change
+
+A third survivor, an inverted bit of the registered drain word in the
+fetcher, was caught once the second half of the ``backpressure`` run (90%
+write stalls) was added.

@@ -10,6 +10,7 @@ module ldc_axi_memory #(
   input  int unsigned  read_latency,       // cycles from AR handshake to first R beat, at least 1
   input  int unsigned  write_latency,      // cycles from last W beat to B, at least 1
   input  int unsigned  stall_percent,      // chance of a stall on every channel, every cycle
+  input  int unsigned  write_stall_percent, // further chance of a stall on AW and W, every cycle
   input  logic         read_error_arm,
   input  logic [19:0]  read_error_word,    // SLVERR once, on the first beat read from this word
   input  logic         write_error_arm,
@@ -96,6 +97,10 @@ module ldc_axi_memory #(
     return stall_percent != 0 && $urandom_range(99) < stall_percent;
   endfunction
 
+  function automatic bit write_stall();
+    return write_stall_percent != 0 && $urandom_range(99) < write_stall_percent;
+  endfunction
+
   always @(posedge clk) begin
     now = now + 1;
     if (!read_error_arm) read_error_used = 1'b0;
@@ -171,8 +176,8 @@ module ldc_axi_memory #(
           write_beat = 0;
         end
       end
-      awready <= !stall();
-      wready <= !stall();
+      awready <= !stall() && !write_stall();
+      wready <= !stall() && !write_stall();
 
       // WRITE RESPONSE
       if (bvalid && bready) void'(response_queue.pop_front());

@@ -90,6 +90,7 @@ module pampero_ldc_tb;
   int unsigned read_latency = 20;
   int unsigned write_latency = 4;
   int unsigned stall_percent = 0;
+  int unsigned write_stall_percent = 0;
   logic        read_error_arm = 1'b0;
   logic [19:0] read_error_word = '0;
   logic        write_error_arm = 1'b0;
@@ -101,6 +102,7 @@ module pampero_ldc_tb;
     .read_latency     (read_latency),
     .write_latency    (write_latency),
     .stall_percent    (stall_percent),
+    .write_stall_percent (write_stall_percent),
     .read_error_arm   (read_error_arm),
     .read_error_word  (read_error_word),
     .write_error_arm  (write_error_arm),
@@ -1335,6 +1337,13 @@ module pampero_ldc_tb;
         map_stall_percent = 30;
         read_latency = 8;
         run_case("narrow", 1'b1);
+
+        // The write side then drains a beat about one cycle in ten, so the map fetcher waits
+        // on the output buffer at every word of a line.
+        stall_percent = 0;
+        map_stall_percent = 0;
+        write_stall_percent = 90;
+        run_case("narrow", 1'b0);
       end
       "reset": run_restart();
       "errors": run_errors();
