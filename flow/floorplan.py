@@ -1,6 +1,5 @@
 import bisect
 import json
-import math
 import os
 import re
 import sys
@@ -44,26 +43,25 @@ def area_um2(master):
 
 
 # OUTLINE
-# The core is sized from the synthesized cells and the macros at the starting utilization, with
-# height over width 1.2, rounded to whole sites and rows.
+# The core was sized from the synthesized cells and the macros at the starting utilization, with
+# height over width 1.2, rounded to whole sites and rows. At RTL freeze (commit 0651914) that gave
+# 147.474 x 177.120 um, which is now fixed.
 utilization = 0.48
-aspect = 1.2
 margin = 2.16
+core_width = 147.474
+core_height = 177.120
 site = next(s for lib in tech.getDB().getLibs() for s in lib.getSites() if s.getName() == "asap7sc7p5t")
 site_width = um(site.getWidth())
-row_height = um(site.getHeight())
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 cell_area = sum(area_um2(inst.getMaster()) for inst in cells)
 macro_area = sum(area_um2(inst.getMaster()) for inst in macros)
-core_area = (cell_area + macro_area) / utilization
-core_height = math.sqrt(core_area * aspect)
-core_width = core_area / core_height
-core_width = round(core_width / site_width) * site_width
-core_height = round(core_height / row_height) * row_height
+start = (cell_area + macro_area) / (core_width * core_height)
 print(f"cell area {cell_area:.1f} um2, macro area {macro_area:.1f} um2, "
-      f"core {core_width:.3f} x {core_height:.3f} um")
+      f"core {core_width:.3f} x {core_height:.3f} um, utilization {100 * start:.1f}%")
+if abs(start - utilization) > 0.02:
+    fail(f"the netlist fills {100 * start:.1f}% of the frozen core, not {100 * utilization:.0f}%")
 
 die = (0, 0, core_width + 2 * margin, core_height + 2 * margin)
 core = (margin, margin, margin + core_width, margin + core_height)

@@ -78,7 +78,7 @@ rows_ordered = all(banks[n].getBBox().yMin() > banks[n + 8].getBBox().yMax() for
 figure("bank order", "north over south, west to east" if rows_ordered else "out of order", rows_ordered,
        "index order west to east")
 channels = sorted({round(um(banks[n + 1].getBBox().xMin() - banks[n].getBBox().xMax()), 3) for n in range(0, 16, 2)})
-figure("pin channels", f"{channels} um", channels == [8.0], "8 um")
+figure("pin channels", f"{channels} um", channels == [16.0], "16 um")
 line_ok = (len(lines) == 2 and [inst.getOrient() for inst in lines] == ["MY", "R0"]
            and all(inst.getBBox().yMin() == core.yMin() for inst in lines))
 figure("line buffers at the south edge", "facing, on the edge" if line_ok else "misplaced", line_ok,
@@ -174,10 +174,17 @@ supply_layers = sorted({box.getTechLayer().getName() for bterm in block.getBTerm
                         for pin in bterm.getBPins() for box in pin.getBoxes()})
 figure("supply pin layers", " ".join(supply_layers), set(supply_layers) <= {"M8", "M9"} and bool(supply_layers),
        "M8 and M9")
-with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "place.tcl")) as file:
-    setting = re.search(r"set_routing_layers -signal M\d+-M(\d+) -clock M\d+-M(\d+)", file.read())
-figure("flow routing layers", f"signal and clock to M{setting.group(1)}" if setting else "not found",
-       bool(setting) and max(int(setting.group(1)), int(setting.group(2))) <= 7, "up to M7")
+# Every stage that routes or estimates wires sets its layers, and none may reach above M7.
+flow_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
+tops = {}
+for stage in ("place.tcl", "cts.tcl", "global_route.tcl", "detail_route.tcl"):
+    with open(os.path.join(flow_dir, stage)) as file:
+        settings = re.findall(r"set_routing_layers -signal M\d+-M(\d+) -clock M\d+-M(\d+)", file.read())
+    tops[stage] = max((int(level) for setting in settings for level in setting), default=None)
+unset = [stage for stage, top in tops.items() if top is None]
+highest = max((top for top in tops.values() if top is not None), default=0)
+figure("flow routing layers", f"up to M{highest}, unset in {len(unset)} stages", not unset and highest <= 7,
+       "up to M7 in place, cts, global and detailed route")
 
 if misses:
     print(f"FLOORPLAN CHECK FAILED: {', '.join(misses)}")
