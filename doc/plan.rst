@@ -184,10 +184,11 @@ Floorplan
 ---------
 
 The outline is a rectangle with height over width about 1.2, sized from the
-synthesized cell area and the macro area at 48% utilization. At commit
-14ff913 (run place-b) that gave a die of 151.85 x 181.44 um (27,552 um2,
-height over width 1.195), larger than the plan's estimate of 132 x 158 um
-because synthesis gave more cells than estimated (see Cells). From north to
+synthesized cell area and the macro area at 48% utilization. For the RTL
+frozen at commit 0651914 that gave a core of 147.474 x 177.12 um and a die
+of 151.794 x 181.44 um (27,541 um2, height over width 1.195), which the
+floorplan script now fixes. It is larger than the plan's estimate of
+132 x 158 um because synthesis gave more cells than estimated (see Cells). From north to
 south:
 
 - North band: map fetcher, configuration, schedule buffer and tile loader,

@@ -27,14 +27,18 @@ layout = view.cellview(0).layout()
 top = layout.top_cell()
 cell_layer = layout.layer(pya.LayerInfo(1000, 0, "CELLS"))
 macro_layer = layout.layer(pya.LayerInfo(1001, 0, "MACROS"))
+# A routed database (-rd wires=1) shows its signal wires in place of the cells, which fill hides.
+show_wires = globals().get("wires", "0") == "1"
 for inst in top.each_inst():
     if inst.cell.name.startswith("fakeregfile"):
         top.shapes(macro_layer).insert(inst.bbox())
-    elif "_ASAP7_75t_" in inst.cell.name and not inst.cell.name.startswith("TAPCELL"):
+    elif "_ASAP7_75t_" in inst.cell.name and not inst.cell.name.startswith(("TAPCELL", "FILLER")) and not show_wires:
         top.shapes(cell_layer).insert(inst.bbox())
 
 colours = {"OUTLINE": 0x000000, "CELLS": 0xb4b4b4, "MACROS": 0xc04040, "M5.PIN": 0x2060ff, "M6.PIN": 0x2060ff,
            "M8": 0xd8c8e8, "M9": 0xc0a8e0}
+if show_wires:
+    colours.update({"M2": 0x9090c0, "M3": 0x60a060, "M4": 0xc0a040, "M5": 0x4080d0, "M6": 0xd06060, "M7": 0x808080})
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)

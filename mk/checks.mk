@@ -18,8 +18,8 @@ xcheck:
 	vvp -n $(XCHECK_OUT)/sim | tee $(XCHECK_OUT)/sim.log
 	grep -q "^X CHECK PASS" $(XCHECK_OUT)/sim.log
 
-# Shift a random pattern through every chain of the scan-inserted netlist, in Icarus with the kit's
-# cell models.
+# Shift a random pattern through every chain of the final netlist, with its clock tree and hold
+# buffers, in Icarus with the kit's cell models.
 .PHONY: scan-shift
-scan-shift: $(FLOW_OUT)/3_scan.v
-	$(PYTHON) scripts/scan_shift.py $(FLOW_OUT)/3_scan.v $(FLOW_OUT)/scan_chains.json
+scan-shift: $(FLOW_OUT)/6_final.odb
+	$(PYTHON) scripts/scan_shift.py $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.json

@@ -136,3 +136,29 @@ repair resized 1,684 hold buffers to HB4xp67, ten scan flops to SDFHx2 and
 SDFHx4 and one clock gate to its SLVT variant. The platform bars these
 cells because of their pin access. The stage sets the list since; the
 run keeps them.
+
+Detailed route
+--------------
+
+The router needed nine passes and 2 h 47 min at 12 threads (27 h of CPU,
+27.0 GB at its peak) to reach no violation::
+
+   [INFO DRT-0199]   Number of violations = 32945.
+   [INFO DRT-0199]   Number of violations = 6389.
+   [INFO DRT-0199]   Number of violations = 5554.
+   [INFO DRT-0199]   Number of violations = 453.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 0.
+   detailed route: 0 DRC markers left
+
+After the second pass the markers sat in the centre band (x = 40 to 100 um,
+y = 60 to 100 um), in the crossbar, and a sixth of them touched the M2
+supply rails (end-of-line keep-out on M2). The last 19 lay in three spots,
+near (66, 95), (116, 158) and (122, 168) um, which only the router's
+stubborn-tile pass cleared. The passes from the third on took 25, 9, 8, 6,
+2 and 13 minutes. Wire length is 671,287 um with 809,444 vias.
+
+Fill and GDS took under a minute (357,590 filler cells).

@@ -97,6 +97,9 @@ def trace(net, stages, bit, seen, result):
     for bterm in net.getBTerms():
         if bterm.getIoType() != "OUTPUT":
             continue
+        # A scan chain may end on a pass-through flop, whose output then also reaches scan_out.
+        if stages == PASS_THROUGH_STAGES and bterm.getName().startswith("scan_out["):
+            continue
         if bterm.getName() != f"pt_out[{bit}]":
             result["errors"].append(f"pt_in[{bit}] reaches {bterm.getName()}")
         elif stages != PASS_THROUGH_STAGES:
