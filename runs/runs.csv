@@ -13,3 +13,5 @@ cts-d,eb1bc93 scripts (RTL before 0651914),4_cts,-40.4,-181.7,4.9,n/a,not routed
 cts-f,trial script (not committed),4_cts,-58.1,-582.7,4.8,n/a,not routed,n/a,66698,late leaves moved up the tree; pass-through registers 13 ps later; not kept
 backend-3,0651914 RTL with eb1bc93 scripts,4_cts,-16.0,-54.8,2.5,n/a,not routed,n/a,64691,3582 hold buffers (1193 at SRAM inputs); mean register clock arrival 349.1 ps slow
 backend-3,0651914 RTL with eb1bc93 scripts,5_1_grt,-25.9,-426.5,-21.2,0,not routed,n/a,n/a,after repair on global-route parasitics; before it -53.8 ps setup and -71.7 ps hold; 32.3% usage; 790432 um
+backend-3,0651914 RTL with eb1bc93 scripts,5_2_route,n/a,n/a,n/a,0,0 router violations after 9 passes,n/a,n/a,2 h 47 min at 12 threads; 671287 um; 809444 vias
+backend-3,0651914 RTL with eb1bc93 scripts,6_final sign-off,-35.5,-512.3,-12.4,0,0 (drc on 61 of 304 windows),9665,66403,SIGNOFF FAIL: slack clocks (port skew 96.5 ps; clock slew 94.3 ps) electrical (27 pins over 320 ps) ir (VSS 3.30%); 24 checks pass

@@ -46,7 +46,8 @@ reason = "beats are 16 bytes and no burst is longer than 32 beats, so these addr
 
 # POWER
 # The block is fed where the top's vias land on its supply pins, at the crossings of its own M8 and M9
-# pin straps (21.6 um pitch), and not along the whole length of every M9 strap.
+# pin straps (21.6 um pitch), and not along the whole length of every M9 strap. VDD has no M8 strap
+# above y = 157.76 um, since the next one would pass the core's edge, so it has eight rows to VSS's nine.
 [power]
 sources.VDD = [
   ["M9", 6.56, 6.56], ["M9", 28.16, 6.56], ["M9", 49.76, 6.56], ["M9", 71.36, 6.56], ["M9", 92.96, 6.56], ["M9", 114.56, 6.56], ["M9", 136.16, 6.56],
@@ -57,7 +58,6 @@ sources.VDD = [
   ["M9", 6.56, 114.56], ["M9", 28.16, 114.56], ["M9", 49.76, 114.56], ["M9", 71.36, 114.56], ["M9", 92.96, 114.56], ["M9", 114.56, 114.56], ["M9", 136.16, 114.56],
   ["M9", 6.56, 136.16], ["M9", 28.16, 136.16], ["M9", 49.76, 136.16], ["M9", 71.36, 136.16], ["M9", 92.96, 136.16], ["M9", 114.56, 136.16], ["M9", 136.16, 136.16],
   ["M9", 6.56, 157.76], ["M9", 28.16, 157.76], ["M9", 49.76, 157.76], ["M9", 71.36, 157.76], ["M9", 92.96, 157.76], ["M9", 114.56, 157.76], ["M9", 136.16, 157.76],
-  ["M9", 6.56, 179.36], ["M9", 28.16, 179.36], ["M9", 49.76, 179.36], ["M9", 71.36, 179.36], ["M9", 92.96, 179.36], ["M9", 114.56, 179.36], ["M9", 136.16, 179.36],
 ]
 sources.VSS = [
   ["M9", 4.16, 4.16], ["M9", 25.76, 4.16], ["M9", 47.36, 4.16], ["M9", 68.96, 4.16], ["M9", 90.56, 4.16], ["M9", 112.16, 4.16], ["M9", 133.76, 4.16],

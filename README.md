@@ -9,47 +9,66 @@ slots that never misses, and output lines leave over an AXI4 write master. A
 is flat on ASAP7, with sixteen fakeregfile_128x64 cache banks and two
 fakeregfile_64x64 line buffers.
 
-![placed layout](runs/pampero_ldc_placed.png)
+![routed layout](runs/pampero_ldc_routed.png)
 
 ## Status
 
-The design is **not signed off**: no complete `signoff run` has passed yet. The
-table gives each target against the latest measured figure and the run that
-made it. Runs are recorded in `runs/` (`runs/runs.csv` and one record per
-run); bench figures come from `signoff run --only lock,design,bench,coverage,mutants`.
+The design is **not signed off**. Its first complete sign-off run (backend-3,
+`signoff run signoff/pampero_ldc.toml`, both modes, every check) ended in
+SIGNOFF FAIL, with 24 checks passed and four failed: `slack`, `clocks`,
+`electrical` and `ir`. All four are listed in `signoff/pending` with their
+figures. The figures below come from
+run backend-3 (RTL of commit 0651914, flow scripts of commit eb1bc93, sign-off
+configuration of commit 6e46e1d) and its sign-off run, unless the run column
+says otherwise. Runs are listed in
+`runs/runs.csv`, with records in `runs/*.rst`. The RTL is frozen at commit
+0651914, and the outline with it: die 151.794 x 181.44 um, core 147.474 x
+177.12 um.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 990 (3,961 at 4 lanes) | bench workload, commit 9f9a3be |
-| bench runs | all pass | 12 of 12 | commit 9f9a3be |
-| coverage, lines / branches | 90% / 90% | 99.7% / 98.3% | commit 9f9a3be |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | commit 9f9a3be |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion, every bench run) | commit 9f9a3be |
-| setup at SS, after placement | within 5% of 889 ps | +18.1 ps | place-d, commit 9f9a3be |
-| utilization at the start | 48% | 48.0% | place-d |
-| height over width | 1.0 to 1.3 | 1.195 (151.85 x 181.44 um) | place-d |
-| SLVT share of cells | at most 32% | 5.3% of 56,192 | place-d |
-| pass-through stages | exactly 2 on every bit | 384 of 384 | place-d, `scripts/check_targets.py` |
-| pin edges, pt bit heights, layers | as planned | all met | place-d, `scripts/check_floorplan.py` |
-| placed cells | about 49,000 | 56,192 (15% over) | place-d |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, commit 9f9a3be |
-| scan shift through every chain | 16 chains shift | 16 chains of 668 shift 732 random bits, inversion as recorded | `make scan-shift` on backend-2's netlist (RTL of 5d1d492) |
-| setup and hold after the clock tree | no negative slack in either mode | setup -31.3 ps (slow), hold -5.1 ps (fast), flow SDC only | backend-2, RTL of 5d1d492 |
-| clock skew | within 30 ps of the mean at port registers | 231 ps setup skew over all registers | backend-2 |
-| routing, DRC, LVS | clean | global route without overflow; detailed route not finished; DRC and LVS not run | backend-1 |
-| static IR drop | 3% per rail | not measured yet | none |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 990 (3,961 at 4 lanes) | bench workload, CI at e9211aa |
+| bench runs | all pass | 12 of 12 | CI at e9211aa |
+| coverage, lines / branches | 90% / 90% | 99.7% / 98.3% | CI at e9211aa |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | CI at e9211aa |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion, every bench run) | CI at e9211aa |
+| utilization at the start | 48% | 48.0% | backend-3 |
+| height over width | 1.0 to 1.3 | 1.195 (151.794 x 181.44 um) | backend-3 |
+| SLVT share of cells | at most 32% | 5.0% of 66,403 cells in the final database | backend-3, `scripts/check_targets.py` |
+| pass-through stages | exactly 2 on every bit | 384 of 384 in the final database | backend-3, `scripts/check_targets.py` |
+| pin edges, pt bit heights, channels, layers | as planned | all met | backend-3, `scripts/check_floorplan.py` |
+| cells | about 49,000 | 55,476 synthesized, 56,474 placed (15% over), 66,403 in the final database with 3,582 hold buffers and the clock tree | backend-3 |
+| setup at SS, placed, ideal clocks | within 5% of 889 ps | no failing path | backend-3 |
+| setup, extracted, 5% OCV, both modes | no negative slack | -35.5 ps at SS on 51 of 23,010 endpoints (TNS -512 ps) | backend-3 sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack | -12.4 ps at FF on 9 endpoints, -1.2 ps at TT on 1 | backend-3 sign-off |
+| port registers' clock | within 5% of the period (44.45 ps) of the mean arrival | up to 96.5 ps at SS, 498 of 1,448 port registers over (pass-through registers late) | backend-3 sign-off |
+| clock pin slew at TT | at most 60 ps | 94.3 ps, 98 of 10,685 pins over | backend-3 sign-off |
+| clock insertion and skew | figures | mean register arrival 339 ps at SS, 211 ps at FF; skew 171 ps | backend-3 sign-off |
+| slew | Liberty's and the SDC's | 27 pins over 320 ps at SS (worst 376 ps) | backend-3 sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, CI at e9211aa |
+| scan shift through every chain | 16 chains shift | 16 chains of up to 668 shift 732 random bits, inversion as recorded | `scripts/scan_shift.py` on backend-3's final netlist |
+| routing, DRC, LVS | clean | 0 router violations (671,287 um, 809,444 vias); `drc` and `lvs` pass (the deck on 61 of 304 windows; the SRAMs are black boxes) | backend-3 sign-off |
+| static IR drop | 3% per rail | VDD 3.94% (27.6 mV), VSS 3.30% (23.1 mV), both at an SRAM clock buffer in a south-row channel (VDD from `signoff run --only ir` after the supply points were corrected) | backend-3 sign-off |
+| power on the workload | figure | 195.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | backend-3 sign-off |
 
 ### Open
 
-- No routed database, GDS or sign-off run exists yet. The back end's passes (`runs/backend_first_pass.rst`) reach the
-  clock tree at -31 ps of setup with 2,362 hold buffers, but the tree's skew (231 ps) is far over 30 ps and the first
-  detailed route, on an earlier placement, left 43,826 violations after its first pass.
-- The RTL accepts `LANES` = 4 only. A three-lane build, nearer the 49,000-cell estimate, has not been written, so the
-  three-lane deadlock case of the design review rests on the Murphi model alone.
-- The scan shift simulation (`make scan-shift`) has run on the back end's scan netlists, not yet on a final one. Skew at the port registers and insertion delay are judged by the sign-off command's `clocks` check, so the project
-  keeps no script of its own for them.
-- Two surviving mutants (listed in `doc/testbench.rst`) have no port-level test.
-- The RTL is not frozen.
+- Timing after detailed route: setup -35.5 ps and hold -12.4 ps, and 27 pins over the slew limit. No repair runs
+  after detailed route yet. The next step is a scripted ECO stage on the routed database.
+- The pass-through registers in the west and east strips are clocked 40 to 97 ps after the mean, so the port skew
+  check fails. Moving their leaf buffers up the tree made them later (trial cts-f in
+  `runs/backend_second_pass.rst`). Clock pin slew reaches 94 ps on 98 pins.
+- The clock gates are clocked about 180 ps ahead of their registers, so the fetcher's and the slot table's gate
+  enables are the tightest paths.
+- Static IR drop is 3.94% on VDD and 3.30% on VSS against 3%, with the block fed only at the crossings of its M8 and
+  M9 straps. The worst point is an SRAM clock buffer in a pin channel.
+- 56,474 placed cells against the 49,000 estimate (slot table and schedule buffer). `LANES` = 3 was not built.
+- Two surviving mutants without a port-level test (`doc/testbench.rst`).
+- The SRAM views are typical only and the SRAMs have no layout, so every figure through them is an estimate, and
+  DRC and LVS take them as their LEF pins.
+- The DRC deck ran on 61 of the die's 304 windows, as the sign-off command samples them.
+- Backend-3 ran the committed stage scripts one at a time in its own folder, with the thread counts that make uses.
+  One `make signoff` from a clean checkout has not yet been run end to end.
 
 ## Layout of the repository
 
@@ -81,7 +100,8 @@ make); `make model` also needs Debian's rumur.
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it, about 23 minutes): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
+| `make scan cts groute route finish` | the back end: scan chains, clock tree, global route with repair, detailed route (12 threads, about 25 GB), fill and GDS |
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make cases` | regenerates `tests/cases/` |
-| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's own checks on the final database |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's own checks on the final database (several hours; backend-3 used `NUM_THREADS=6`) |
 | `make xcheck` | the four-state start-up simulation alone |
