@@ -105,3 +105,4 @@ make); `make model` also needs Debian's rumur.
 | `make cases` | regenerates `tests/cases/` |
 | `make signoff` | the whole flow to GDS, the full sign-off run, then the project's own checks on the final database (several hours; backend-3 used `NUM_THREADS=6`) |
 | `make xcheck` | the four-state start-up simulation alone |
+| `make scan-shift` | the scan shift simulation through every chain of the final netlist (about 3 minutes) |
