@@ -117,30 +117,33 @@ def _peak(lifetimes, pass_lines):
 
 # BANK CLAIMS
 
-def _check_banks(line, slot_of_tile, global_line):
+def _check_banks(line, slot_of_tile, global_line, lanes):
     corner_slots = np.where(line.used, slot_of_tile[np.maximum(line.tiles, 0)], -1)
     qx, qy = line.cx >> 1, line.cy >> 1
     banks = np.where(line.used, (qx & 3) + 4 * (qy & 3), -1)
     words = 4 * corner_slots + 2 * ((qy & 7) >> 2) + ((qx & 7) >> 2)
-    beats = banks.shape[0] // model.LANES
-    banks = banks.reshape(beats, model.LANES, 4)
-    words = words.reshape(beats, model.LANES, 4)
-    for first in range(model.LANES):
-        for second in range(first + 1, model.LANES):
+
+    # Groups of lanes consecutive pixels, the short last group padded with claims of no bank
+    groups = -(-banks.shape[0] // lanes)
+    padding = ((0, groups * lanes - banks.shape[0]), (0, 0))
+    banks = np.pad(banks, padding, constant_values=-1).reshape(groups, lanes, 4)
+    words = np.pad(words, padding, constant_values=-1).reshape(groups, lanes, 4)
+    for first in range(lanes):
+        for second in range(first + 1, lanes):
             same_bank = (banks[:, first, :, None] == banks[:, second, None, :]) & (banks[:, first, :, None] >= 0)
             clash = same_bank & (words[:, first, :, None] != words[:, second, None, :])
             if clash.any():
-                beat = int(np.nonzero(clash.any(axis=(1, 2)))[0][0])
-                bank = int(banks[beat, first][clash[beat].any(axis=1)][0])
+                group = int(np.nonzero(clash.any(axis=(1, 2)))[0][0])
+                bank = int(banks[group, first][clash[group].any(axis=1)][0])
                 raise BankCollisionError(
-                    f"line {global_line} beat {beat}: lanes {first} and {second} claim bank {bank}"
+                    f"line {global_line} group {group}: lanes {first} and {second} claim bank {bank}"
                     f" at different words")
 
 
 # COMPILER
 
 def compile_pass(warp, source_size, stripes, *, src_base, sched_base, destination,
-                 lead_lines=None, check_banks=True):
+                 lead_lines=None, check_banks=True, lanes=None):
     """Compile one pass of a warp into its map stream and load schedule.
 
     warp(x, y) takes arrays of output coordinates and returns the source coordinates of
@@ -157,9 +160,12 @@ def compile_pass(warp, source_size, stripes, *, src_base, sched_base, destinatio
     stripe loads its own copy of every tile it uses, so a seam tile is read once by each
     stripe. The schedule runs across all stripes, and slots are empty only at pass start.
     Raises SlotOverflowError when more than 32 tiles are live on one line and
-    BankCollisionError when two lanes of a beat claim one bank at different words (unless
-    check_banks is False, which is only meant for building the collision test case).
+    BankCollisionError when two lanes of an issue group claim one bank at different words
+    (unless check_banks is False, which is only meant for building the collision test case).
+    A group holds lanes consecutive pixels of a line (model.LANES by default), so the
+    stream is the same for every lane count and only the collision check differs.
     """
+    lanes = model.lane_count(lanes)
     source_width, source_height = source_size
     tiles_x = -(-source_width // model.TILE_SIZE)
     tile_count = tiles_x * -(-source_height // model.TILE_SIZE)
@@ -231,15 +237,15 @@ def compile_pass(warp, source_size, stripes, *, src_base, sched_base, destinatio
             if owner != stripe_index:
                 continue
             if check_banks:
-                _check_banks(line, lookup, global_line)
+                _check_banks(line, lookup, global_line, lanes)
             slots = lookup[np.maximum(line.tiles[:, 0], 0)]
             entries = ((slots << 25) | ((line.rx & 15) << 21) | ((line.ry & 15) << 17)
                        | (line.a << 11) | (line.b << 5))
             entries = np.where(line.fill, model.fill_entry(), entries)
             compiled.pixels += entries.size
             compiled.fills += int(line.fill.sum())
-            for beat in range(0, entries.size, model.LANES):
-                compiled.stream.append(model.pack_beat([int(entry) for entry in entries[beat:beat + model.LANES]]))
+            for first in range(0, entries.size, model.ENTRIES):
+                compiled.stream.append(model.pack_beat([int(entry) for entry in entries[first:first + model.ENTRIES]]))
     return compiled
 
 

@@ -3,6 +3,8 @@ from collections import Counter, namedtuple
 import numpy as np
 
 LANES = 4
+LANE_COUNTS = (3, 4)
+ENTRIES = 4                   # map entries in a beat, for every lane count
 SLOTS = 32
 BANKS = 16
 TILE_SIZE = 16
@@ -99,6 +101,19 @@ def entry_claims(slot, ox, oy, a, b, neighbours):
     return claims
 
 
+def lane_count(lanes=None):
+    lanes = LANES if lanes is None else lanes
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"the engine is built for {' or '.join(map(str, LANE_COUNTS))} lanes, not {lanes}")
+    return lanes
+
+
+def group_sizes(width, lanes=None):
+    """Entries in each issue group of a line. The last group is short when lanes does not divide width."""
+    lanes = lane_count(lanes)
+    return [lanes] * (width // lanes) + ([width % lanes] if width % lanes else [])
+
+
 def bank_losers(claims):
     """For each lane's claims, whether it lost a bank. Each bank goes to the lowest lane claiming it."""
     granted = {}
@@ -144,16 +159,16 @@ def decode_entry(entry):
 
 
 def pack_beat(entries):
-    if len(entries) != LANES:
-        raise ValueError(f"a beat holds {LANES} entries, got {len(entries)}")
+    if len(entries) != ENTRIES:
+        raise ValueError(f"a beat holds {ENTRIES} entries, got {len(entries)}")
     beat = 0
-    for lane, entry in enumerate(entries):
-        beat |= (entry & ENTRY_MASK) << (32 * lane)
+    for index, entry in enumerate(entries):
+        beat |= (entry & ENTRY_MASK) << (32 * index)
     return beat
 
 
 def unpack_beat(beat):
-    return [(beat >> (32 * lane)) & ENTRY_MASK for lane in range(LANES)]
+    return [(beat >> (32 * index)) & ENTRY_MASK for index in range(ENTRIES)]
 
 
 # CONFIGURATION BEATS
@@ -168,14 +183,14 @@ CONFIG_FIELDS = {
 
 
 def config_beat(payload):
-    entries = [(KIND_CONFIG << 30) | _get(payload, 30 * lane, 30) for lane in range(LANES)]
+    entries = [(KIND_CONFIG << 30) | _get(payload, 30 * index, 30) for index in range(ENTRIES)]
     return pack_beat(entries)
 
 
 def config_payload(beat):
     payload = 0
-    for lane, entry in enumerate(unpack_beat(beat)):
-        payload |= (entry & 0x3FFFFFFF) << (30 * lane)
+    for index, entry in enumerate(unpack_beat(beat)):
+        payload |= (entry & 0x3FFFFFFF) << (30 * index)
     return payload
 
 
@@ -326,10 +341,12 @@ class TransactionModel:
     Every beat is taken in stream order and every line completes before the next one starts,
     so the model says nothing about timing. A load becomes visible to line y when its
     after_lines is at most y, which is what the issue rule guarantees for a valid schedule.
+    The lane count changes only which entries share a group, and so which bank claims collide.
     """
 
-    def __init__(self, memory):
+    def __init__(self, memory, lanes=None):
         self.memory = memory
+        self.lanes = lane_count(lanes)
         self.result = CaseResult()
         self.open = False
 
@@ -369,7 +386,7 @@ class TransactionModel:
         self.destination = None
         self.stripe = None
         self.stripe_line = 0
-        self.line_beat = 0
+        self._start_line()
         self.line = 0
         self.slot_tiles = [None] * SLOTS
         self.slot_neighbours = [(0, 0, 0)] * SLOTS
@@ -410,11 +427,16 @@ class TransactionModel:
         elif opcode == OPCODE_STRIPE and (self.stripe is None or self.stripe_line == self.stripe["lines"]):
             self.stripe = dict(fields, destination=self.destination)
             self.stripe_line = 0
-            self.line_beat = 0
+            self._start_line()
         else:
             self._malformed()
 
     # PIXEL BEATS
+
+    def _start_line(self):
+        self.line_beat = 0
+        self.line_pixel = 0
+        self.waiting = []             # entries of the line not yet in a group
 
     def _pixels(self, beat):
         stripe = self.stripe
@@ -422,23 +444,31 @@ class TransactionModel:
             self._malformed()
             return
         self._apply_loads(self.line)
-        values = self._interpolate_beat(unpack_beat(beat))
-
-        dst_base, dst_stride = stripe["destination"] or (0, 0)
-        for lane, value in enumerate(values):
-            x = LANES * self.line_beat + lane
-            self._write_pixel(output_address(dst_base, dst_stride, stripe["x0"], stripe["y0"],
-                                             self.stripe_line, x), value)
-
+        self.waiting.extend(unpack_beat(beat))
         self.line_beat += 1
-        if LANES * self.line_beat >= stripe["width"]:
-            self.line_beat = 0
+        line_end = ENTRIES * self.line_beat >= stripe["width"]
+
+        # Groups of the line, the last one short at the line end
+        while len(self.waiting) >= self.lanes or (line_end and self.waiting):
+            group, self.waiting = self.waiting[:self.lanes], self.waiting[self.lanes:]
+            self._issue_group(group)
+
+        if line_end:
+            self._start_line()
             self.stripe_line += 1
             self.line += 1
             if self.line == self.pass_lines:
                 self._close_pass()
 
-    def _interpolate_beat(self, entries):
+    def _issue_group(self, group):
+        stripe = self.stripe
+        dst_base, dst_stride = stripe["destination"] or (0, 0)
+        for value in self._interpolate_group(group):
+            self._write_pixel(output_address(dst_base, dst_stride, stripe["x0"], stripe["y0"],
+                                             self.stripe_line, self.line_pixel), value)
+            self.line_pixel += 1
+
+    def _interpolate_group(self, entries):
         entries = [decode_entry(entry) for entry in entries]
         claims = [entry_claims(entry.slot, entry.ox, entry.oy, entry.a, entry.b, self.slot_neighbours[entry.slot])
                   if entry.kind == KIND_PIXEL else {} for entry in entries]
@@ -483,29 +513,71 @@ class TransactionModel:
         self.result.masks[index] = mask
 
 
-def run_stream(stream, memory):
-    return TransactionModel(memory).run(stream)
+def run_stream(stream, memory, lanes=None):
+    return TransactionModel(memory, lanes).run(stream)
 
 
 # THROUGHPUT ESTIMATE
 
-def estimate_cycles(stream, memory, read_latency=20):
+def issue_items(stream, lanes=None):
+    """The stream in the fetcher's issue order.
+
+    Yields (beat, None, False) for a beat that is not a pixel beat and (None, entries, line_end)
+    for each group of pixel entries. Pixel beats ahead of any STRIPE beat count as lines of one beat.
+    """
+    lanes = lane_count(lanes)
+    width = 0
+    received = 0
+    waiting = []
+    for beat in stream:
+        kind = beat_kind(beat)
+        if kind != "pixel":
+            if kind == "config":
+                opcode, fields = decode_config(beat)
+                if opcode == OPCODE_STRIPE:
+                    width = fields["width"]
+                    received = 0
+                    waiting = []
+            yield beat, None, False
+            continue
+        waiting.extend(unpack_beat(beat))
+        received += ENTRIES
+        line_end = received >= width
+        while len(waiting) > lanes or (len(waiting) == lanes and not line_end):
+            yield None, waiting[:lanes], False
+            waiting = waiting[lanes:]
+        if line_end:
+            if width and len(waiting) != width % lanes and len(waiting) != lanes:
+                raise ValueError(f"a line of {width} pixels left {len(waiting)} entries for its last group")
+            yield None, waiting, True
+            received = 0
+            waiting = []
+
+
+def ideal_cycles(stream, lanes=None):
+    """Issue cycles of the pixel groups of a stream with no stall, one group a cycle."""
+    return sum(1 for _, group, _ in issue_items(stream, lanes) if group is not None)
+
+
+def estimate_cycles(stream, memory, read_latency=20, lanes=None):
     """Cycle estimate of a stream with every port always ready.
 
-    One beat a cycle, in-order loads, one read data beat a cycle shared by schedule and tile
-    bursts, pending bits cleared one cycle after the last tile beat. Returns the cycle of the
-    first and last output line completions and the number of stalled issue cycles after the
-    first line of each pass. This is an estimate for sizing the cases, not a reference.
+    One group or configuration beat a cycle, in-order loads, one read data beat a cycle shared
+    by schedule and tile bursts, pending bits cleared one cycle after the last tile beat.
+    Returns the cycle of the first and last output line completions and the number of stalled
+    issue cycles after the first line of each pass. This is an estimate for sizing the cases,
+    not a reference.
     """
     cycle = 0
     first_line_done = None
     last_line_done = 0
     stalls = 0
-    beats = list(stream)
+    items = list(issue_items(stream, lanes))
     position = 0
     data_free = 0
-    while position < len(beats):
-        opcode, fields = decode_config(beats[position]) if beat_kind(beats[position]) == "config" else (None, None)
+    while position < len(items):
+        beat = items[position][0]
+        opcode, fields = decode_config(beat) if beat is not None and beat_kind(beat) == "config" else (None, None)
         if opcode != OPCODE_PASS:
             position += 1
             cycle += 1
@@ -531,10 +603,8 @@ def estimate_cycles(stream, memory, read_latency=20):
         started = 0
         lines_read = 0
         line = 0
-        line_beats = 0
-        width = 0
         progress = cycle
-        while line < pass_lines and position < len(beats):
+        while line < pass_lines and position < len(items):
             if cycle - progress > 100000:
                 raise RuntimeError(f"estimate stuck at line {line} of a pass")
 
@@ -558,18 +628,14 @@ def estimate_cycles(stream, memory, read_latency=20):
                     pending[slot] = None
 
             # Issue
-            beat = beats[position]
-            kind = beat_kind(beat)
-            if kind == "config":
-                opcode, config = decode_config(beat)
-                if opcode == OPCODE_STRIPE:
-                    width = config["width"]
+            beat, group, line_end = items[position]
+            if group is None:
                 position += 1
                 cycle += 1
                 continue
             ready = released or accepted == valid or schedule[accepted].after_lines > line
             if ready and not released:
-                for entry in map(decode_entry, unpack_beat(beat)):
+                for entry in map(decode_entry, group):
                     if entry.kind != KIND_PIXEL:
                         continue
                     for (dx, dy), weight in zip(CORNERS, corner_weights(entry.a, entry.b)):
@@ -582,9 +648,7 @@ def estimate_cycles(stream, memory, read_latency=20):
             if ready:
                 progress = cycle
                 position += 1
-                line_beats += 1
-                if LANES * line_beats >= width:
-                    line_beats = 0
+                if line_end:
                     line += 1
                     lines_read = line
                     last_line_done = cycle
