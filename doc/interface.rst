@@ -2,9 +2,14 @@ Pampero-LDC interface
 =====================
 
 Pampero-LDC warps one 12-bit image plane per pass by backward mapping with
-bilinear interpolation, at four output pixels per cycle. Everything that can
-be seen at its ports is specified here, fully enough to verify from. All
-ports are synchronous to the rising edge of ``clk``.
+bilinear interpolation, at ``LANES`` output pixels per cycle. Everything
+that can be seen at its ports is specified here, fully enough to verify from.
+All ports are synchronous to the rising edge of ``clk``.
+
+``LANES`` is a parameter of ``pampero_ldc``, 4 or 3, fixed when the block is
+built. It sets the number of output pixels that the engine issues in a
+cycle, and the rules below that depend on it say so. The ports, the map
+stream and the memory formats are the same for both values.
 
 Ports
 -----
@@ -196,7 +201,8 @@ both high. ``map_data[32i+31:32i]`` holds entry i, for i from 0 to 3. Bits
 A beat whose four entries all have kind 2 is a configuration beat. A beat
 whose entries all have kind 0 or 1 is a pixel beat, and its entry i is output
 pixel ``4 n + i`` of the current line, where n counts the pixel beats of the
-line from 0. Any other beat is malformed.
+line from 0. Any other beat is malformed. This holds for both values of
+``LANES``.
 
 Pixel entry
 ~~~~~~~~~~~
@@ -287,23 +293,62 @@ stripes in stream order. This global line number is the one that the load
 schedule counts in.
 
 A DEST beat may also stand between two stripes. It sets the destination of
-the stripes whose STRIPE beat follows it.
+the stripes whose STRIPE beat follows it. Every line of a stripe is written
+with the ``dst_base`` and ``dst_stride`` in force when the stripe's STRIPE
+beat is acted upon, and with that beat's width, however long its groups
+wait to issue.
 
-A PASS beat opens a pass. It is acted upon only when no pass is open and the previous pass has finished (``map_done`` has
-pulsed), and the fetcher holds it until then, so ``map_ready`` falls once
-the fetcher's input buffer (two beats) is full. The fetcher accepts beats
-from the first cycle after reset.
+A PASS beat opens a pass. It is acted upon only when no pass is open and
+the previous pass has finished (``map_done`` has pulsed), and the fetcher
+holds it until then, so ``map_ready`` falls once the fetcher's input buffer
+(two beats) is full. A STRIPE beat is acted upon once every group of the
+previous stripe has issued. The fetcher accepts beats from the first cycle
+after reset.
 
-Outside a pass (after reset, and after the last line of a pass) every beat
-but PASS is accepted and discarded without error. This is how the stream
-restarts after a reset that struck in mid-pass, whatever the source does:
-the first PASS beat opens a new pass, and pixel beats, DEST, STRIPE and the
-rest of an interrupted packet are dropped.
+Beats are judged in stream order. A pass is open for the beats that follow
+its PASS beat, up to and including the last pixel beat of its
+``pass_lines``-th line. Every later beat is outside the pass, even while
+groups of the pass are still waiting to issue (at ``LANES`` = 3 the fetcher
+takes pixel beats into its entry queue ahead of issue). Outside a pass
+(after reset, and after the last pixel beat of a pass) every beat but PASS
+is accepted and discarded without error. This is how the stream restarts
+after a reset that struck in mid-pass, whatever the source does: the first
+PASS beat opens a new pass, and pixel beats, DEST, STRIPE and the rest of an
+interrupted packet are dropped.
 
 Inside a pass, these beats are malformed: a beat of kind 3 or mixed kinds, a
-reserved opcode, a PASS beat, a STRIPE beat before the current stripe's
-lines are complete, and a pixel beat with no stripe lines left. A malformed
-beat sets ``map_error`` and is discarded.
+reserved opcode, a PASS beat, a STRIPE beat that comes before the last
+pixel beat of the current stripe, and a pixel beat with no stripe lines
+left. A malformed beat sets ``map_error`` and is discarded.
+
+Issue groups
+~~~~~~~~~~~~
+
+The fetcher issues the pixel entries of a line to the lanes in groups, one
+group a cycle at most. Group g of a line holds output pixels ``LANES g`` to
+``LANES g + LANES - 1``, in lane order. No group spans the end of a line:
+when ``width mod LANES`` is not zero, the last group of the line holds only
+the remaining ``width mod LANES`` entries, and its other lanes are idle. A
+line therefore takes ``ceil(width / LANES)`` groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - group
+     - last group of a line
+   * - 4
+     - one pixel beat
+     - full, since width is a multiple of 8
+   * - 3
+     - three consecutive entries, which can come from two beats
+     - 2 entries when ``width mod 3`` is 2 (widths 8, 32, 56, ...), 1 entry
+       when it is 1 (16, 64, 256, ...), full when it is 0 (24, 48, ...)
+
+Fill entries take their place in a group like pixel entries. A group is
+cut short only at a line end, never at a beat boundary or at a DEST beat
+between stripes. A stripe boundary is always a line end. Idle lanes read
+nothing and write nothing.
 
 Load schedule
 -------------
@@ -362,16 +407,16 @@ neighbour slots of its current tile and those of its pending tile.
   slot's pending bit and records its ``after_lines`` and neighbour slots. An
   entry for a slot whose pending bit is set waits until that load completes.
 - A load with ``after_lines = K`` starts when ``lines_read >= K``.
-  ``lines_read`` counts the lines of the pass whose last beat has passed the
-  cache's address stage. When the load starts (its read address is
+  ``lines_read`` counts the lines of the pass whose last group has passed
+  the cache's address stage. When the load starts (its read address is
   accepted), the pending neighbour slots become the current ones.
 - The pending bit clears in the cycle after the last quad of the tile is
   written, so a read issued from then on reaches the memory after the write.
-- A pixel beat of line y issues only when, for each of its pixel entries,
-  no slot that holds a corner of nonzero weight is pending with
+- A group of line y issues only when, for each of its pixel entries, no
+  slot that holds a corner of nonzero weight is pending with
   ``after_lines <= y``, when the loader has accepted every schedule entry
-  with ``after_lines <= y``, and when the output buffer words that the beat
-  will write have been drained.
+  with ``after_lines <= y``, and when every output buffer word that holds
+  one of its pixels has been drained of the line that used it before.
 
 Slots are emptied only when a pass opens. Each tile is fetched once per
 frame, with one exception: a tile that straddles a stripe seam is read once
@@ -384,17 +429,29 @@ Bank claims
 ~~~~~~~~~~~
 
 A pixel entry claims the bank of each quad of its window that holds one of
-its corners of nonzero weight, and no other bank. Fill entries claim no
-bank. Two entries of one beat that claim the same bank at the same word
-share the read. Two entries that claim the same bank at different words are
-a map compiler fault: the entry in the lowest lane gets the bank, the other
-entry's pixel is undefined, and ``map_error`` is set. The map compiler
-rejects every warp in which such a claim can occur.
+its corners of nonzero weight, and no other bank. Fill entries and idle
+lanes claim no bank. Two entries of one group that claim the same bank at
+the same word share the read. Two entries of one group that claim the same
+bank at different words are a map compiler fault: the entry in the lowest
+lane gets the bank, the other entry's pixel is undefined, and ``map_error``
+is set. Entries of different groups never compete. The map compiler checks
+every pair of entries in each group of the lane count that the stream is
+made for, and rejects every warp in which such a claim can occur.
+
+At ``LANES`` = 3 the groups differ from the beats. A group that starts at
+entry 2 of beat n holds entries 2 and 3 of beat n and entry 0 of beat n+1,
+and one that starts at entry 3 holds entry 3 of beat n and entries 0 and 1
+of beat n+1, so the pairs (2, 0'), (3, 0') and (3, 1') across a beat
+boundary are checked too. Pairs of one beat in different groups, such as
+entries 0 and 3, never compete at three lanes but do at four. A stream is
+therefore valid only for the lane count that it was compiled for, in both
+directions, and the map compiler must be given the ``LANES`` value of the
+block that it feeds. No port or register shows that value.
 
 Read latency
 ~~~~~~~~~~~~
 
-From a beat's entries at the lane inputs to the four corner pixels of each
+From a group's entries at the lane inputs to the four corner pixels of each
 entry registered at the interpolator takes exactly five cycles, from every
 bank.
 
@@ -402,11 +459,15 @@ Output buffer and write master
 ------------------------------
 
 Output word k of a line (pixels 4k to 4k+3) is held in the output buffer
-until drained. Each line carries the destination address and width that
-were in force when its first beat issued. A line is written once it is
-complete, as one burst of ``width / 8`` beats, split in two where it would
-cross a 4 KB boundary. Bursts leave in line order, at most one beat a cycle.
-Write data is never sent ahead of its address.
+until drained. At ``LANES`` = 4 a group fills one word. At ``LANES`` = 3 a
+group writes the pixels that it holds and leaves the rest of the word as it
+is, so a group can write the end of one word and the start of the next, and
+a word is complete once all four of its pixels are written. A line is
+complete with its last group. Each line carries the destination address and
+width of its stripe (Pass structure). A line is written once it is complete,
+as one burst of ``width / 8`` beats, split in two where it would cross a 4
+KB boundary. Bursts leave in line order, at most one beat a cycle. Write
+data is never sent ahead of its address.
 
 Tile and schedule reads
 -----------------------
@@ -429,7 +490,7 @@ high until the next PASS beat is acted upon.
 
    * - event
      - outcome
-   * - two entries of a beat claim one bank at different words
+   * - two entries of a group claim one bank at different words
      - the lowest lane wins; the other entry's pixel is undefined
    * - malformed beat inside a pass
      - the beat is discarded
@@ -461,10 +522,12 @@ Reset
 which it is low, ``map_ready``, ``map_done``, ``map_error``,
 ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
 ``m_axi_bready`` are low, every control state returns to idle, the input
-buffer and every slot empty, and bursts in progress are forgotten. From the
-first edge at which it is high again, the engine is idle outside a pass and
-``map_ready`` is high. The datapath has no reset, and its contents are
-undefined until rewritten.
+buffer, the entry queue of a three-lane build and every slot empty, and
+bursts in progress are forgotten. The groups of a line cut by reset are lost
+with it, and output buffer words that they wrote in part are rewritten in
+full by later lines before they are drained. From the first edge at which it
+is high again, the engine is idle outside a pass and ``map_ready`` is high.
+The datapath has no reset, and its contents are undefined until rewritten.
 
 ``rst_n`` is the ARESETn of both AXI4 interfaces. AXI4 resets both ends of an
 interface together, so the interconnect port of each instance must take the
@@ -489,23 +552,27 @@ Requests that meet
 
    * - requests
      - outcome
-   * - two entries of one beat on one bank, same word
+   * - two entries of one group on one bank, same word
      - both read it
-   * - two entries of one beat on one bank, different words
+   * - two entries of one group on one bank, different words
      - lowest lane wins, ``map_error``
+   * - two groups writing parts of one output buffer word (``LANES`` = 3)
+     - each writes only its own pixels; the word is drained once the line is
+       complete
    * - cache read and tile write of one word in one cycle
      - cannot occur for a valid schedule; after a failed schedule check the
        read data is undefined
    * - a slot reload against the beats that still read its old tile
      - the load starts only after every line below its ``after_lines`` has
-       been read, and beats that need the new tile wait for its last quad
+       been read, and groups that need the new tile wait for its last quad
    * - schedule and tile bursts on the read address channel
      - schedule reads go first when the schedule buffer has room for a
        burst; data returns in order
    * - a PASS beat while the previous pass drains
      - held until ``map_done``
    * - a STRIPE or DEST beat while earlier lines drain
-     - taken at once; each line keeps the address and width of its first
+          - DEST at once, STRIPE once the earlier groups have issued; each line
+       keeps the destination and width in force at its stripe's STRIPE
        beat
    * - error responses
      - see Errors

@@ -3,10 +3,10 @@ Pampero-LDC plan
 
 Pampero-LDC is the lens-distortion correction engine of the camera ISP in an
 automotive ADAS SoC. It warps one 12-bit image plane per pass by backward
-mapping with bilinear interpolation, at four output pixels per cycle, on one
-1.125 GHz clock. The SoC carries two instances, each serving six cameras. The
-block is flat, on ASAP7, with eighteen two-port SRAM macros and about 49,000
-placed cells.
+mapping with bilinear interpolation, at ``LANES`` output pixels per cycle,
+on one 1.125 GHz clock. The SoC carries two instances, each serving six
+cameras. The block is flat, on ASAP7, with eighteen two-port SRAM macros and
+about 49,000 placed cells.
 
 The source image is read as 16x16-pixel tiles into a pixel cache of 32 slots
 that never misses, because an offline map compiler decides when each tile is
@@ -15,6 +15,12 @@ FPGA-based Real-time Image Warping" (sections III.1 and III.2). The ports,
 formats and every rule that can be seen from outside are in the interface
 specification, "Pampero-LDC interface". This document covers the units, the
 pipeline, the memories, clocking, the floorplan and the budgets.
+
+``LANES`` is a parameter of the top level, 4 or 3, and moves area more than
+any other choice. Both values are built, and the one whose synthesized cell
+count comes nearest the estimate of 49,000 cells is taken (see Cells). The
+parameter defaults to 4 until that choice is made. ``flow/synth.tcl`` takes
+it from the environment variable ``LANES``.
 
 Targets
 -------
@@ -55,6 +61,17 @@ All targets are at the slow corner (SS, 0.63 V, 100 C).
    * - throughput
      - at least 970 output pixels per 1000 cycles per lane on the workload
 
+The target is set on the workload, whose stripes are 128 pixels wide. At
+three lanes a line of width w takes ``ceil(w / 3)`` groups, so no more than
+``1000 w / (3 ceil(w / 3))`` pixels per 1000 cycles per lane can be reached.
+That bound is 992.2 at width 128 and 996.1 at 256, but falls below 970 at
+five widths: 969.7 at 32 and 64, 952.4 at 40 and 888.9 at 8 and 16. A
+three-lane build cannot meet the target on stripes of those widths. The
+other losses on the workload (STRIPE product, stripe changes, slot and drain
+stalls) were 1.0% at four lanes (3,961 pixels per 1000 cycles, bench run
+``workload``), within the 2.2% that width 128 leaves at three. The same run
+at three lanes gave 2,956 pixels per 1000 cycles, 985 per lane.
+
 Units
 -----
 
@@ -67,8 +84,10 @@ Units
    * - map fetcher
      - ``ldc_map_fetcher``
      - two-beat input buffer, configuration decode, line and stripe counts,
-       neighbour-slot resolution, the issue rule, L0 registers, line
-       descriptors, pass open and finish, ``map_done`` and ``map_error``
+       the entry queue that regroups beats at three lanes,
+       neighbour-slot resolution, the issue rule per group, L0 registers,
+       line descriptors, pass open and finish, ``map_done`` and
+       ``map_error``
    * - tile loader
      - ``ldc_tile_loader``
      - schedule reader and its checks, slot table, load start, AXI4 read
@@ -79,10 +98,11 @@ Units
        for each bank row
    * - bank address stage
      - ``ldc_bank_address``
-     - each bank takes the address of the lowest lane whose window claims it
+     - each bank takes the address of the lowest lane of the group whose
+       window claims it
    * - read crossbar
      - ``ldc_read_crossbar``
-     - sixteen bank words to sixteen window quads (4 lanes by 4 quads)
+     - sixteen bank words to ``4 LANES`` window quads (4 quads a lane)
    * - pixel select
      - ``ldc_pixel_select``
      - four corner pixels per lane by offset parity; zero-weight corners
@@ -93,7 +113,8 @@ Units
    * - output buffer
      - ``ldc_output_buffer``
      - two ``ldc_line_ram`` macros holding alternate words of each line,
-       drain at one beat a cycle, AXI4 write master
+       masked writes at three lanes, drain at one beat a cycle, AXI4 write
+       master
    * - pass-through
      - ``ldc_pass_through``
      - two stages on all 384 bits, no reset, no enable
@@ -105,7 +126,9 @@ Read pipeline
 -------------
 
 All flow control sits in the fetcher. After the lane input the read pipeline
-never stalls, so its latency is fixed.
+never stalls, so its latency is fixed. One issue group moves through it a
+cycle, with its line half, word, position in the word, idle lanes and
+line-end flag alongside.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +139,7 @@ never stalls, so its latency is fixed.
      - placed
    * - 0
      - L0
-     - resolved entries at the lane inputs
+     - resolved entries of one group at the lane inputs
      - centre band, north side
    * - 1
      - A
@@ -140,7 +163,7 @@ never stalls, so its latency is fixed.
      - south band
    * - 6 to 8
      - I1 to I3
-     - interpolation, output word
+     - interpolation, output pixels of the group
      - south band
 
 The tile write path adds one register stage for each bank row between the
@@ -148,35 +171,177 @@ loader's write registers and the macro pins, placed in the band next to that
 row. The loader knows this delay and clears a slot's pending bit in the
 cycle after the last quad reaches the macro.
 
+Issue groups
+------------
+
+At four lanes a group is the pixel beat at the head of the input buffer, and
+the fetcher works on it directly. At three lanes the fetcher moves each
+pixel beat from the head of the input buffer into an entry queue of eight
+entries, four at a time, and issues groups from the queue's first three
+places. Each queue entry keeps the fill bit (bit 30 of the entry), the
+fields in bits [29:5] and a flag that marks the last entry of a line, set on
+entry 3 of the last beat of each line. Bit 31 is zero in every pixel beat,
+and bits [4:0] are reserved.
+
+- A beat moves into the queue when at most four entries are left after this
+  cycle's group. The queue then keeps up with one group a cycle, because
+  four entries arrive whenever four or fewer remain.
+- The queue's next state is formed twice, as if the group issues and as if
+  it does not, and the issue rule only picks one at the flops. Selected by
+  the issue rule directly, the queue was about 1,100 cells smaller, but its
+  flops became the fetcher's latest endpoints (730 ps against 674 ps in a
+  timing of the synthesized netlist without wires), with the issue rule
+  driving 216 selects.
+- The group is the first three entries, cut after the first line-end flag
+  among the first two. It is ready when the queue holds all of its entries.
+  Group size, line end and idle lanes come from queue flops and the count
+  alone, so the neighbour lookup and the blocked-vector check start from
+  registers as they do at four lanes.
+- The issue rule (blocked slots, schedule accepted, output words drained,
+  no STRIPE product under way) is checked on the group. The fetcher's line
+  number, line address and the line-ahead guess for the slot table move at
+  the issue of a group with the line-end flag, which is also the group that
+  carries ``l0_last`` and so counts into ``lines_read``.
+- The line position is kept twice. Beat counts (beat in line, lines left in
+  the stripe and the pass) move when a beat enters the queue and decide
+  which beats are malformed or dropped. Group counts (word, position in the
+  word, line) move at issue. A STRIPE beat waits until the queue is empty,
+  so that the stripe's width and line address change only after the last
+  group of the previous stripe. A DEST beat is acted upon at once, because
+  it only sets what the next STRIPE beat takes.
+- The output condition compares the drain position with the last word that
+  the group writes. That is ``word + 1`` when a full group starts at pixel 2
+  or 3 of its word, ``width / 4 - 1`` for the last group of a line, and the
+  group's own word otherwise.
+
+Group g starts at pixel ``3 g``, which is word ``3 g div 4``, position
+``3 g mod 4``. From one group to the next the position steps 0, 3, 2, 1, and
+the word goes up by one when the position of the group that has just issued
+is 1, 2 or 3. A group that starts at position 2 or 3 and holds three entries
+ends in the next word, which is in the other line-buffer macro, so it writes
+both macros in one cycle. Each macro takes a write mask (one bit per data
+bit of the ``fakeregfile_64x64``), and the pixels of the group are rotated
+to their positions in the word. The masks leave the other pixels of each
+word as they are. A word is complete once all four of its pixels are
+written, which the line order ensures before the drain reads it: a line is
+drained only after its last group has been written.
+
 Memories
 --------
 
 Sixteen fakeregfile_128x64 banks and two fakeregfile_64x64 output buffers,
 each behind its wrapper (``ldc_bank_ram``, ``ldc_line_ram``), with both
-macro clocks on ``clk``. The kit ships no usable model for them, so the
-project has its own, with the LEF's pins, read data registered on ``rclk``,
-and X for a read of the word written in the same cycle. Their Liberty is
-typical only (218 ps clock to output, 50 ps setup and hold at every corner).
-Sign-off derates them by 10%, and every figure that rests on them is an
-estimate.
+macro clocks on ``clk``. ``ldc_line_ram`` passes a write mask to its macro,
+which the three-lane build uses. The bank wrapper ties its mask high. The
+kit ships no usable model for them, so the project has its own, with the
+LEF's pins, read data registered on ``rclk``, and X for a read of the word
+written in the same cycle. Their Liberty is typical only (218 ps clock to
+output, 50 ps setup and hold at every corner). Sign-off derates them by 10%,
+and every figure that rests on them is an estimate.
 
 Clocks, modes, scan and clock gating
 ------------------------------------
 
 There is one clock, ``core_clk`` on port ``clk``. ``shift`` times it at 5 ns
 with ``scan_en`` held at 1. Every register group with an enable is clocked
-through ``ldc_clock_gate`` (ICGx1_ASAP7_75t_R), whose test enable is
+through ``ldc_clock_gate`` (ICGx1_ASAP7_75t_R in the RTL), whose test enable is
 ``scan_en``, so shift opens every gate. The flow's own SDC leaves ``scan_en``
 free, so that shift paths through the gates get hold repair. Only the
 sign-off modes hold it by case analysis.
 
 Flip-flops are swapped to SDFH cells and stitched by location into 16
 chains of equal length by an OpenDB script, since scan_replace crashes on
-ASAP7. SDFHx1 has only QN, so chains invert. The macros' clock pins are
-taken off the tree during clock tree synthesis and joined to the register
-tree afterwards. The clock enters at the north centre. The tree is balanced
-to the mean arrival, because port registers lie at all four edges and must
-sit within 30 ps of it.
+ASAP7. SDFHx1 has only QN, so chains invert. A chain keeps the registers of
+one clock gate together, and takes each register without a gate on its own,
+so no step of a chain is longer than a bank row's height plus a band.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the north centre. Port registers lie at all four edges,
+and each must sit within the specification's window (5% of the period,
+44.45 ps) of the mean register arrival at every corner, so the tree is
+built to that mean rather than to a minimum latency. It has four parts, all
+in ``flow/gate_split.tcl`` and ``flow/cts.tcl``.
+
+- Clock gates. Synthesis gives one ICG to each enable, 238 at four lanes
+  and up to 184 registers each, and the tree builder clocked such a gate
+  76 to 126 ps ahead of its registers, which its enable path lost. Before
+  the chains are stitched, every gate is copied once for each placed
+  cluster of at most 16 registers and 40 um of half perimeter, and each
+  copy stands at its cluster's centre and drives it without buffers. The
+  copies are sized by load (ICGx2 up to 4 registers, ICGx3 up to 10, ICGx5
+  above), so their delay stays between 21 and 57 ps at the slow corner.
+- Core tree. The builder (``clock_tree_synthesis`` on the port's net only)
+  takes the gates' clock pins and the registers without a gate as sinks,
+  with a BUFx16f root and BUFx12f below, and balances the gated registers
+  against the free ones through the gates' delay. Wires are estimated at
+  M5's resistance (19 ohm/um), since the platform's default for clock
+  wires (51 ohm/um) put the tree 40 ps later than the routed one.
+- Pass-through strips. The 384 registers of each stage stand in a strip
+  6 um wide and 100 um tall along the west or east edge, far from every
+  branch point of the core tree, and came out up to 125 ps late in run
+  backend-3. Each strip gets a tree of its own: leaf buffers for 16
+  registers in order of height, then buffers for 4 leaves, 3 of those and
+  2, all BUFx12f, so that every register has the same four levels and the
+  root stands at the strip's middle. A trunk of BUFx12f about 30 um apart
+  joins the root to the port's net.
+- Matching. The strips and the builder's own subtree for the registers
+  without a gate are matched to the mean arrival at the slow corner. A
+  branch more than 12 ps early gets a BUFx4f at its head, and one more than
+  12 ps late loses its head buffer if that buffer only drives the next one.
+
+The SRAM clock pins are taken off the net while the tree is built. Each
+SRAM then gets its own BUFx12f fed from the net three levels (banks) or two
+levels (line buffers) above the nearest register leaf, so that it reads out
+early for the R stage and its 50 ps of input hold is mostly covered by the
+registers' later clock. That buffer stands just outside the macro row at
+the end of the SRAM's pin channel, since in the channel it was the worst
+point of the static drop (see Power grid).
+
+The insertion delay follows from the levels. At the slow corner the port's
+input takes 60 to 70 ps (the SDC drives it with a BUFx4), each buffer level
+25 to 30 ps and a gate 21 to 57 ps, which gives a mean arrival of about
+330 ps. ``scripts/clock_report.tcl`` measures the arrival of every register
+by group, the global skew at the slow and fast corners and the gates'
+distance and lead on any database, and ``make signoff`` runs it on the
+final one. On placement parasitics (run cts-l, RTL of commit 0651914) it
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - arrival from the mean, SS (ps)
+     - arrival from the mean, FF (ps)
+   * - pass-through stage 1
+     - 384
+     - +1 to +4
+     - -8 to -5
+   * - pass-through stage 2
+     - 384
+     - +0 to +3
+     - -8 to -6
+   * - other port registers
+     - 660
+     - -28 to +63
+     - -21 to +64
+   * - registers without a gate
+     - 372
+     - -29 to +19
+     - -14 to +23
+   * - gated registers
+     - 8,885
+     - -43 to +75
+     - -31 to +70
+
+The mean is 329 ps at SS and 198 ps at FF, and the global skew 118 ps and
+101 ps, against an aim of about 50 ps. The late end is one region: the
+gates of the tile loader's queue and read-data registers near the north-east
+corner, whose leaf buffers hang on 80 to 100 ps of wire from the core
+tree's last branch point. Those read-data registers (``tw_data``) are the
+only port registers outside the window there.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -230,10 +395,59 @@ M8 and M9 carry power only.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh that
-carries the block's supply pins. A macro grid of M5 straps joins each
-SRAM's M4 rails. Vias from M6 to M7 and from M8 to M9 use the cut pitches
-that the deck's spacing rules need.
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
+10.8 um, and an M8 and M9 mesh that carries the block's supply pins. A
+macro grid of M5 straps at 2.16 um joins each SRAM's M4 rails to the core
+grid's M6. Vias from M6 to M7 and from M8 to M9 use the cut pitches that the
+deck's spacing rules need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width, spacing (um)
+     - pitch (um)
+     - share of the layer's tracks
+   * - M5
+     - 0.12, 0.072
+     - 5.4
+     - 6%
+   * - M6
+     - 0.288, 0.096
+     - 5.4
+     - 12%
+   * - M7
+     - 0.544, 0.192
+     - 10.8
+     - 12%
+   * - M8, M9
+     - 1.6, 0.8
+     - about 10.8, spread so that the first and last pair lie 1 um inside
+       the core on every side
+     - 37% (supply only)
+
+We sized the mesh from the sign-off's own drop map. The block draws its
+current mostly in the bank rows: on backend-3's database the sign-off power
+table gives 111 mW to the eighteen SRAMs (their Liberty energy at the
+workload's activity, with the 3 mW of the specification added to each) and
+30 mW to the logic, of which 5 to 6 mW each to the centre band, the south
+band and the channels of each bank row. The top feeds the block where its
+vias land on the block's pins, which we take to be the crossings of the M8
+and M9 straps of one rail. With backend-3's 21.6 um mesh the drop was 10 to
+15 mV over the bank rows and reached 27.6 mV (3.94%) on VDD, so the limit of
+3% was missed across whole rows, not only at one point. Halving the pitch
+gives four times the crossings and a quarter of the lateral path in M7 and
+M8. On the same database with only the grid rebuilt (run ir-a) the drop fell
+to 20.1 mV (2.87%) on VDD and 17.6 mV (2.51%) on VSS, with at most 12 mV
+outside one point. That point, in both runs, was a pair of SRAM clock
+buffers (BUFx12f) in a south-row pin channel, where only short rails run.
+Those buffers now stand outside the macro rows at the channel ends (see
+Clocks), which leaves the drop below about 2% on this grid. M5 to M7 keep
+the pitches of backend-3, so the mesh costs no signal track.
+
+The supply points in the sign-off configuration are written by
+``scripts/supply_points.py`` from the straps in the routed database, and
+``make signoff`` stops when they no longer match it.
 
 Budgets
 -------
@@ -316,63 +530,100 @@ Pin counts
 Cells
 ~~~~~
 
-The estimate for four lanes before trial synthesis, against the synthesized
-netlist of commit 14ff913 counted by module before flattening (run
-place-b). Pipeline registers are counted in the units that hold them.
+The estimate for four lanes before trial synthesis, against synthesized
+netlists counted by module before flattening. Pipeline registers are counted
+in the units that hold them. Run place-b is commit 14ff913. Runs synth-l4
+and synth-l3 are the RTL that takes both lane counts, built by
+``flow/synth.tcl`` with ``LANES`` = 4 and 3.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - estimate
-     - synthesis
+     - place-b
+     - synth-l4
+     - synth-l3
    * - crossbar and pixel select
      - 10,000
      - 14,009
+     - 14,041
+     - 10,886
    * - bank address stage
      - 2,500
      - 2,959
+     - 2,959
+     - 2,844
    * - interpolators
      - 10,000
      - 8,092
+     - 8,092
+     - 6,069
    * - fetcher, configuration and slot table
      - 5,000
      - 17,840
+     - 17,902
+     - 20,105
    * - loader, schedule buffer and AXI4 read
      - 3,500
      - 11,780
+     - 11,744
+     - 11,745
    * - output buffer, drain and AXI4 write
      - 2,500
      - 1,315
+     - 1,320
+     - 1,441
    * - pass-through registers
      - 800
+     - 1,536
+     - 1,536
      - 1,536
    * - read path pipeline registers (L0 to C) and cache write stage
      - 3,000
      - 1,704
+     - 1,704
+     - 1,551
    * - port buffers
      - 1,500
+     - after placement
+     - after placement
      - after placement
    * - clock tree
      - 300
      - after the tree
+     - after the tree
+     - after the tree
    * - SRAM-input and scan-shift hold buffers
      - 3,000 to 6,000
+     - after the tree
+     - after the tree
      - after the tree
    * - timing repair
      - 5,000
      - after placement
+     - after placement
+     - after placement
    * - total
      - 47,000 to 50,000
      - 59,255 (55,541 flat); 56,217 placed
+     - 59,300 (55,613 flat)
+     - 56,179 (53,510 flat)
 
 The slot table and schedule buffer take most of the excess. The slot table
 keeps its blocked vectors and neighbour lookups precomputed from next-state
 values, so that the issue rule fits one cycle, and the schedule buffer holds
-32 entries of 60 bits in flops. A three-lane build, which the statement of
-work allows, would save roughly a quarter of the crossbar, interpolator and
-bank address cells (about 6,000) and has not been written: the RTL accepts
-``LANES`` = 4 only.
+32 entries of 60 bits in flops.
+
+Three lanes take 3,155 cells off the crossbar and pixel select, 2,023 off
+the interpolators, 153 off the read path registers and 115 off the bank
+address stage, whose sixteen banks stay. The fetcher grows by 2,266 cells
+with its entry queue (the slot table is 63 smaller), and the masked writes
+add 121 to the output buffer. The flat netlist therefore shrinks by 2,103
+cells (3.8%), far less than the quarter of the lane logic that the lane
+count alone suggests. Both builds stay above the 49,000-cell estimate, and
+three lanes come nearer. Both counts are before placement, so port buffers,
+the clock tree, hold buffers and timing repair come on top of either.
 
 Power
 ~~~~~

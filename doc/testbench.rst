@@ -2,12 +2,22 @@ Pampero-LDC testbench
 =====================
 
 The testbench ``pampero_ldc_tb`` drives one ``pampero_ldc`` instance, named
-``dut``, with ``LANES`` left at 4. It sees only the ports. Everything it
-expects comes from the Pampero-LDC interface specification and from the
-test cases in ``tests/cases``, which the model's case generator writes. We
+``dut``. It sees only the ports. Everything it expects comes from the
+Pampero-LDC interface specification, from the test cases in ``tests/cases``,
+which the model's case generator writes, and from a few passes that the
+bench builds itself. We
 wrote it from the specification alone. For the checks added after the
 mutation run we read the RTL lines of the surviving mutants to see what
 went unobserved, and wrote each check from the specification's rule.
+
+The bench has its own ``LANES`` parameter, 4 by default, which must equal
+the lane count that the design is built with. The sign-off does not let a
+bench override a parameter of the design, so the instance takes the top's
+default and the bench never passes ``LANES`` down. The bench uses its
+``LANES`` for the case folder, the lane count in ``meta.hex``, the
+throughput floor, the groups of its own passes and the expected line
+periods. A bench built for another lane count than the design fails in the
+line period check of ``late_load``.
 
 Structure
 ---------
@@ -58,6 +68,18 @@ the repository root::
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    build/bench/obj/sim +test=workload +period_ns=0.889
 
+For three lanes the design must be built with ``LANES`` = 3. We build it from
+a copy of the RTL in the build folder whose top has 3 as its default, and
+give the bench ``-GLANES=3``. The bench then reads its cases from
+``tests/cases/lanes3``::
+
+   cp -r rtl build/bench/rtl3
+   sed -i 's/^  parameter int LANES = 4$/  parameter int LANES = 3/' build/bench/rtl3/pampero_ldc.sv
+   verilator --binary --timing -j 2 --top-module pampero_ldc_tb -GLANES=3 \
+     -Mdir build/bench/obj3 -o sim tb/*.sv build/bench/rtl3/*.sv rtl/models/*.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   build/bench/obj3/sim +test=workload +period_ns=0.889
+
 .. list-table::
    :header-rows: 1
 
@@ -71,7 +93,8 @@ the repository root::
      - seed of the random stalls and of ``pt_in``, by default a hash of
        the run's name
    * - ``+cases=DIR``
-     - folder of the cases, ``tests/cases`` by default
+     - folder of the cases, by default ``tests/cases`` at four lanes and
+       ``tests/cases/lanes3`` at three
    * - ``+trace_from=N``, ``+trace_to=N``
      - print the handshake ports for these cycles
 
@@ -91,7 +114,8 @@ Each check follows a section of the interface specification.
   formats, Output buffer and write master)
 - Line bursts. Every AW burst must be the next line of the accepted stream,
   at ``dst_base + 16 dst_stride (y0 + j) + 2 x0`` with ``width / 8`` beats,
-  or one of its two halves where it crosses 4 KB. This also checks that
+  or one of its two halves where it crosses 4 KB. A stripe keeps the
+  destination and stride in force at its STRIPE beat. This also checks that
   bursts leave in line order, that a DEST beat between stripes applies to
   the following stripes only, and that no line of the next pass is written
   before ``map_done``. (Pass structure, Output buffer and write master)
@@ -145,7 +169,10 @@ Runs
 ----
 
 Unless stated, all ports are always ready, the read latency is 20 cycles and
-the write response comes 4 cycles after the last W beat.
+the write response comes 4 cycles after the last W beat. Every run is the
+same at both lane counts, with the cases generated for that lane count.
+Cases whose name is not a folder of ``tests/cases`` (line_loads,
+queue_edges, own_collisions) are built by the bench (see Own passes).
 
 .. list-table::
    :header-rows: 1
@@ -155,9 +182,9 @@ the write response comes 4 cycles after the last W beat.
      - what it adds
    * - ``workload``
      - workload
-     - prints ``FIGURE pixels_per_kcycle``, ``FIGURE lanes 4`` and the
-       times of the first and last write beat, and gives the activity for
-       power
+     - prints ``FIGURE pixels_per_kcycle``, ``FIGURE lanes`` and the times
+       of the first and last write beat, and gives the activity for power.
+       Fails below 970 output pixels per 1000 cycles and lane
    * - ``narrow``
      - narrow, twice
      - stripes of 64 and their seams, then the same pass without reset
@@ -186,13 +213,16 @@ the write response comes 4 cycles after the last W beat.
        last line in a pass that follows without reset. The output is
        checked both times
    * - ``collision``
-     - collision
-     - a bank claimed at two words, ``map_error`` expected, loser masked
+     - collision, own_collisions
+     - a bank claimed at two words, ``map_error`` expected, loser masked.
+       Then two passes with pairs that share a group at one lane count
+       only
    * - ``late_load``
-     - late_load, then narrow
+     - late_load, narrow, line_loads
      - read latency 150, so issue must stall for the late load, then narrow
        at latency 20 with the load of the first beat's slot moved to the
-       end of the loads with ``after_lines`` 0
+       end of the loads with ``after_lines`` 0, then the line period check
+       (see below) without reset
    * - ``bad_schedule``
      - unsorted, schedule_error, narrow
      - a schedule that fails the loader's check, then SLVERR on a schedule
@@ -200,10 +230,11 @@ the write response comes 4 cycles after the last W beat.
        beat of a schedule of two bursts. The schedule stop is checked in
        all three
    * - ``back_to_back``
-     - back_to_back
+     - back_to_back, queue_edges
      - three passes sent without a gap, with SLVERR on the first tile beat
        of pass 1, so that pass 0 is good, pass 1 fails and pass 2 must be
-       good again
+       good again. Then two passes of short lines that wait in the entry
+       queue while DEST and PASS beats come up behind them
    * - ``split4k``
      - split4k
      - lines and schedule bursts across 4 KB, ``src_base`` not 4 KB aligned
@@ -214,7 +245,86 @@ the write response comes 4 cycles after the last W beat.
 
 The pixels-per-kilocycle figure is the number of output pixels times 1000,
 divided by the cycles from the first write beat to the last, both
-included.
+included. The workload run divides it by ``LANES`` and fails below 970, the
+throughput target of the plan. At three lanes a line of the workload's
+stripes (128 pixels) takes 43 groups, so 992 is the most that can be
+reached there.
+
+Own passes
+~~~~~~~~~~
+
+Three runs end with passes that the bench builds itself, because the case
+generator has no such streams. They read four tiles of random pixels,
+bits [15:12] included, which the bench writes at ``0x100000``, and every
+pixel entry has a = b = 0. The output pixel is then the low 12 bits of the
+reference pixel, so the bench knows every expected word. Pixel x of a line
+reads column ``(x + row) mod 16`` of one row, which keeps the quads of a
+group on different banks. Some entries are fills with random bits below
+the kind, which must still give 0, claim no bank and block nothing. On odd
+rows the last pixel of the line is always a fill, so that at three lanes a
+fill stands alone in a last group (width 136) and in lane 1 of a last group
+of two (widths 8 and 128).
+
+The bench works out bank claims by group of ``LANES`` pixels, as the
+specification states them: the lowest lane keeps the bank, and a later
+entry of the same group that claims it at another word loses. A loser's
+pixel is not checked, and its pass must end with ``map_error``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - passes
+   * - ``line_loads``
+     - ``late_load``
+     - one pass of three stripes whose widths cover ``width mod 3`` = 0, 2
+       and 1, with a load in flight at every line end (see Line periods)
+   * - ``queue_edges``
+     - ``back_to_back``
+     - two passes sent without a gap. The first has four stripes 8 pixels
+       wide, of 1, 1, 2 and 1 lines, each behind its own DEST beat. Line 0
+       waits for the load of slot 0, and line 4 for a load of slot 1 that
+       is due at line 4. At three lanes a whole line then sits in the entry
+       queue while DEST and STRIPE beats come up behind it. Every line must
+       go to its own stripe's destination. After the last line come a fill
+       beat, a DEST and a STRIPE beat, which are outside the pass and must
+       be dropped without error, and the next PASS beat, which must wait
+       for ``map_done``. The second pass has stripes of 16 and 8 pixels
+   * - ``own_collisions``
+     - ``collision``
+     - two passes of one stripe 24 pixels wide. In the first, pixels 0 and
+       3 claim one bank at two words, which is a fault at four lanes only.
+       In the second, pixels 3 and 5, 6 and 8, and 15 and 16 do the same.
+       They are entries (3, 1), (2, 0) and (3, 0) of two consecutive beats
+       and share a group at three lanes only. Each lane count so sees one
+       pass with faults and one without
+
+Line periods
+~~~~~~~~~~~~
+
+The ``line_loads`` pass at the end of ``late_load`` has three stripes of 10
+lines, 120, 128 and 136 pixels wide. Its pixel entries read slot 0, which is
+loaded before line 0, and a quarter of them are fills. The schedule also
+loads a tile into slot k with ``after_lines`` k for every line k from 1 to
+29, so a load is in flight at every line end, while no group reads those
+slots. The pixel beats are held back until 100 cycles after the last
+schedule beat has been returned, so the whole schedule is accepted before
+the first group issues.
+
+From then on the issue rule never holds a group back, the output buffer
+drains faster than lines are issued, and ``awready`` is always high. Every
+line but the first of its stripe must therefore follow the line before it by
+exactly ``ceil(width / LANES)`` cycles, measured between the first AW
+handshakes of the two lines. That is 30, 32 and 34 cycles at four lanes and
+40, 43 and 46 at three. The check fails on any other distance, for
+example::
+
+   BENCH FAIL cycle 5984: case line_loads: line at 0000400400 took 31 cycles, expected 30 for width 120
+
+The specification does not say that a group issues as soon as the issue rule
+allows, nor that the AW request follows the last group by a fixed delay. The
+check assumes both.
 
 Malformed beats
 ~~~~~~~~~~~~~~~
@@ -250,9 +360,13 @@ Reset cuts
 
 After the two cuts in the table, the ``reset`` run cuts the first pass of
 ``restart`` ten more times with a single reset cycle, each in its own phase.
-The cut is placed while beats are taken every cycle (at least 8 in a row), 1
-to 10 beats after the last beat of a line was taken, so that a line end
-meets the reset in each stage of the read pipeline. Nothing of the cut pass
+The cut is placed while beats are taken at the full rate, 1 to 10 beats
+after the last beat of a line was taken, so that a line end meets the reset
+in each stage of the read pipeline. The full rate is ``width / 4`` beats in
+``ceil(width / LANES)`` cycles, and the 8 cycles before the cut must have
+taken that share (8 beats at four lanes, 5 at three for the stripes of 64
+pixels). At three lanes the cuts also fall while groups that span two beats
+are in the entry queue. Nothing of the cut pass
 may reach the output buffer or the memory after reset: every write burst
 must belong to the new pass, and its data must be right.
 
@@ -261,6 +375,40 @@ have been written and answered, and resets for two cycles in the idle gap.
 A line count kept through the reset would then stall or disturb the next
 pass, which a cut after a multiple of eight lines (as in the earlier cuts)
 can hide.
+
+Results
+-------
+
+All 12 runs were made at both lane counts on the RTL that builds both, at
+four lanes as the design's default and at three from a copy with the
+default set to 3. The figures come from the ``workload`` run and the line
+periods from ``late_load``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - runs passed
+     - cycles, first to last write beat
+     - pixels per 1000 cycles
+     - per lane
+     - line periods exact
+   * - 4
+     - 12 of 12
+     - 8271
+     - 3961
+     - 990.2
+     - 27 of 27
+   * - 3
+     - 12 of 12
+     - 11083
+     - 2956
+     - 985.3
+     - 27 of 27
+
+At three lanes the short last group of a 128-pixel line limits the
+workload to 992.2 pixels per 1000 cycles and lane, so the other losses come
+to 0.7%, against 1.0% at four lanes.
 
 What is not checked
 -------------------
@@ -274,45 +422,70 @@ What is not checked
   complete pass is checked against its own schedule instead (one burst per
   entry), and ``tile_reads.hex`` must be at least that count.
 - Internal timing that does not reach a port: the five-cycle read latency,
-  the moment a PASS beat is acted upon, the issue rule's stall cycles and
-  the schedule-first arbitration. Their effects are seen only through the
-  data, the read counts and the figures.
+  the moment a PASS beat is acted upon and the schedule-first arbitration.
+  Their effects are seen only through the data, the read counts and the
+  figures. The issue rule's stall cycles are checked only in the line
+  period pass. Stalls while the schedule is being accepted, or while a
+  group waits for its load, are bounded only by the watchdogs and the
+  workload's throughput floor.
 - ``map_error`` timing for malformed beats and bank collisions, because the
   cycle in which a beat is processed is not visible at the ports. Only the
   value at ``map_done`` is checked for them.
 - ``scan_out``, which is low only until scan insertion, so the same bench
   can run on the netlists. ``scan_en`` and ``scan_in`` are held at 0.
-- The cycle in which an accepted schedule entry starts to block its slot.
-  The issue rule only needs the slot blocked before a beat that reads the
-  new tile can issue, and in the RTL the loader's own check holds back every
-  beat of a line that the entry is due for in the cycle after the
-  acceptance. No run shows a difference if the slot is blocked one cycle
-  later. The early block for the next line at a line end saves a stall
-  cycle and changes no data, so it is seen only in the cycle counts, which
-  are not checked.
+- The cycle in which an accepted schedule entry starts to block its slot,
+  which no port shows (see below).
 - The AXI4 fields that are not ports, since the integration ties them.
+- At three lanes, the entry queue, the idle lanes of a short group and the
+  masked writes into the output buffer. They are seen only in the words
+  that reach memory and in the line periods.
+- The sign-off runs the bench at the design's default of four lanes only.
+  The three-lane runs are made by hand as described under Running.
 
 Surviving mutants
 -----------------
 
-The sign-off mutation run catches 29 of 30 mutants and 19 of 20 in control
-logic. The two survivors change only cycles that no port shows, as listed
-above:
+The sign-off mutation run before the line period check caught 29 of 30
+mutants and 19 of 20 in control logic. We applied each of its two survivors
+by hand to a copy of the RTL in the build folder and ran all 12 runs on it
+and on the clean copy. The ``head_valid`` mutant at three lanes, applied to
+the line-ahead guess of the entry queue, also fails ``late_load`` (27 lines
+one cycle long, 41 cycles for 40 at width 120).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - effect
-   * - ``u_slot_table.accept_due`` stuck at 0 in the slot's own blocked bit
-       (``rtl/ldc_slot_table.sv``)
-     - an accepted entry blocks its slot one cycle later. The loader's own
-       check still holds back every beat that reads the new tile
+     - result
    * - ``u_map_fetcher.head_valid`` stuck at 0 in ``line_ahead``
        (``rtl/ldc_map_fetcher.sv``)
-     - the loader never builds the blocked vectors one line ahead, so a
-       last beat of a line waits one cycle more. Only the cycle counts change
+     - the blocked vectors are never built one line ahead, so the first
+       group of a line waits one cycle whenever a load is due at that line
+     - killed by the line period check. ``late_load`` fails with 27 lines
+       one cycle long, and the other runs pass. The workload falls from
+       3961 to 3940 pixels per 1000 cycles, still above the floor
+   * - ``u_slot_table.accept_due`` stuck at 0 in the slot's own blocked bit
+       (``rtl/ldc_slot_table.sv``)
+     - an accepted entry blocks its slot one cycle later
+     - survives. In that cycle the loader's registered schedule check holds
+       every group of a line that the entry is due for. When the entry is
+       due for the next line and the line's last group did not issue, the
+       line-end hold stops that group. No group can issue in that cycle
+       with or without the mutant, and the port traces of all 12 runs were
+       identical in every cycle, at both lane counts
 
-A third survivor, an inverted bit of the registered drain word in the
-fetcher, was caught once the second half of the ``backpressure`` run (90%
-write stalls) was added.
+A sign-off mutation run with the new checks, on the RTL that builds both
+lane counts, caught 29 of 30 mutants and 20 of 20 in control logic. The
+``head_valid`` mutant is now drawn in ``group_ahead``, the fetcher's new
+name for the line-ahead guess, and ``late_load`` catches it. The only
+survivor is the ``accept_due`` mutant.
+
+The ``accept_due`` mutant can only be told apart when the loader accepts
+more entries than ``sched_len``. That needs read bursts of another length than
+the one requested, against the AXI4 rules, so no test of the bench can kill
+it.
+
+A third survivor of an earlier run, an inverted bit of the registered drain
+word in the fetcher, was caught once the second half of the
+``backpressure`` run (90% write stalls) was added.

@@ -33,7 +33,12 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # ELABORATION
-read_slang --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
+# LANES from the environment overrides the top's default, for the trial synthesis of the other count.
+set overrides {}
+if {[info exists ::env(LANES)]} {
+  set overrides [list -G LANES=$::env(LANES)]
+}
+read_slang --keep-hierarchy --ignore-assertions {*}$overrides {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS

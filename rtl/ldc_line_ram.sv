@@ -6,7 +6,8 @@ module ldc_line_ram (
   output logic [63:0] read_data,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
-  input  logic [63:0] write_data
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
 );
 
   fakeregfile_64x64 u_macro (
@@ -17,7 +18,7 @@ module ldc_line_ram (
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  (write_mask),
     .rdata_out (read_data)
   );
 

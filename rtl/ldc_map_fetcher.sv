@@ -1,4 +1,4 @@
-// Map fetcher: input buffer, configuration, line counting, the issue rule and the lane registers.
+// Map fetcher: input buffer, configuration, line counting, issue groups and the lane registers.
 module ldc_map_fetcher #(
   parameter int LANES = 4
 ) (
@@ -53,6 +53,8 @@ module ldc_map_fetcher #(
   output logic                       l0_half,
   output logic [5:0]                 l0_word,
   output logic                       l0_last,
+  output logic [1:0]                 l0_offset,
+  output logic [LANES-1:0]           l0_present,
 
   // output buffer
   output logic                       line_push,
@@ -64,9 +66,8 @@ module ldc_map_fetcher #(
   input  logic                       write_error
 );
 
-  // Only four lanes are built and verified: instantiating any other width stops elaboration.
-  if (LANES != 4) begin : g_lanes_check
-    $fatal(1, "ldc_map_fetcher: LANES must be 4");
+  if (LANES != 4 && LANES != 3) begin : g_lanes_check
+    $fatal(1, "ldc_map_fetcher: LANES must be 4 or 3");
   end
 
   // INPUT BUFFER
@@ -150,7 +151,7 @@ module ldc_map_fetcher #(
   // previous pass. Inside, a beat that is not DEST, a STRIPE after a finished stripe, or a
   // pixel beat of an open stripe is malformed.
   logic        busy_q;            // pass opened and map_done not given yet
-  logic        issuing_q;         // lines of the pass left to issue
+  logic        issuing_q;         // pixel beats of the pass left to take
   logic [15:0] lines_left_q;      // of the current stripe
   logic        stripe_open_q;     // lines_left_q != 0
   logic [2:0]  mult_count_q;
@@ -163,6 +164,9 @@ module ldc_map_fetcher #(
   logic        pixel_ready;
   logic        issue;
   logic        advance;
+  logic        take;              // the pixel beat at the head leaves the input buffer
+  logic        beat_line_end;     // ... and it is the last beat of its line
+  logic        pass_end;          // ... of the last line of the pass
   logic        first_beat;
   logic        blocked;
   logic        output_clear;
@@ -170,17 +174,33 @@ module ldc_map_fetcher #(
   logic        last_q;
   logic [5:0]  word_q;
 
+  // Group at the lane inputs: the head beat at four lanes, the first queue entries at three
+  logic                   group_ready;
+  logic                   group_last;
+  logic                   group_first;
+  logic                   group_ahead;      // ready and last, from registers only
+  logic [LANES-1:0]       group_present;
+  logic [LANES-1:0][31:5] group_entry;
+  logic [5:0]             group_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]             group_offset;     // not needed at four lanes
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]             group_end_word;   // last output word that the group writes
+  logic                   queue_empty;
+
+
   assign mult_busy = mult_count_q != 3'd0;
   assign act_pass = head_valid & ~issuing_q & beat_pass & ~busy_q;
   assign drop = head_valid & ~issuing_q & ~beat_pass;
   assign act_dest = head_valid & issuing_q & beat_dest;
-  assign act_stripe = head_valid & issuing_q & beat_stripe & ~stripe_open_q & ~mult_busy;
+  assign act_stripe = head_valid & issuing_q & beat_stripe & ~stripe_open_q & ~mult_busy & queue_empty;
   assign pixel_ready = head_valid & issuing_q & beat_pixel & stripe_open_q;
   assign malformed = head_valid & issuing_q & ~beat_dest & ~(beat_stripe & ~stripe_open_q) & ~pixel_ready;
-  assign issue = pixel_ready & ~mult_busy & schedule_clear & output_clear & ~line_hold & ~blocked;
-  assign advance = issue & last_q;
-  assign first_beat = issue & (word_q == 6'd0);
-  assign pop = act_pass | drop | act_dest | act_stripe | malformed | issue;
+  assign issue = group_ready & ~mult_busy & schedule_clear & output_clear & ~line_hold & ~blocked;
+  assign advance = issue & group_last;
+  assign first_beat = issue & group_first;
+  assign beat_line_end = take & last_q;
+  assign pop = act_pass | drop | act_dest | act_stripe | malformed | take;
 
   // PASS CONFIGURATION
   logic [15:0] pass_lines_q;
@@ -395,7 +415,7 @@ module ldc_map_fetcher #(
   end
 
   // LINE POSITION
-  logic [15:0] line_q;            // global line of the beat at the head
+  logic [15:0] line_q;            // global line of the group at the lane inputs
   logic [15:0] line_next_q;
   logic [2:0]  issued_lines_q;    // lines issued since reset, counted like drained_lines
   logic [15:0] finished_q;
@@ -407,7 +427,7 @@ module ldc_map_fetcher #(
 
   ldc_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (act_stripe | issue | ~rst_n),
+    .enable      (act_stripe | take | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (position_clock)
   );
@@ -451,7 +471,7 @@ module ldc_map_fetcher #(
 
   ldc_clock_gate u_left_gate (
     .clk         (clk),
-    .enable      (act_pass | act_stripe | advance | ~rst_n),
+    .enable      (act_pass | act_stripe | beat_line_end | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (left_clock)
   );
@@ -518,20 +538,20 @@ module ldc_map_fetcher #(
   end
 
   assign buffer_distance = issued_lines_q - drained_lines_q;
-  assign output_clear = (buffer_distance < 3'd2) | ((buffer_distance == 3'd2) & (drain_word_q > {1'b0, word_q}));
+  assign output_clear = (buffer_distance < 3'd2) | ((buffer_distance == 3'd2) & (drain_word_q > {1'b0, group_end_word}));
 
   // LINE CHANGE
   // The loader builds the blocked vectors one cycle ahead for line_q, or for line_next_q when
-  // the next pixel beat is the last of its line (line_ahead, formed from registers only). When
+  // the next group is the last of its line (line_ahead, formed from registers only). When
   // that guess turns out wrong, the vectors differ from the exact ones only in slots pending
-  // with after_lines equal to the later line, and the beat waits a cycle if there are any.
-  // After a wrong guess the next cycle does not guess, so a stalled last beat is checked
+  // with after_lines equal to the later line, and the group waits a cycle if there are any.
+  // After a wrong guess the next cycle does not guess, so a stalled last group is checked
   // exactly every other cycle.
   logic ahead_q;
   logic advanced_q;
   logic ahead_missed_q;
 
-  assign line_ahead = head_valid & issuing_q & stripe_open_q & last_q & ~ahead_missed_q;
+  assign line_ahead = group_ahead & ~ahead_missed_q;
   assign line_hold = (ahead_q ^ advanced_q) & due_next_line;
 
   always_ff @(posedge clk) begin
@@ -544,6 +564,178 @@ module ldc_map_fetcher #(
       advanced_q <= advance;
       ahead_missed_q <= line_ahead & ~advance;
     end
+  end
+
+  // GROUPS
+  if (LANES == 4) begin : g_beat_groups
+    assign take = issue;
+    assign pass_end = advance & (line_next_q == pass_lines_q);
+    assign group_ready = pixel_ready;
+    assign group_last = last_q;
+    assign group_first = word_q == 6'd0;
+    assign group_ahead = head_valid & issuing_q & stripe_open_q & last_q;
+    assign group_present = '1;
+    assign group_word = word_q;
+    assign group_offset = 2'd0;
+    assign group_end_word = word_q;
+    assign queue_empty = 1'b1;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign group_entry[lane] = head_q[32 * lane + 5 +: 27];
+    end
+  end else begin : g_entry_queue
+    localparam int QUEUE = 8;
+    localparam int FIELDS = 27;  // fill bit, entry bits [29:5], line-end flag
+
+    logic [QUEUE-1:0][FIELDS-1:0] stored_q;
+    logic [3:0]                   entries_q;
+    logic [3:0][FIELDS-1:0]       incoming;
+    logic [1:0]                   size;
+    logic [3:0]                   remaining;   // entries left when the group issues
+    logic                         room_now;
+    logic                         room_after;
+    logic                         take_now;
+    logic                         take_after;
+    logic [QUEUE-1:0][FIELDS-1:0] hold_next;
+    logic [QUEUE-1:0][FIELDS-1:0] issue_next;
+    logic [3:0]                   hold_count;
+    logic [3:0]                   issue_count;
+    logic                         queue_clock;
+    logic [2:0]                   end_flag;
+
+    // INCOMING BEAT
+    for (genvar position = 0; position < 4; position++) begin : g_incoming
+      assign incoming[position] = {head_q[32 * position + 5 +: 26], position == 3 && last_q};
+    end
+
+    // GROUP AT THE HEAD
+    // Size, line end and idle lanes come from the first three flags and the count, so the
+    // lanes below start from registers.
+    for (genvar slot = 0; slot < 3; slot++) begin : g_flag
+      assign end_flag[slot] = stored_q[slot][0];
+    end
+
+    assign size = end_flag[0] ? 2'd1 : (end_flag[1] ? 2'd2 : 2'd3);
+    assign group_ready = (entries_q >= 4'd3) | ((entries_q != 4'd0) & end_flag[0]) | ((entries_q >= 4'd2) & end_flag[1]);
+    assign group_last = end_flag[0] | end_flag[1] | end_flag[2];
+    assign group_ahead = group_ready & group_last;
+    assign group_present = {~end_flag[0] & ~end_flag[1], ~end_flag[0], 1'b1};
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign group_entry[lane] = {1'b0, stored_q[lane][FIELDS-1:1]};
+    end
+
+    // TAKE
+    // A beat enters when at most four entries are left after this cycle's group. Both
+    // outcomes of the issue rule are prepared, and issue only picks one at the end.
+    assign remaining = entries_q - 4'(size);
+    assign room_now = entries_q <= 4'd4;
+    assign room_after = remaining <= 4'd4;
+    assign take_now = pixel_ready & room_now;
+    assign take_after = pixel_ready & room_after;
+    assign take = issue ? take_after : take_now;
+    assign queue_empty = entries_q == 4'd0;
+
+    always_comb begin
+      for (int slot = 0; slot < QUEUE; slot++) begin
+        hold_next[slot] = stored_q[slot];
+        issue_next[slot] = stored_q[slot];
+        for (int shift = 1; shift <= 3; shift++) begin
+          if (int'(size) == shift && slot + shift < QUEUE) begin
+            issue_next[slot] = stored_q[slot + shift];
+          end
+        end
+        for (int position = 0; position < 4; position++) begin
+          if (slot == int'(entries_q) + position) begin
+            hold_next[slot] = incoming[position];
+          end
+          if (slot == int'(remaining) + position) begin
+            issue_next[slot] = incoming[position];
+          end
+        end
+      end
+    end
+
+    assign hold_count = entries_q + (take_now ? 4'd4 : 4'd0);
+    assign issue_count = remaining + (take_after ? 4'd4 : 4'd0);
+
+    ldc_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (issue | take_now),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      stored_q <= issue ? issue_next : hold_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entries_q <= '0;
+      end else begin
+        entries_q <= issue ? issue_count : hold_count;
+      end
+    end
+
+    // LINES TAKEN
+    // The pass closes for the beats behind it once its last beat is taken, while its groups
+    // may still wait in the queue.
+    logic [15:0] taken_next_q;
+    logic        taken_clock;
+
+    ldc_clock_gate u_taken_gate (
+      .clk         (clk),
+      .enable      (act_pass | beat_line_end | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (taken_clock)
+    );
+
+    always_ff @(posedge taken_clock) begin
+      if (!rst_n || act_pass) begin
+        taken_next_q <= 16'd1;
+      end else begin
+        taken_next_q <= taken_next_q + 16'd1;
+      end
+    end
+
+    assign pass_end = beat_line_end & (taken_next_q == pass_lines_q);
+
+    // GROUP POSITION
+    // Group g starts at pixel 3 g: word 3 g div 4, position 3 g mod 4. A full group that
+    // starts at position 2 or 3 ends in the next word (far_q), and the last group of a line
+    // ends in its last word.
+    logic [5:0] word_group_q;
+    logic [1:0] offset_q;
+    logic [5:0] far_q;
+    logic       first_q;
+    logic       group_clock;
+
+    ldc_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (issue | act_stripe | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      if (!rst_n || act_stripe || advance) begin
+        word_group_q <= '0;
+        offset_q <= '0;
+        far_q <= '0;
+        first_q <= 1'b1;
+      end else begin
+        word_group_q <= word_group_q + 6'(offset_q != 2'd0);
+        offset_q <= offset_q - 2'd1;
+        far_q <= word_group_q + ((offset_q == 2'd3) ? 6'd2 : 6'd1);
+        first_q <= 1'b0;
+      end
+    end
+
+    assign group_first = first_q;
+    assign group_word = word_group_q;
+    assign group_offset = offset_q;
+    assign group_end_word = group_last ? beats_less_one_q : far_q;
   end
 
   // LANES
@@ -563,11 +755,11 @@ module ldc_map_fetcher #(
     logic        use_right;
     logic        use_lower;
 
-    assign entry = head_q[32 * lane + 5 +: 27];
+    assign entry = group_entry[lane];
     assign slot = entry[29:25];
     assign edge_x = entry[24:22] == 3'd7;
     assign edge_y = entry[20:18] == 3'd7;
-    assign lane_pixel[lane] = entry[31:30] == 2'b00;
+    assign lane_pixel[lane] = group_present[lane] & (entry[31:30] == 2'b00);
     assign use_right = lane_pixel[lane] & entry[21] & (entry[16:11] != 6'd0);
     assign use_lower = lane_pixel[lane] & entry[17] & (entry[10:5] != 6'd0);
     assign lane_use[lane] = {use_right & use_lower, use_lower, use_right, lane_pixel[lane]};
@@ -600,15 +792,25 @@ module ldc_map_fetcher #(
     l0_slot <= lane_slot;
     l0_use <= lane_use;
     l0_half <= line_q[0];
-    l0_word <= word_q;
-    l0_last <= last_q;
+    l0_word <= group_word;
+    l0_last <= group_last;
     for (int lane = 0; lane < LANES; lane++) begin
-      l0_qx[lane] <= head_q[32 * lane + 22 +: 3];
-      l0_qy[lane] <= head_q[32 * lane + 18 +: 3];
-      l0_px[lane] <= head_q[32 * lane + 21];
-      l0_py[lane] <= head_q[32 * lane + 17];
-      l0_a[lane] <= head_q[32 * lane + 11 +: 6];
-      l0_b[lane] <= head_q[32 * lane + 5 +: 6];
+      l0_qx[lane] <= group_entry[lane][24:22];
+      l0_qy[lane] <= group_entry[lane][20:18];
+      l0_px[lane] <= group_entry[lane][21];
+      l0_py[lane] <= group_entry[lane][17];
+      l0_a[lane] <= group_entry[lane][16:11];
+      l0_b[lane] <= group_entry[lane][10:5];
+    end
+  end
+
+  if (LANES == 4) begin : g_aligned
+    assign l0_offset = 2'd0;
+    assign l0_present = '1;
+  end else begin : g_regrouped
+    always_ff @(posedge l0_clock) begin
+      l0_offset <= group_offset;
+      l0_present <= group_present;
     end
   end
 
@@ -658,7 +860,7 @@ module ldc_map_fetcher #(
       busy_q <= act_pass | (busy_q & ~pass_done);
       if (act_pass) begin
         issuing_q <= payload[102:87] != 16'd0;
-      end else if (advance && line_next_q == pass_lines_q) begin
+      end else if (pass_end) begin
         issuing_q <= 1'b0;
       end
     end

@@ -1,14 +1,21 @@
 // Output line buffer, line descriptor queue and AXI4 write master.
-module ldc_output_buffer (
+module ldc_output_buffer #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,       // registered copy of the reset port
   input  logic         port_rst_n,  // reset port, for the AXI4 handshake outputs only
   input  logic         scan_en,
   input  logic         px_valid,
-  input  logic [63:0]  px_data,
+  input  logic [16*LANES-1:0] px_data,
   input  logic         px_half,
   input  logic [5:0]   px_word,
   input  logic         px_last,
+  // A four-lane group is a whole word, so these two are used at three lanes only.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]   px_offset,   // pixel of lane 0 in word px_word
+  input  logic [LANES-1:0] px_present,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         line_push,
   // Lines start on a 16-byte boundary and hold a multiple of 8 pixels, so the low
   // bits of both fields are always zero and are not used.
@@ -235,14 +242,78 @@ module ldc_output_buffer (
 
   // LINE MEMORIES
   // Word k of a line goes to macro k mod 2 at address 32 half + k div 2.
+  logic        even_write;
+  logic [5:0]  even_address;
+  logic [63:0] even_write_data;
+  logic [63:0] even_mask;
+  logic        odd_write;
+  logic [5:0]  odd_address;
+  logic [63:0] odd_write_data;
+  logic [63:0] odd_mask;
+
+  if (LANES == 4) begin : g_word_writes
+    assign even_write = px_valid && !px_word[0];
+    assign odd_write = px_valid && px_word[0];
+    assign even_address = {px_half, px_word[5:1]};
+    assign odd_address = {px_half, px_word[5:1]};
+    assign even_write_data = px_data;
+    assign odd_write_data = px_data;
+    assign even_mask = '1;
+    assign odd_mask = '1;
+  end else begin : g_masked_writes
+    // A group of three starting at pixel 2 or 3 of word k ends in word k + 1, which lies in
+    // the other macro, so both macros are written in one cycle under pixel masks. Pixel p of
+    // the group goes to position (offset + p) mod 4 of its word.
+    logic [3:0][15:0] rotated;
+    logic [3:0]       first_pixels;   // positions in word px_word
+    logic [3:0]       next_pixels;    // positions in word px_word + 1
+    logic [4:0]       next_pair;      // macro address of word px_word + 1 when px_word is odd
+    logic [63:0]      first_mask;
+    logic [63:0]      next_mask;
+
+    always_comb begin
+      rotated = '0;
+      first_pixels = '0;
+      next_pixels = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int position = 0; position < 4; position++) begin
+          if (2'(int'(px_offset) + lane) == 2'(position)) begin
+            rotated[position] = px_data[16 * lane +: 16];
+            if (int'(px_offset) + lane < 4) begin
+              first_pixels[position] = px_present[lane];
+            end else begin
+              next_pixels[position] = px_present[lane];
+            end
+          end
+        end
+      end
+    end
+
+    for (genvar position = 0; position < 4; position++) begin : g_position
+      assign first_mask[16 * position +: 16] = {16{first_pixels[position]}};
+      assign next_mask[16 * position +: 16] = {16{next_pixels[position]}};
+    end
+
+    assign next_pair = px_word[5:1] + 5'd1;
+    assign even_write = px_valid && (px_word[0] ? |next_pixels : |first_pixels);
+    assign odd_write = px_valid && (px_word[0] ? |first_pixels : |next_pixels);
+    assign even_address = {px_half, px_word[0] ? next_pair : px_word[5:1]};
+    assign odd_address = {px_half, px_word[5:1]};
+    assign even_write_data = rotated;
+    assign odd_write_data = rotated;
+    assign even_mask = px_word[0] ? next_mask : first_mask;
+    assign odd_mask = px_word[0] ? first_mask : next_mask;
+  end
+
   ldc_line_ram u_even_ram (
     .clk           (clk),
     .read_enable   (read_issue),
     .read_address  (read_address),
     .read_data     (even_data),
-    .write_enable  (px_valid && !px_word[0]),
-    .write_address ({px_half, px_word[5:1]}),
-    .write_data    (px_data)
+    .write_enable  (even_write),
+    .write_address (even_address),
+    .write_data    (even_write_data),
+    .write_mask    (even_mask)
   );
 
   ldc_line_ram u_odd_ram (
@@ -250,9 +321,10 @@ module ldc_output_buffer (
     .read_enable   (read_issue),
     .read_address  (read_address),
     .read_data     (odd_data),
-    .write_enable  (px_valid && px_word[0]),
-    .write_address ({px_half, px_word[5:1]}),
-    .write_data    (px_data)
+    .write_enable  (odd_write),
+    .write_address (odd_address),
+    .write_data    (odd_write_data),
+    .write_mask    (odd_mask)
   );
 
   // WRITE DATA

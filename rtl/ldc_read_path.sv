@@ -18,6 +18,11 @@ module ldc_read_path #(
   input  logic                       l0_half,
   input  logic [5:0]                 l0_word,
   input  logic                       l0_last,
+  // Word position and idle lanes only matter at three lanes.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]                 l0_offset,   // pixel of lane 0 in its word
+  input  logic [LANES-1:0]           l0_present,  // lanes that hold an entry
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                       tw_valid,
   input  logic [4:0]                 tw_slot,
   input  logic [4:0]                 tw_beat,
@@ -28,12 +33,13 @@ module ldc_read_path #(
   output logic [16*LANES-1:0]        px_data,
   output logic                       px_half,
   output logic [5:0]                 px_word,
-  output logic                       px_last
+  output logic                       px_last,
+  output logic [1:0]                 px_offset,
+  output logic [LANES-1:0]           px_present
 );
 
-  // Only four lanes are built and verified: instantiating any other width stops elaboration.
-  if (LANES != 4) begin : g_lanes_check
-    $fatal(1, "ldc_read_path: LANES must be 4");
+  if (LANES != 4 && LANES != 3) begin : g_lanes_check
+    $fatal(1, "ldc_read_path: LANES must be 4 or 3");
   end
 
   localparam int BANKS = 16;
@@ -232,6 +238,31 @@ module ldc_read_path #(
     px_half <= v_half;
     px_word <= v_word;
     px_last <= v_last;
+  end
+
+  // WORD POSITION
+  // At four lanes a group is always word aligned and full, so nothing is carried.
+  if (LANES == 4) begin : g_aligned
+    assign px_offset = 2'd0;
+    assign px_present = '1;
+  end else begin : g_regrouped
+    logic [STAGES-1:0][1:0]       offset;
+    logic [STAGES-1:0][LANES-1:0] present;
+
+    always_ff @(posedge stage_clock[STAGE_A]) begin
+      offset[STAGE_A] <= l0_offset;
+      present[STAGE_A] <= l0_present;
+    end
+
+    for (genvar stage = STAGE_M; stage < STAGES; stage++) begin : g_stage
+      always_ff @(posedge stage_clock[stage]) begin
+        offset[stage] <= offset[stage - 1];
+        present[stage] <= present[stage - 1];
+      end
+    end
+
+    assign px_offset = offset[STAGE_P];
+    assign px_present = present[STAGE_P];
   end
 
   // ADDRESS STAGE

@@ -1,6 +1,6 @@
 // Pampero-LDC lens-distortion correction engine, top level.
 module pampero_ldc #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,9 +48,8 @@ module pampero_ldc #(
   output logic [383:0] pt_out
 );
 
-  // Only four lanes are built and verified: instantiating any other width stops elaboration.
-  if (LANES != 4) begin : g_lanes_check
-    $fatal(1, "pampero_ldc: LANES must be 4");
+  if (LANES != 4 && LANES != 3) begin : g_lanes_check
+    $fatal(1, "pampero_ldc: LANES must be 4 or 3");
   end
 
   // RESET
@@ -99,6 +98,8 @@ module pampero_ldc #(
   logic                       l0_half;
   logic [5:0]                 l0_word;
   logic                       l0_last;
+  logic [1:0]                 l0_offset;
+  logic [LANES-1:0]           l0_present;
   logic                       tw_valid;
   logic [4:0]                 tw_slot;
   logic [4:0]                 tw_beat;
@@ -110,6 +111,8 @@ module pampero_ldc #(
   logic                       px_half;
   logic [5:0]                 px_word;
   logic                       px_last;
+  logic [1:0]                 px_offset;
+  logic [LANES-1:0]           px_present;
 
   // OUTPUT BUFFER
   logic                       line_push;
@@ -166,6 +169,8 @@ module pampero_ldc #(
     .l0_half             (l0_half),
     .l0_word             (l0_word),
     .l0_last             (l0_last),
+    .l0_offset           (l0_offset),
+    .l0_present          (l0_present),
     .line_push           (line_push),
     .line_addr           (line_addr),
     .line_width          (line_width),
@@ -235,6 +240,8 @@ module pampero_ldc #(
     .l0_half     (l0_half),
     .l0_word     (l0_word),
     .l0_last     (l0_last),
+    .l0_offset   (l0_offset),
+    .l0_present  (l0_present),
     .tw_valid    (tw_valid),
     .tw_slot     (tw_slot),
     .tw_beat     (tw_beat),
@@ -245,10 +252,14 @@ module pampero_ldc #(
     .px_data     (px_data),
     .px_half     (px_half),
     .px_word     (px_word),
-    .px_last     (px_last)
+    .px_last     (px_last),
+    .px_offset   (px_offset),
+    .px_present  (px_present)
   );
 
-  ldc_output_buffer u_output_buffer (
+  ldc_output_buffer #(
+    .LANES (LANES)
+  ) u_output_buffer (
     .clk           (clk),
     .rst_n         (reset_n_q),
     .port_rst_n    (rst_n),
@@ -258,6 +269,8 @@ module pampero_ldc #(
     .px_half       (px_half),
     .px_word       (px_word),
     .px_last       (px_last),
+    .px_offset     (px_offset),
+    .px_present    (px_present),
     .line_push     (line_push),
     .line_addr     (line_addr),
     .line_width    (line_width),

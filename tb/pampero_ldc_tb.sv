@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module pampero_ldc_tb;
+module pampero_ldc_tb #(
+  parameter int LANES = 3    // lane count the design is built with; the bench never overrides it
+);
 
   localparam int     MEM_WORDS    = 1 << 20;
   localparam int     STREAM_BEATS = 1 << 18;
@@ -10,6 +12,7 @@ module pampero_ldc_tb;
   localparam longint IDLE_LIMIT   = 5000;      // cycles without a handshake on any port
   localparam int     DRAIN_CYCLES = 200;
   localparam int     MAX_MESSAGES = 30;
+  localparam int     LANE_RATE_MIN = 970;     // output pixels per 1000 cycles and lane
 
   // CLOCK AND RESET
   logic   clk = 1'b0;
@@ -233,12 +236,15 @@ module pampero_ldc_tb;
     int unsigned  lines_done;
     logic [35:0]  dst_word;
     int unsigned  stride;
+    logic [35:0]  stripe_dst_word;  // DEST in force at the STRIPE beat
+    int unsigned  stripe_stride;
     int unsigned  x0;
     int unsigned  y0;
     int unsigned  width;
     int unsigned  stripe_lines;
     int unsigned  stripe_line;
     int unsigned  line_beat;
+    int unsigned  stripes;          // STRIPE beats taken
     bit           opened;
     bit           malformed;
     bit           line_done;
@@ -293,6 +299,9 @@ module pampero_ldc_tb;
         s.stripe_lines = int'(p[60:45]);
         s.stripe_line = 0;
         s.line_beat = 0;
+        s.stripes++;
+        s.stripe_dst_word = s.dst_word;
+        s.stripe_stride = s.stride;
       end
     end else if (all_pixel) begin
       if (s.stripe_line >= s.stripe_lines || s.width < 8) begin
@@ -301,8 +310,9 @@ module pampero_ldc_tb;
         s.line_beat++;
         if (s.line_beat == s.width / 4) begin
           s.line_done = 1'b1;
-          s.line_word = s.dst_word
-                        + 36'(longint'(s.stride) * (longint'(s.y0) + longint'(s.stripe_line)))
+          s.line_word = s.stripe_dst_word
+                        + 36'(longint'(s.stripe_stride)
+                              * (longint'(s.y0) + longint'(s.stripe_line)))
                         + 36'(s.x0 / 8);
           s.line_beats = s.width / 8;
           s.line_beat = 0;
@@ -380,6 +390,10 @@ module pampero_ldc_tb;
   logic [35:0] burst_word [MAX_BURSTS];
   int unsigned burst_beats [MAX_BURSTS];
   int unsigned burst_pass [MAX_BURSTS];
+  bit          burst_line_start [MAX_BURSTS];
+  int unsigned burst_stripe [MAX_BURSTS];    // STRIPE beats taken in the phase up to its line
+  int unsigned burst_width [MAX_BURSTS];
+  longint      burst_cycle [MAX_BURSTS];     // of the AW handshake
   int unsigned burst_count = 0;
   int unsigned burst_next = 0;
   burst_t      write_queue [$];
@@ -413,7 +427,8 @@ module pampero_ldc_tb;
     return meta[3][pass_number[pass] % 32] || pass_malformed[pass] || pass_injected[pass];
   endfunction
 
-  function automatic void add_burst(input logic [35:0] word, input int unsigned beats);
+  function automatic void add_burst(input logic [35:0] word, input int unsigned beats,
+                                    input bit line_start);
     if (burst_count >= MAX_BURSTS) begin
       fail("more write bursts than the testbench can track");
       return;
@@ -421,6 +436,10 @@ module pampero_ldc_tb;
     burst_word[burst_count] = word;
     burst_beats[burst_count] = beats;
     burst_pass[burst_count] = pass_count - 1;
+    burst_line_start[burst_count] = line_start;
+    burst_stripe[burst_count] = decoder.stripes;
+    burst_width[burst_count] = decoder.width;
+    burst_cycle[burst_count] = -1;
     burst_count++;
   endfunction
 
@@ -428,10 +447,10 @@ module pampero_ldc_tb;
   function automatic void add_line(input logic [35:0] word, input int unsigned beats);
     int unsigned room = 256 - int'(word[7:0]);
     if (beats > room) begin
-      add_burst(word, room);
-      add_burst(word + 36'(room), beats - room);
+      add_burst(word, room, 1'b1);
+      add_burst(word + 36'(room), beats - room, 1'b0);
     end else begin
-      add_burst(word, beats);
+      add_burst(word, beats, 1'b1);
     end
   endfunction
 
@@ -545,6 +564,7 @@ module pampero_ldc_tb;
       fail($sformatf("write burst at %h, %0d beats; the next line burst is at %h, %0d beats",
                      addr, int'(len) + 1, {burst_word[burst_next], 4'h0},
                      burst_beats[burst_next]));
+    burst_cycle[burst_next] = cycle;
     burst_next++;
   endfunction
 
@@ -724,6 +744,14 @@ module pampero_ldc_tb;
   end
 
   // CASE LOADING
+  function automatic void clear_expected_words();
+    for (int i = 0; i < MEM_WORDS; i++) begin
+      expect_words[i] = '0;
+      mask_words[i] = '0;
+      mask_probe[i] = '1;
+    end
+  endfunction
+
   function automatic string case_file(input string name, input string file);
     return {case_root, "/", name, "/", file};
   endfunction
@@ -744,18 +772,15 @@ module pampero_ldc_tb;
     if (tile_count > MAX_TILES)
       abort_run($sformatf("case %s has %0d tiles, the testbench takes %0d", name, tile_count,
                           MAX_TILES));
-    if (meta[7] != 4)
-      abort_run($sformatf("case %s was made for %0d lanes, the design has 4", name, meta[7]));
+    if (meta[7] != LANES)
+      abort_run($sformatf("case %s was made for %0d lanes, the design has %0d", name, meta[7],
+                          LANES));
 
     for (int i = 0; i < STREAM_BEATS; i++) stream[i] = {4{32'hc000_0000}};
     $readmemh(case_file(name, "stream.hex"), stream, 0, stream_length - 1);
     for (int i = 0; i < MAX_TILES; i++) tile_reads_expected[i] = 32'hffff_ffff;
     $readmemh(case_file(name, "tile_reads.hex"), tile_reads_expected, 0, tile_count - 1);
-    for (int i = 0; i < MEM_WORDS; i++) begin
-      expect_words[i] = '0;
-      mask_words[i] = '0;
-      mask_probe[i] = '1;
-    end
+    clear_expected_words();
     $readmemh(case_file(name, "expect.hex"), expect_words);
     $readmemh(case_file(name, "mask.hex"), mask_words);
     $readmemh(case_file(name, "mask.hex"), mask_probe);
@@ -1064,6 +1089,8 @@ module pampero_ldc_tb;
   task automatic run_workload();
     longint pixels = 0;
     longint cycles;
+    longint rate;
+    real    lane_rate;
     run_case("workload", 1'b1);
     for (int p = 0; p < int'(pass_count); p++) pixels += pass_pixels[p];
     cycles = last_write_cycle - first_write_cycle + 1;
@@ -1071,11 +1098,17 @@ module pampero_ldc_tb;
       fail("no write beat in the workload");
       return;
     end
-    $display("FIGURE pixels_per_kcycle %0d", pixels * 1000 / cycles);
-    $display("FIGURE lanes 4");
+    rate = pixels * 1000 / cycles;
+    lane_rate = real'(rate) / real'(LANES);
+    $display("FIGURE pixels_per_kcycle %0d", rate);
+    $display("FIGURE lanes %0d", LANES);
     $display("FIGURE first_write_ns %0.3f", first_write_time);
     $display("FIGURE last_write_ns %0.3f", last_write_time);
-    $display("workload: %0d pixels written in %0d cycles", pixels, cycles);
+    $display("workload: %0d pixels written in %0d cycles, %0.1f per 1000 cycles and lane", pixels,
+             cycles, lane_rate);
+    if (lane_rate < real'(LANE_RATE_MIN))
+      fail($sformatf("workload gives %0.1f pixels per 1000 cycles and lane, below %0d", lane_rate,
+                     LANE_RATE_MIN));
   endtask
 
   task automatic run_narrow();
@@ -1088,6 +1121,406 @@ module pampero_ldc_tb;
     send_stop = stream_length;
     finish_phase(pass_beats.size());
     if (!pass_malformed[0]) fail("no malformed beat was taken inside the pass");
+  endtask
+
+  // LINE PERIODS
+  // With awready always high, a line's first AW handshake follows the issue of its last group
+  // by a fixed delay, so the distance between the handshakes of two lines of one stripe is the
+  // number of cycles that the second line took to issue.
+  function automatic int unsigned line_groups(input int unsigned width);
+    return (width + LANES - 1) / LANES;
+  endfunction
+
+  task automatic check_line_periods();
+    int          previous = -1;
+    int unsigned checked = 0;
+    int unsigned wrong = 0;
+    for (int b = 0; b < int'(burst_next); b++) begin
+      if (!burst_line_start[b]) continue;
+      if (previous >= 0 && burst_stripe[b] == burst_stripe[previous]) begin
+        longint period = burst_cycle[b] - burst_cycle[previous];
+        checked++;
+        if (period != longint'(line_groups(burst_width[b]))) begin
+          wrong++;
+          fail($sformatf("case %s: line at %h took %0d cycles, expected %0d for width %0d",
+                         case_name, {burst_word[b], 4'h0}, period, line_groups(burst_width[b]),
+                         burst_width[b]));
+        end
+      end
+      previous = b;
+    end
+    if (checked == 0) fail({"no line period checked in case ", case_name});
+    $display("case %s: %0d line periods checked, %0d wrong", case_name, checked, wrong);
+  endtask
+
+  // OWN PASSES
+  // Passes that the bench builds itself read tiles of random pixels, bits [15:12] included,
+  // with zero weights, so that each output pixel is the low 12 bits of its reference pixel.
+  // Pixel x of a line reads column (x + row) mod 16 of the given row, so the quads of a group
+  // lie on different banks unless a pair is moved 8 columns on purpose.
+  localparam int          OWN_TILES = 4;
+  localparam logic [35:0] OWN_SRC_WORD = 36'h1_0000;
+  localparam logic [35:0] OWN_SCHED_WORD = 36'h0_8000;
+  localparam logic [35:0] OWN_DST_WORD = 36'h4_0000;
+
+  logic [15:0] own_pixels [OWN_TILES][16][16];
+  int unsigned own_passes;
+  longint      own_pixel_count;
+  logic [35:0] own_dst_word;
+  int unsigned own_stride;
+  int unsigned own_x0;
+  int unsigned own_width;
+  int unsigned own_stripe_line;
+  logic [31:0] own_entry [256];      // of the line being built
+  logic [11:0] own_value [256];
+  bit          own_lost [256];
+  int          own_column [256];
+
+  // The steps of an own case are listed in stream order first and turned into beats in one
+  // place, own_build, because every call of a function is a copy in the simulator's code.
+  localparam int OWN_PASS = 0;
+  localparam int OWN_DEST = 1;
+  localparam int OWN_STRIPE = 2;
+  localparam int OWN_LINE = 3;
+  localparam int OWN_FILL = 4;
+
+  typedef struct {
+    int          kind;
+    logic [35:0] word;             // schedule word of a PASS, destination word of a DEST
+    int unsigned value [4];        // PASS lines, first entry, entries; DEST stride;
+                                   // STRIPE x0, width, lines; LINE slot, tile, row, fill percent
+    int unsigned moved [6];        // LINE pixel pairs moved 8 columns apart
+    int unsigned moved_count;
+  } own_step_t;
+
+  own_step_t   own_steps [$];
+  int unsigned own_schedule [$][3];
+
+  function automatic logic [127:0] config_beat(input logic [119:0] payload);
+    logic [127:0] beat;
+    for (int i = 0; i < 4; i++) beat[32*i +: 32] = {2'b10, payload[30*i +: 30]};
+    return beat;
+  endfunction
+
+  function automatic void own_beat(input logic [127:0] beat);
+    stream[stream_length] = beat;
+    stream_length++;
+  endfunction
+
+  function automatic void own_start(input string name);
+    logic [127:0] word;
+    case_name = name;
+    for (int i = 0; i < 16; i++) meta[i] = '0;
+    tile_count = 32;
+    for (int t = 0; t < MAX_TILES; t++) tile_reads_expected[t] = 0;
+    clear_expected_words();
+    stream_length = 0;
+    own_passes = 0;
+    own_pixel_count = 0;
+
+    for (int t = 0; t < OWN_TILES; t++) begin
+      for (int y = 0; y < 16; y++) for (int x = 0; x < 16; x++) own_pixels[t][y][x] = 16'($urandom);
+      for (int w = 0; w < 32; w++) begin
+        for (int half = 0; half < 2; half++) begin
+          int unsigned qx = (2 * w + half) % 8;
+          int unsigned qy = (2 * w + half) / 8;
+          word[64*half +: 64] = {own_pixels[t][2*qy + 1][2*qx + 1], own_pixels[t][2*qy + 1][2*qx],
+                                 own_pixels[t][2*qy][2*qx + 1], own_pixels[t][2*qy][2*qx]};
+        end
+        memory.poke(int'(OWN_SRC_WORD) + 32 * t + w, word);
+      end
+    end
+  endfunction
+
+  // Schedule entries are {after_lines, slot, tile}, with no neighbour slots.
+  function automatic void own_pass(input logic [35:0] sched_word, input int unsigned lines,
+                                   input int unsigned first, input int unsigned count);
+    logic [119:0] payload = '0;
+    logic [63:0]  half [2];
+    for (int e = 0; e < int'(count); e++) begin
+      int unsigned entry [3] = own_schedule[first + e];
+      half[e % 2] = {4'd0, 16'(entry[0]), 15'd0, 5'(entry[1]), 24'(entry[2])};
+      if (e % 2 == 0) half[1] = '0;
+      if (e % 2 == 1 || e + 1 == int'(count))
+        memory.poke(int'(sched_word) + e / 2, {half[1], half[0]});
+      tile_reads_expected[entry[2]]++;
+    end
+    payload[3:0] = 4'd1;
+    payload[34:4] = OWN_SRC_WORD[35:5];
+    payload[70:35] = sched_word;
+    payload[86:71] = 16'(count);
+    payload[102:87] = 16'(lines);
+    own_beat(config_beat(payload));
+    own_passes++;
+  endfunction
+
+  function automatic void own_dest(input logic [35:0] dst_word, input int unsigned stride);
+    logic [119:0] payload = '0;
+    payload[3:0] = 4'd2;
+    payload[39:4] = dst_word;
+    payload[55:40] = 16'(stride);
+    own_beat(config_beat(payload));
+    own_dst_word = dst_word;
+    own_stride = stride;
+  endfunction
+
+  function automatic void own_stripe(input int unsigned x0, input int unsigned width,
+                                     input int unsigned lines);
+    logic [119:0] payload = '0;
+    payload[3:0] = 4'd3;
+    payload[19:4] = 16'(x0);
+    payload[44:36] = 9'(width);
+    payload[60:45] = 16'(lines);
+    own_beat(config_beat(payload));
+    if (meta[6] == 0) meta[6] = width;
+    own_x0 = x0;
+    own_width = width;
+    own_stripe_line = 0;
+  endfunction
+
+  // One line of the current stripe. fill_percent of the entries are fills with random bits,
+  // and on odd rows so is the last, which puts a fill alone or in lane 1 of a short last group.
+  // In each pair (a, b) of moved, pixel b reads 8 columns right of pixel a, which is the same
+  // bank at the other word. Within each group of LANES pixels the lowest lane takes a bank,
+  // and a later entry that claims it at another word loses: its pixel is not checked and the
+  // pass must end with map_error.
+  function automatic void own_line(input int unsigned slot, input int unsigned tile,
+                                   input int unsigned row, input int unsigned fill_percent,
+                                   input int unsigned moved [6], input int unsigned moved_count);
+    int           bank_word [16];
+    logic [127:0] beat;
+
+    for (int x = 0; x < int'(own_width); x++) begin
+      own_column[x] = (x + row) % 16;
+      if ($urandom_range(99) < fill_percent) own_column[x] = -1;
+    end
+    if (row % 2 == 1) own_column[own_width - 1] = -1;
+    for (int k = 0; k + 1 < int'(moved_count); k += 2) begin
+      own_column[moved[k]] = (moved[k] + row) % 16;
+      own_column[moved[k + 1]] = (own_column[moved[k]] + 8) % 16;
+    end
+    for (int x = 0; x < int'(own_width); x++) begin
+      own_lost[x] = 1'b0;
+      if (own_column[x] < 0) begin
+        own_entry[x] = {2'b01, 30'($urandom)};
+        own_value[x] = '0;
+      end else begin
+        own_entry[x] = {2'b00, 5'(slot), 4'(own_column[x]), 4'(row % 16), 12'd0, 5'($urandom)};
+        own_value[x] = own_pixels[tile][row % 16][own_column[x]][11:0];
+      end
+    end
+
+    // Bank claims by group
+    for (int first = 0; first < int'(own_width); first += LANES) begin
+      for (int b = 0; b < 16; b++) bank_word[b] = -1;
+      for (int x = first; x < first + LANES && x < int'(own_width); x++) begin
+        int qx;
+        int qy;
+        int bank;
+        int word;
+        if (own_column[x] < 0) continue;
+        qx = own_column[x] / 2;
+        qy = int'(row % 16) / 2;
+        bank = qx % 4 + 4 * (qy % 4);
+        word = 4 * int'(slot) + 2 * (qy / 4) + qx / 4;
+        if (bank_word[bank] < 0) bank_word[bank] = word;
+        else if (bank_word[bank] != word) own_lost[x] = 1'b1;
+      end
+    end
+
+    for (int x = 0; x < int'(own_width); x++) begin
+      int unsigned index = int'(own_dst_word) + own_stride * own_stripe_line + (own_x0 + x) / 8;
+      int unsigned place = 16 * ((own_x0 + x) % 8);
+      expect_words[index][place +: 16] = {4'd0, own_value[x]};
+      mask_words[index][place +: 16] = own_lost[x] ? 16'h0000 : 16'hffff;
+      mask_probe[index] = mask_words[index];
+      if (own_lost[x]) meta[3][own_passes - 1] = 1'b1;
+      beat[32 * (x % 4) +: 32] = own_entry[x];
+      if (x % 4 == 3) own_beat(beat);
+    end
+    own_stripe_line++;
+    own_pixel_count += own_width;
+  endfunction
+
+  function automatic own_step_t make_step(input int kind, input logic [35:0] word,
+                                          input int unsigned a, input int unsigned b,
+                                          input int unsigned c, input int unsigned d);
+    own_step_t next;
+    next.kind = kind;
+    next.word = word;
+    next.value = '{a, b, c, d};
+    next.moved = '{default: 0};
+    next.moved_count = 0;
+    return next;
+  endfunction
+
+  function automatic void step(input int kind, input logic [35:0] word, input int unsigned a,
+                               input int unsigned b, input int unsigned c, input int unsigned d);
+    own_steps.push_back(make_step(kind, word, a, b, c, d));
+  endfunction
+
+  function automatic void step_pass(input logic [35:0] sched_word, input int unsigned lines,
+                                    input int unsigned entries [$][3]);
+    step(OWN_PASS, sched_word, lines, own_schedule.size(), entries.size(), 0);
+    foreach (entries[e]) own_schedule.push_back(entries[e]);
+  endfunction
+
+  function automatic void step_line(input int unsigned slot, input int unsigned tile,
+                                    input int unsigned row, input int unsigned fill_percent,
+                                    input int unsigned moved [$]);
+    own_step_t next = make_step(OWN_LINE, '0, slot, tile, row, fill_percent);
+    foreach (moved[k]) next.moved[k] = moved[k];
+    next.moved_count = moved.size();
+    own_steps.push_back(next);
+  endfunction
+
+  function automatic void own_build();
+    foreach (own_steps[i]) begin
+      own_step_t next = own_steps[i];
+      case (next.kind)
+        OWN_PASS: own_pass(next.word, next.value[0], next.value[1], next.value[2]);
+        OWN_DEST: own_dest(next.word, next.value[0]);
+        OWN_STRIPE: own_stripe(next.value[0], next.value[1], next.value[2]);
+        OWN_FILL: own_beat({4{32'h4000_0000}});
+        default: own_line(next.value[0], next.value[1], next.value[2], next.value[3], next.moved,
+                          next.moved_count);
+      endcase
+    end
+    own_steps.delete();
+    own_schedule.delete();
+    own_finish();
+  endfunction
+
+  function automatic void own_finish();
+    meta[0] = stream_length;
+    meta[1] = own_passes;
+    meta[2] = 32'(own_pixel_count);
+    meta[4] = 32'(OWN_SRC_WORD);
+    meta[5] = tile_count;
+    meta[7] = LANES;
+    find_passes();
+    if (pass_beats.size() > 1) meta[8] = pass_beats[1];
+  endfunction
+
+  // LINE LOADS
+  // Three stripes of 10 lines, 120, 128 and 136 pixels wide, so that width mod 3 is 0, 2 and
+  // 1. Slot 0 is loaded before line 0, and every line k from 1 on has a tile load into slot k
+  // due at its start, so loads are in flight at every line end while no group reads those
+  // slots. The pixel beats are held back until 100 cycles after the last schedule beat has
+  // been returned, so the whole schedule is accepted before the first group issues, and every
+  // line but the first of its stripe must then take exactly its groups.
+  localparam int          LOAD_STRIPE_LINES = 10;
+  localparam int unsigned LOAD_WIDTHS [3] = '{120, 128, 136};
+
+  function automatic void plan_line_loads();
+    int unsigned entries [$][3];
+    int unsigned x0 = 0;
+    int unsigned none [$];
+    for (int k = 0; k < 3 * LOAD_STRIPE_LINES; k++) entries.push_back('{k, k, k});
+    step_pass(OWN_SCHED_WORD, 3 * LOAD_STRIPE_LINES, entries);
+    step(OWN_DEST, OWN_DST_WORD, 64, 0, 0, 0);
+    for (int s = 0; s < 3; s++) begin
+      step(OWN_STRIPE, '0, x0, LOAD_WIDTHS[s], LOAD_STRIPE_LINES, 0);
+      for (int j = 0; j < LOAD_STRIPE_LINES; j++)
+        step_line(0, 0, s * LOAD_STRIPE_LINES + j, 25, none);
+      x0 += LOAD_WIDTHS[s];
+    end
+  endfunction
+
+  // QUEUE EDGES
+  // Two passes sent without a gap. The first has four stripes 8 pixels wide, of 1, 1, 2 and 1
+  // lines, each behind its own DEST beat. Line 0 waits for the load of slot 0 and line 4 for
+  // that of slot 1, due at line 4, so at three lanes a whole line sits in the entry queue while
+  // the DEST beats, the next STRIPE beat, and at the end a fill, a DEST and a STRIPE beat and
+  // the next PASS beat come up behind it. Every line must go to its own stripe's destination.
+  // The beats after the last line are outside the pass and must be dropped without error, and
+  // the PASS beat must wait for map_done.
+  function automatic void plan_queue_edges();
+    int unsigned first [$][3] = '{'{0, 0, 0}, '{4, 1, 1}};
+    int unsigned second [$][3] = '{'{0, 0, 2}, '{0, 2, 3}};
+    int unsigned lines [4] = '{1, 1, 2, 1};
+    int unsigned row = 0;
+    int unsigned none [$];
+    step_pass(OWN_SCHED_WORD, 5, first);
+    for (int s = 0; s < 4; s++) begin
+      step(OWN_DEST, OWN_DST_WORD + 36'(16 * s), 64, 0, 0, 0);
+      step(OWN_STRIPE, '0, 8 * s, 8, lines[s], 0);
+      for (int j = 0; j < int'(lines[s]); j++) begin
+        step_line(row == 4 ? 1 : 0, row == 4 ? 1 : 0, row + 3, 25, none);
+        row++;
+      end
+    end
+    step(OWN_FILL, '0, 0, 0, 0, 0);
+    step(OWN_DEST, OWN_DST_WORD + 36'h300, 16, 0, 0, 0);
+    step(OWN_STRIPE, '0, 0, 8, 1, 0);
+    step_pass(OWN_SCHED_WORD + 36'h10, 3, second);
+    step(OWN_DEST, OWN_DST_WORD + 36'h200, 16, 0, 0, 0);
+    step(OWN_STRIPE, '0, 0, 16, 2, 0);
+    step_line(0, 2, 7, 25, none);
+    step_line(2, 3, 8, 25, none);
+    step(OWN_STRIPE, '0, 16, 8, 1, 0);
+    step_line(0, 2, 9, 0, none);
+  endfunction
+
+  // OWN COLLISIONS
+  // Pairs of entries on one bank at different words. Pixels 0 and 3 share a group only at four
+  // lanes. Pixels 3 and 5, 6 and 8, and 15 and 16 share one only at three lanes, where they
+  // are entries (3, 1), (2, 0) and (3, 0) of two consecutive beats. Each lane count so sees
+  // one pass with faults and one without.
+  function automatic void plan_own_collisions();
+    int unsigned first [$][3] = '{'{0, 0, 0}};
+    int unsigned second [$][3] = '{'{0, 0, 1}};
+    int unsigned four_only [$] = '{0, 3};
+    int unsigned three_only [$] = '{3, 5, 6, 8, 15, 16};
+    step_pass(OWN_SCHED_WORD, 2, first);
+    step(OWN_DEST, OWN_DST_WORD, 16, 0, 0, 0);
+    step(OWN_STRIPE, '0, 0, 24, 2, 0);
+    step_line(0, 0, 2, 0, four_only);
+    step_line(0, 0, 11, 20, four_only);
+    step_pass(OWN_SCHED_WORD + 36'h10, 2, second);
+    step(OWN_DEST, OWN_DST_WORD + 36'h100, 16, 0, 0, 0);
+    step(OWN_STRIPE, '0, 0, 24, 2, 0);
+    step_line(0, 1, 4, 0, three_only);
+    step_line(0, 1, 13, 20, three_only);
+  endfunction
+
+  // The line_loads pixel beats wait until the whole schedule has been accepted.
+  task automatic run_own(input string name);
+    int unsigned waited = 0;
+    own_start(name);
+    case (name)
+      "line_loads": plan_line_loads();
+      "queue_edges": plan_queue_edges();
+      default: plan_own_collisions();
+    endcase
+    own_build();
+    if (name == "own_collisions")
+      $display("case own_collisions: map_error expected %b in pass 0, %b in pass 1", meta[3][0],
+               meta[3][1]);
+    new_phase();
+    if (name == "line_loads") begin
+      send_stop = 3;
+      while (read_beats_seen < (3 * LOAD_STRIPE_LINES + 1) / 2 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (read_beats_seen < (3 * LOAD_STRIPE_LINES + 1) / 2)
+        fail("the schedule of case line_loads was not returned");
+      repeat (100) @(negedge clk);
+    end
+    send_stop = stream_length;
+    finish_phase(pass_beats.size());
+    if (name == "line_loads") check_line_periods();
+  endtask
+
+  // Own passes that end a run
+  task automatic run_own_cases(input string test);
+    case (test)
+      "late_load": run_own("line_loads");
+      "back_to_back": run_own("queue_edges");
+      "collision": run_own("own_collisions");
+      default: ;
+    endcase
   endtask
 
   // A tile beat in the middle of the read tiles, so that it is surely read.
@@ -1207,12 +1640,18 @@ module pampero_ldc_tb;
     read_error_arm = 1'b0;
   endtask
 
+  // Beats taken in 8 cycles when every group of the current stripe issues at once
+  function automatic int full_rate();
+    if (decoder.width == 0) return 8;
+    return 8 * (decoder.width / 4) / line_groups(decoder.width);
+  endfunction
+
   task automatic run_restart();
     int unsigned first_pass;
     int unsigned complete_pass;
     int unsigned cut;
     int unsigned waited;
-    int unsigned streak;   // cycles in a row with a map beat taken
+    logic [7:0]  recent;   // a map beat taken in each of the last 8 cycles
     int unsigned taken;
 
     // Cut inside the configuration packet, while the schedule is being read
@@ -1263,25 +1702,27 @@ module pampero_ldc_tb;
     apply_reset(3, 1'b1);
     finish_phase(count_pass_beats(present_index));
 
-    // Single reset cycles while beats stream into the read pipeline. The cut moves one beat
-    // further past a line end each time, so that the line's last beat meets the reset in
-    // every pipeline stage.
+    // Single reset cycles while beats stream into the read pipeline at the full rate, which is
+    // width / 4 beats in ceil(width / LANES) cycles. The cut moves one beat further past a line
+    // end each time, so that the line's last beat meets the reset in every pipeline stage. At
+    // three lanes the offsets also move the cut across groups that span two beats.
     for (int offset = 1; offset <= 10; offset++) begin
       load_case("restart");
       new_phase();
       apply_reset(4, 1'b0);
       send_stop = complete_pass;
       waited = 0;
-      streak = 0;
-      while (!(decoder.lines_done >= 4 && decoder.line_beat == offset && streak >= 8)
-             && waited < 20000) begin
+      recent = '0;
+      while (!(decoder.lines_done >= 4 && decoder.line_beat == offset
+               && $countones(recent) >= full_rate()) && waited < 20000) begin
         taken = beats_accepted;
         @(negedge clk);
-        streak = beats_accepted != taken ? streak + 1 : 0;
+        recent = {recent[6:0], beats_accepted != taken};
         waited++;
       end
-      if (streak < 8)
-        fail($sformatf("no run of 8 beats before the cut %0d beats after a line end", offset));
+      if ($countones(recent) < full_rate())
+        fail($sformatf("fewer than %0d beats in the 8 cycles before the cut %0d beats after %s",
+                       full_rate(), offset, "a line end"));
       $display("restart: 1-cycle reset %0d beats after a line end, beat %0d, cycle %0d", offset,
                beats_accepted, cycle);
       apply_reset(1, 1'b1);
@@ -1321,6 +1762,7 @@ module pampero_ldc_tb;
       for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name.getc(i));
     end
     void'($urandom(seed));
+    if (LANES != 4) case_root = $sformatf("tests/cases/lanes%0d", LANES);
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
@@ -1370,6 +1812,7 @@ module pampero_ldc_tb;
       end
       default: abort_run({"unknown test ", test_name});
     endcase
+    run_own_cases(test_name);
     finish_run();
   end
 
