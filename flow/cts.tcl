@@ -45,6 +45,7 @@ detailed_placement
 # The SRAM clock pins leave the net while the tree is built, so that the builder does not give them a
 # macro tree of their own, clocked well ahead of the registers.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
@@ -59,14 +60,50 @@ dict for {macro iterms} $macro_clocks {
 }
 puts "took [llength [dict keys $macro_clocks]] macros off the clock net"
 
+# PASS-THROUGH REGISTERS OFF THE NET
+# The two stages stand in strips along the west and east edges, far from the tree's branch points,
+# and came out up to 125 ps late when the builder clocked them. They get branches of their own below.
+set strip_pins [dict create west {} east {}]
+foreach iterm [$clock_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[string match u_pass_through.stage1_q* $name]} {
+    dict lappend strip_pins west $iterm
+  } elseif {[string match u_pass_through.pt_out* $name]} {
+    dict lappend strip_pins east $iterm
+  }
+}
+dict for {side iterms} $strip_pins {
+  if {![llength $iterms]} {
+    error "no pass-through register on the clock net for the $side strip"
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  puts "took [llength $iterms] $side pass-through registers off the clock net"
+}
+
+# FREE REGISTERS
+# The registers left on the port's net, without a clock gate, form their own subtree below.
+set free_registers [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]} {
+    dict set free_registers [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+puts "[dict size $free_registers] registers without a clock gate stay on the clock net"
+
 # CLOCK TREE
+# Only the port's net gets a tree. The split clock gates drive their registers directly, and the
+# builder then balances the gates' clock pins against the free registers.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets -clk_nets clk
 
 # MACROS ON THE REGISTER TREE
 # Each SRAM is clocked ahead of the registers around it. Its clock pins get a buffer of their own,
-# driven from a net above the nearest register leaf and placed beside the tree buffer on that net, so
-# the nets of the tree keep their length. A bank takes the net three levels above the leaf, so it reads
+# driven from a net above the nearest register leaf. The buffer stands just outside the macro row at
+# the end of the pin channel nearest the clock pin, because in the channel it sat on short rails that
+# the supply straps do not cross, and it was the worst point of both rails' static drop. A bank takes the net three levels above the leaf, so it reads
 # out early for the R stage and its 50 ps of hold at the inputs is mostly covered by the registers'
 # later clock. A line buffer takes the net two levels above, because its read enable comes from the
 # AXI4 ready inputs and needs the later clock.
@@ -137,8 +174,13 @@ dict for {macro iterms} $macro_clocks {
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$branch findITerm A] getNet]
   [$buffer findITerm Y] connect $net
-  lassign [$branch getLocation] x y
-  $buffer setLocation $x $y
+  set macro_box [$macro getBBox]
+  if {$pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+    set y [expr {[$macro_box yMax] + 2 * $dbu}]
+  } else {
+    set y [expr {[$macro_box yMin] - 3 * $dbu}]
+  }
+  $buffer setLocation $pin_x $y
   $buffer setPlacementStatus PLACED
   foreach iterm $iterms {
     $iterm connect $net
@@ -146,6 +188,336 @@ dict for {macro iterms} $macro_clocks {
   incr count
 }
 puts "joined $count macros to the register tree"
+detailed_placement
+
+# PASS-THROUGH BRANCHES
+# Each strip gets a small balanced tree of its own: leaf buffers for 16 registers in order of height,
+# then buffers for 4 leaves, 3 of those and 2, so the strip root stands at the strip's middle. A trunk
+# of buffers about 30 um apart joins it to the output of the tree's root buffer, first along the
+# north band and then down the strip. Its length is then matched to the registers' mean arrival at
+# the slow corner by adding buffers at its start.
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set trunk_step 30.0
+
+proc new_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc pin_location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+proc strip_level {side level iterms size} {
+  global branch_master
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [pin_location $iterm] 1] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set groups [expr {max(1, round(double([llength $sorted]) / $size))}]
+  set inputs {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $sorted] / $groups}]
+    set last [expr {($group + 1) * [llength $sorted] / $groups - 1}]
+    set members [lrange $sorted $first $last]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [pin_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [new_buffer $branch_master clkbuf_strip_${side}_${level}_$group \
+                  [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    foreach iterm $members {
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+# The trunks start at the clock port's net, beside the tree's root buffer.
+set root_buffer ""
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+if {$root_buffer eq ""} {
+  error "the clock port drives no tree buffer"
+}
+set tap_net $clock_net
+lassign [$root_buffer getLocation] root_x root_y
+
+set trunk_inputs [dict create]
+dict for {side iterms} $strip_pins {
+  set level 0
+  foreach size {16 4 3 2} {
+    set iterms [strip_level $side $level $iterms $size]
+    incr level
+  }
+  while {[llength $iterms] > 1} {
+    set iterms [strip_level $side $level $iterms [llength $iterms]]
+    incr level
+  }
+  set strip_input [lindex $iterms 0]
+  lassign [pin_location $strip_input] strip_x strip_y
+
+  # Trunk from the strip root back to the tap, one buffer every trunk_step
+  set corner_length [expr {abs($root_y - $strip_y)}]
+  set total [expr {abs($root_x - $strip_x) + $corner_length}]
+  set stages [expr {max(1, int(floor(double($total) / $dbu / $trunk_step)))}]
+  set next $strip_input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$total * double($stage) / ($stages + 1)}]
+    if {$along <= $corner_length} {
+      set x $strip_x
+      set y [expr {$strip_y + ($root_y > $strip_y ? $along : -$along)}]
+    } else {
+      set x [expr {$strip_x + ($root_x > $strip_x ? 1 : -1) * ($along - $corner_length)}]
+      set y $root_y
+    }
+    set buffer [new_buffer $branch_master clkbuf_trunk_${side}_$stage $x $y]
+    $next connect [[$buffer findITerm Y] getNet]
+    set next [$buffer findITerm A]
+  }
+  $next connect $tap_net
+  dict set trunk_inputs $side $next
+  puts "$side strip: [llength [dict get $strip_pins $side]] registers, $level levels, trunk of $stages buffers"
+}
+
+# CORE SUBTREES
+# The builder left whole branches of the core tree up to 75 ps late, the north-east quarter above all.
+# The largest subtree of 100 registers or more whose mean lies over 25 ps after the mean of all registers
+# is fed from the net above its parent, which saves the parent's delay, and the largest one over 25 ps
+# before it gets a BUFx4f at its head. This repeats up to four times.
+proc subtree_arrivals {} {
+  global clock_net
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set all {}
+  set below [dict create]
+  dict for {pin corners} $latencies {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    lappend all $time
+    set name [get_full_name [$pin instance]]
+    if {[string match u_pass_through.* $name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm CLK] getNet]
+    set depth 0
+    while {$net ne "NULL" && [$net getName] ne [$clock_net getName]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set up [$driver getInst]
+      if {[string match BUF* [[$up getMaster] getName]]} {
+        dict lappend below [$up getName] $time
+      }
+      set net [[$up findITerm [expr {[string match ICG* [[$up getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return [list $mean $below]
+}
+
+proc balance_subtrees {} {
+  global clock_net delay_master
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    lassign [subtree_arrivals] mean below
+    set late ""
+    set early ""
+    set late_count 0
+    set early_count 0
+    dict for {name times} $below {
+      set count [llength $times]
+      set offset [expr {[tcl::mathop::+ {*}$times] / $count - $mean}]
+      if {$count >= 100 && $offset > 25.0 && $count > $late_count} {
+        set late $name
+        set late_count $count
+        set late_offset $offset
+      }
+      if {$count >= 100 && $offset < -25.0 && $count > $early_count} {
+        set early $name
+        set early_count $count
+        set early_offset $offset
+      }
+    }
+    if {$late eq "" && $early eq ""} {
+      puts "core subtrees: none of 100 registers or more lies 25 ps from the mean"
+      return
+    }
+    if {$late ne ""} {
+      set head [[ord::get_db_block] findInst $late]
+      set parent [[[$head findITerm A] getNet] getFirstOutput]
+      if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set parent [$parent getInst]
+        set upper [[$parent findITerm A] getNet]
+        puts [format "core subtree below %s: %d registers %+.1f ps late, fed from the net above %s" \
+                $late $late_count $late_offset [$parent getName]]
+        set input [$head findITerm A]
+        set parent_net [$input getNet]
+        $input disconnect
+        $input connect $upper
+        set loads 0
+        foreach iterm [$parent_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {!$loads} {
+          odb::dbInst_destroy $parent
+          odb::dbNet_destroy $parent_net
+        }
+      }
+    }
+    if {$early ne ""} {
+      set head [[ord::get_db_block] findInst $early]
+      set input [$head findITerm A]
+      lassign [$head getLocation] x y
+      set buffer [new_buffer $delay_master clkbuf_subtree_delay$added $x $y]
+      incr added
+      puts [format "core subtree below %s: %d registers %+.1f ps early, behind %s" \
+              $early $early_count $early_offset [$buffer getName]]
+      set upper [$input getNet]
+      $input disconnect
+      $input connect [[$buffer findITerm Y] getNet]
+      [$buffer findITerm A] connect $upper
+    }
+  }
+}
+
+sta::network_changed
+set ::clock_tree_built 1
+read_sdc constraints/pampero_ldc.flow.sdc
+balance_subtrees
+
+# BRANCH MATCHING
+# The builder balances the clock gates' pins against the free registers coarsely, so the free
+# registers' subtree, the head of which hangs on the port's net, is matched too. A branch whose mean
+# arrival lies more than 12 ps before the mean of all registers gets one more delay buffer at its
+# head. A branch more than 12 ps late loses the head buffer if that only drives the next buffer.
+proc branch_head {inst} {
+  global clock_net
+  set head ""
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getName] ne [$clock_net getName]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set head [$driver getInst]
+    set net [[$head findITerm A] getNet]
+  }
+  return $head
+}
+
+set branch_inputs $trunk_inputs
+set free_head [branch_head [lindex [dict values $free_registers] 0]]
+set gate_head ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate_head [branch_head $inst]
+    break
+  }
+}
+if {$free_head ne "" && $free_head ne $gate_head} {
+  dict set branch_inputs free [$free_head findITerm A]
+  puts "free registers hang on [$free_head getName]"
+} else {
+  puts "free registers share the clock gates' subtree and are not matched apart"
+}
+
+proc branch_offsets {} {
+  global free_registers branch_inputs
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set all {}
+  set branches [dict create]
+  dict for {pin corners} $latencies {
+    set time [dict get $corners slow]
+    lappend all $time
+    set name [get_full_name [$pin instance]]
+    if {[string match u_pass_through.stage1_q* $name]} {
+      dict lappend branches west $time
+    } elseif {[string match u_pass_through.pt_out* $name]} {
+      dict lappend branches east $time
+    } elseif {[dict exists $free_registers $name] && [dict exists $branch_inputs free]} {
+      dict lappend branches free $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set offsets [dict create]
+  dict for {branch times} $branches {
+    dict set offsets $branch [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
+  }
+  return $offsets
+}
+
+sta::network_changed
+set ::clock_tree_built 1
+read_sdc constraints/pampero_ldc.flow.sdc
+set delay_count 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set offsets [branch_offsets]
+  set line "branch offsets from the mean arrival:"
+  dict for {branch offset} $offsets {
+    append line [format " %s %+.1f ps" $branch $offset]
+  }
+  puts $line
+  set changed 0
+  dict for {branch offset} $offsets {
+    set input [dict get $branch_inputs $branch]
+    set head [$input getInst]
+    if {$offset < -12.0} {
+      set buffer [new_buffer $delay_master clkbuf_${branch}_delay$delay_count $root_x $root_y]
+      incr delay_count
+      $input disconnect
+      $input connect [[$buffer findITerm Y] getNet]
+      [$buffer findITerm A] connect $clock_net
+      dict set branch_inputs $branch [$buffer findITerm A]
+      set changed 1
+    } elseif {$offset > 12.0} {
+      set output_net [[$head findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        puts "$branch branch is late and its head [$head getName] is not a lone delay buffer"
+        continue
+      }
+      set next [lindex $loads 0]
+      $next disconnect
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output_net
+      $next connect $clock_net
+      dict set branch_inputs $branch $next
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE

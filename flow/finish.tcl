@@ -2,7 +2,7 @@ set out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_THREADS)
 
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 
 # FILLER
 # Plain fillers only: decap cells dropped in after routing can break spacing to the wires. Each Vt

@@ -44,12 +44,12 @@ def area_um2(master):
 
 # OUTLINE
 # The core was sized from the synthesized cells and the macros at the starting utilization, with
-# height over width 1.2, rounded to whole sites and rows. At RTL freeze (commit 0651914) that gave
-# 147.474 x 177.120 um, which is now fixed.
+# height over width 1.2, rounded to whole sites and an even number of rows. At the three-lane RTL
+# freeze, 7262.5 um2 of cells and 4962.5 um2 of macros gave 145.692 x 174.960 um, which is now fixed.
 utilization = 0.48
 margin = 2.16
-core_width = 147.474
-core_height = 177.120
+core_width = 145.692
+core_height = 174.960
 site = next(s for lib in tech.getDB().getLibs() for s in lib.getSites() if s.getName() == "asap7sc7p5t")
 site_width = um(site.getWidth())
 
@@ -110,6 +110,11 @@ band_height = {band: free_height * area * band_weight[band] / total_band_area fo
 band_height["north"] = max(band_height["north"], 0.1 * free_height)
 band_height["south"] = max(band_height["south"], line_height + 4.0)
 band_height["centre"] = free_height - band_height["north"] - band_height["south"]
+# The centre band's wiring is set by the sixteen bank words, which do not shrink with the lane count,
+# so it keeps at least the 29 um that routed without overflow at four lanes (run backend-3).
+if band_height["centre"] < 29.0:
+    band_height["north"] -= 29.0 - band_height["centre"]
+    band_height["centre"] = 29.0
 north_row_y = core[3] - band_height["north"] - bank_height
 south_row_y = north_row_y - band_height["centre"] - bank_height
 print("band heights: " + ", ".join(f"{band} {height:.2f} um" for band, height in band_height.items()))

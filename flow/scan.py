@@ -77,6 +77,10 @@ if len(flops) < CHAINS:
 
 design.evalTclString("detailed_placement")
 
+# The clock gates are split by location first, so that the chains below follow placed clusters.
+design.evalTclString("source flow/gate_split.tcl")
+design.evalTclString("detailed_placement")
+
 
 # SCAN ENABLE
 # The flops share the net behind the port buffer with the clock gates' test enables.
@@ -94,8 +98,9 @@ for flop in flops:
 # CHAIN ORDER
 # Flops are cut into sixteen strips of equal count from west to east. A chain climbs the west half of its
 # strip and comes back down the east half, so both its ends lie near the south edge, next to the scan pins.
-# Flops behind one clock gate stay together along that path: the gates' subtrees differ in latency, and
-# every step between two of them would need hold buffers in shift.
+# Flops behind one clock gate stay together along that path, since every step between two gates
+# would need hold buffers in shift. After the split a gate drives one cluster of at most 16 flops, so
+# keeping them together costs no long hop.
 def along(strip):
     middle = sorted(centre(inst)[0] for inst in strip)[len(strip) // 2]
     top = max(centre(inst)[1] for inst in strip)
@@ -105,6 +110,8 @@ def along(strip):
     return position
 
 
+# Flops without a clock gate sit on the port's net all over the block, so each is a group of its own.
+clock_port_net = block.findBTerm("clk").getNet().getName()
 by_x = sorted(flops, key=lambda inst: (centre(inst)[0], centre(inst)[1]))
 base, extra = divmod(len(by_x), CHAINS)
 chains = []
@@ -115,7 +122,8 @@ for index in range(CHAINS):
     position = along(strip)
     groups = {}
     for inst in strip:
-        groups.setdefault(pin_net(inst, "CLK").getName(), []).append(inst)
+        clock = pin_net(inst, "CLK").getName()
+        groups.setdefault(inst.getName() if clock == clock_port_net else clock, []).append(inst)
     order = []
     for members in groups.values():
         mean_x = sum(centre(inst)[0] for inst in members) / len(members)

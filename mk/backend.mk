@@ -12,16 +12,17 @@ GRT_ADJUST_M2 ?= 0.30
 # Own sign-off scripts, run after the signoff command
 SIGNOFF_SCRIPTS ?= scripts/check_floorplan.py scripts/check_targets.py
 
-.PHONY: scan cts groute route finish gds signoff
+.PHONY: scan cts groute route eco finish gds signoff clock-report
 
 scan: $(FLOW_OUT)/3_scan.odb
 cts: $(FLOW_OUT)/4_cts.odb
 groute: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
-$(FLOW_OUT)/3_scan.odb: $(call content,scan,flow/scan.py) $(FLOW_OUT)/3_place.odb
+$(FLOW_OUT)/3_scan.odb: $(call content,scan,flow/scan.py flow/gate_split.tcl) $(FLOW_OUT)/3_place.odb
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -python -exit flow/scan.py > $(FLOW_OUT)/logs/3_scan.log 2>&1 \
 	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/3_scan.log; exit 1; }
 	grep -E "^(swapped|chain)" $(FLOW_OUT)/logs/3_scan.log
@@ -43,7 +44,15 @@ $(FLOW_OUT)/5_2_route.odb: $(call content,droute,flow/detail_route.tcl) $(FLOW_O
 	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_2_route.log; exit 1; }
 	grep -E "^detailed route" $(FLOW_OUT)/logs/5_2_route.log
 
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: $(call content,finish,flow/finish.tcl) $(FLOW_OUT)/5_2_route.odb
+# Repair on the routed database's own parasitics, routing only the nets that it changes.
+ECO_ROUNDS ?= 2
+$(FLOW_OUT)/5_3_eco.odb: $(call content,eco,flow/eco.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/5_2_route.odb
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_OUT)/logs/5_3_eco.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_3_eco.log; exit 1; }
+	grep -E "^(routed|eco round)" $(FLOW_OUT)/logs/5_3_eco.log
+
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: $(call content,finish,flow/finish.tcl) $(FLOW_OUT)/5_3_eco.odb
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) KLAYOUT=$(KLAYOUT) $(OPENROAD) -no_init -exit flow/finish.tcl \
 	  > $(FLOW_OUT)/logs/6_finish.log 2>&1 \
 	  || { rm -f $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds; tail -20 $(FLOW_OUT)/logs/6_finish.log; exit 1; }
@@ -51,8 +60,17 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: $(call content,finish,flow/fi
 # SIGN-OFF
 # The verdict's exit code is kept while the own scripts still run.
 signoff: gds
+	SUPPLY_DB=$(FLOW_OUT)/6_final.odb SUPPLY_CHECK=1 $(OPENROAD) -python -exit scripts/supply_points.py
 	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) -j $(BACKEND_THREADS); status=$$?; \
 	for script in $(SIGNOFF_SCRIPTS); do $(PYTHON) $$script $(FLOW_OUT)/6_final.odb || status=1; done; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) clock-report || status=1; \
 	exit $$status
+
+# Clock arrival by register group and the clock gates' reach, on the final database's own extraction.
+clock-report: $(FLOW_OUT)/6_final.odb
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) CLOCK_DB=6_final.odb CLOCK_PARASITICS=extract \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_OUT)/logs/clock_report.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/clock_report.log; exit 1; }
+	grep -E "^(clock|  )" $(FLOW_OUT)/logs/clock_report.log

@@ -75,3 +75,9 @@ load_ff = 10
 figure = "pixels_per_kcycle_per_lane"
 value = "bench_pixels_per_kcycle / bench_lanes"
 min = 970
+
+# OUTLINE
+# Frozen at RTL freeze: die 151.794 x 181.44 um from 48% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 27542
