@@ -150,6 +150,7 @@ for layer in SUPPLY_LAYERS:
         fail(f"OBS on {layer} covers supply pins")
 
 # REPORT
+print(f"outline {box[2] / DBU:g} x {box[3] / DBU:g} um")
 for (edge, layer), names in sorted(edges.items()):
     print(f"edge {edge} {layer}: {len(names)} pins")
 for (edge, layer, bus), places in sorted(buses.items()):

@@ -52,7 +52,7 @@ print()
 
 # CHECKS
 for line in read(f"{out}/logs/lef_check.pass").splitlines():
-    if re.match(r"(edge|bus|supply|obstructed|LEF CHECK)", line):
+    if re.match(r"(outline|edge|bus|supply|obstructed|LEF CHECK)", line):
         print(line)
 print()
 for corner in CORNERS:
