@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviews that had only the
 statement of work and the plan, each working concrete cases through it. A
 second reading of the plan and the requirements added cases R2-1 to R2-5,
-and the Murphi models of the slot protocol added MC-1 to MC-3.
+and the Murphi models of the slot protocol added MC-1 to MC-3. The change to
+three lanes was reviewed the same way, with the statement of work and the
+changed plan and interface specification only, which added R3-1 to R3-8.
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument. A row whose
 cover has not run yet says so.
@@ -65,8 +67,9 @@ cover has not run yet says so.
        after_lines y+1, which waits for entry 255 to pass stage M: deadlock.
      - serious
      - No issue group spans the end of a line.
-     - Murphi pipeline model at three lanes. The RTL is built with four
-       lanes only, so no bench build at three lanes exists.
+     - Murphi pipeline model at three lanes; at three lanes, the default
+       since commit ee7aa81, the ``line_loads`` pass of run ``late_load``
+       (widths 120, 128 and 136) and run ``wide`` (width 256)
    * - DR-6
      - An identity warp (weights zero) still read the whole quad window, so
        line 15 needed 34 slots or read words never written, and X times zero
@@ -210,3 +213,75 @@ cover has not run yet says so.
        macro. The models show one cycle to spare, because the cache is read
        at stage A.
      - Murphi pipeline model; run ``late_load``
+   * - R3-1
+     - PASS, DEST 1, STRIPE of width 8 and one line, two pixel beats, DEST
+       2, STRIPE. Line 0's first group waits for its slot while both pixel
+       beats sit in the entry queue and DEST 2 is acted upon. Taking the
+       destination in force when a line's first group issues sends line 0
+       to DEST 2's address.
+     - serious
+     - Each line is written with the destination and width in force when
+       its stripe's STRIPE beat was acted upon, and a STRIPE beat waits for
+       the queue to empty.
+     - ``queue_edges`` pass of run ``back_to_back``
+   * - R3-2
+     - At three lanes a PASS beat can arrive while the queue still holds the
+       last line of the pass. Read as "a pass ends after its last line
+       issues", the beat is malformed and discarded, and the next pass never
+       opens.
+     - moderate
+     - A pass is open up to and including the last pixel beat of its last
+       line, in stream order. A later PASS beat waits for ``map_done``, and
+       a surplus beat is dropped without error.
+     - ``queue_edges`` pass of run ``back_to_back`` (surplus beats after the
+       end of a pass)
+   * - R3-3
+     - A queue entry that keeps only bits [29:0] of a map entry loses the
+       fill flag (bit 30). The fill is then interpolated from its slot field,
+       claims banks and can set ``map_error``.
+     - moderate
+     - Each queue entry keeps bit 30, bits [29:5] and the line-end flag.
+     - ``line_loads`` pass (fills alone in a last group and in lane 1 of a
+       short one; fails at both lane counts with the fill bit dropped)
+   * - R3-4
+     - At three lanes a line of width w takes ceil(w / 3) cycles, so no
+       more than 1000 w / (3 ceil(w / 3)) pixels per 1000 cycles and lane
+       can be reached: 969.7 at widths 32 and 64, 952.4 at 40, 888.9 at 8
+       and 16, against the target of 970.
+     - moderate
+     - The target is held on the workload (stripes of 128, bound 992.2).
+       The plan gives the bound for every width.
+     - ``FIGURE pixels_per_kcycle`` of run ``workload`` (2,956, 985 per
+       lane; the bench fails below 970)
+   * - R3-5
+     - The plan's Cells section still said that only four lanes were
+       written, and the saving of about 6,000 cells left out the entry queue
+       and the masked writes.
+     - minor
+     - Cells gives both trial syntheses by unit (runs synth-l3 and
+       synth-l4: 53,510 and 55,613 cells flat). The outline is derived
+       again for three lanes (Floorplan).
+     - runs synth-l3 and synth-l4
+   * - R3-6
+     - The bank-claim text named one of the three pairs that cross a beat
+       boundary in a group of three. At width 16, group 2 holds entries 2
+       and 3 of beat 1 and entry 0 of beat 2.
+     - minor
+     - The interface lists the pairs (2, 0'), (3, 0') and (3, 1').
+     - run ``collision`` (pair (3, 0')) and its ``own_collisions`` pass
+       (pairs (0, 3), (3, 1'), (2, 0') and (3, 0'))
+   * - R3-7
+     - At width 24, entries 0 and 3 of a beat fall in different groups of
+       three but in one group of four, so a stream compiled for three lanes
+       can collide at four, and no port shows the lane count.
+     - minor
+     - A stream is valid only for the lane count that it was compiled for.
+       The integration notes give the built value.
+     - the bench checks the lane count of each case against its own
+   * - R3-8
+     - "The word steps whenever the position is not 0" did not say whose
+       position, and read with the new group's position it put pixel 3 in
+       word 1.
+     - minor
+     - The plan gives word ``3 g div 4`` and position ``3 g mod 4``.
+     - every data-checked run at three lanes

@@ -350,6 +350,23 @@ cut short only at a line end, never at a beat boundary or at a DEST beat
 between stripes. A stripe boundary is always a line end. Idle lanes read
 nothing and write nothing.
 
+A group issues in the first cycle in which the issue rule (see "Cache slots
+and the issue rule") holds for it and its entries have arrived, so the
+cycle counts below are exact, not bounds:
+
+- Once every schedule entry of the pass has been accepted, a line of a
+  stripe other than its first, whose slots are loaded and whose output
+  words are drained, takes exactly ``ceil(width / LANES)`` cycles from its
+  first group to the first group of the next line, with the map source
+  presenting a beat in every cycle.
+- The first AW request of a line follows the issue of the line's last group
+  by the same number of cycles for every line, while ``m_axi_awready`` is
+  high and fewer than eight write responses are outstanding.
+- While schedule entries remain to be accepted, the loader's schedule
+  condition is low for one cycle after each acceptance, so a group can wait
+  one cycle for each entry accepted, even one with ``after_lines`` above its
+  line.
+
 Load schedule
 -------------
 

@@ -349,12 +349,15 @@ Floorplan
 ---------
 
 The outline is a rectangle with height over width about 1.2, sized from the
-synthesized cell area and the macro area at 48% utilization. For the RTL
-frozen at commit 0651914 that gave a core of 147.474 x 177.12 um and a die
-of 151.794 x 181.44 um (27,541 um2, height over width 1.195), which the
-floorplan script now fixes. It is larger than the plan's estimate of
-132 x 158 um because synthesis gave more cells than estimated (see Cells). From north to
-south:
+synthesized cell area and the macro area at 48% utilization. The four-lane
+RTL frozen at commit 0651914 gave a core of 147.474 x 177.12 um. The
+three-lane RTL, frozen at commit ee7aa81, has 7,262.5 um2 of cells and
+4,962.5 um2 of macros, which gives a core of 145.692 x 174.96 um (2,698
+sites by 648 rows, height over width 1.201) and, with 2.16 um of margin, a
+die of 150.012 x 179.28 um (26,894 um2). The floorplan script fixes this
+outline and stops when the netlist fills it at more than 2 points from 48%.
+It is larger than the plan's estimate of 132 x 158 um because synthesis gave
+more cells than estimated (see Cells). From north to south:
 
 - North band: map fetcher, configuration, schedule buffer and tile loader,
   next to the north pins.
@@ -389,8 +392,12 @@ backend-2). At 16 um the vertical layers give about 480 tracks a channel
 after the router's reserve. The bands share the height left by the bank
 rows in proportion to their synthesized cell area, except that the centre
 band's area counts 1.6 times, because the crossbar needs wires more than
-cell area. The south band keeps at least the line buffers' height and 4 um. Signals route on M1 to M7.
-M8 and M9 carry power only.
+cell area. The south band keeps at least the line buffers' height and 4 um.
+The centre band keeps at least 29 um, the height that routed without
+overflow at four lanes (run backend-3), because its wiring is set by the
+sixteen bank words, which do not shrink with the lane count. At three lanes
+that gives bands of 46.76 um (north), 29.00 um (centre) and 32.00 um
+(south). Signals route on M1 to M7. M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~

@@ -61,111 +61,123 @@ proc extract {name} {
   }
 }
 
-proc cell_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $state
-}
-
 extract eco_0
 report_corners "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-for {set round 1} {$round <= $rounds} {incr round} {
-  set scenes {}
-  foreach corner {slow typical fast} {
-    lappend scenes [sta::find_scene $corner]
+# FLAVOUR SWAPS
+# Every repair here swaps a cell for the same cell in another Vt, which keeps its footprint and pins,
+# so no wire changes. Buffers inserted on the routed database made the detailed router report
+# guides that missed the pins of untouched nets and crash (trial eco-e), so buffers and slew repair
+# stay with the global-route stage. Setup takes the resizer's own Vt moves. Hold takes the opposite:
+# a cell on a failing hold path at the fast or typical corner goes to the next slower Vt (SL, L, R),
+# from the capture end back, as long as the worst setup slack at the slow corner does not fall.
+proc flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base vt]} {
+    return ""
   }
-  set setup_clean [expr {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0}]
-  set hold_clean 1
-  foreach scene $scenes {
-    if {[sta::worst_slack_scene $scene min] < 0} {
-      set hold_clean 0
+  return [list $base $vt]
+}
+
+proc slower {master} {
+  set parts [flavour $master]
+  if {$parts eq ""} {
+    return ""
+  }
+  lassign $parts base vt
+  set next [dict get {SL L L R R ""} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  return $base$next
+}
+
+proc setup_worst {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+
+proc hold_swaps {corner margin} {
+  set swaps 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max [sta::time_ui_sta $margin]]
+    if {![llength $ends]} {
+      break
+    }
+    set changed 0
+    foreach path_end $ends {
+      foreach pin [lrange [lreverse [[$path_end path] pins]] 1 end] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(S?DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set old [[$inst getMaster] getName]
+        set new [slower $old]
+        if {$new eq ""} {
+          continue
+        }
+        set master [[ord::get_db] findMaster $new]
+        if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+          continue
+        }
+        set before [setup_worst]
+        $inst swapMaster $master
+        if {[setup_worst] < min(0.0, $before)} {
+          $inst swapMaster [[ord::get_db] findMaster $old]
+          continue
+        }
+        incr swaps
+        set changed 1
+        break
+      }
+    }
+    if {!$changed} {
+      break
     }
   }
-  tee -variable check_log -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set electrical_clean [expr {![regexp {VIOLATED} $check_log]}]
-  if {$setup_clean && $hold_clean && $electrical_clean} {
-    puts "eco round $round: clean, nothing to repair"
+  return $swaps
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -max_passes 200 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -match_cell_footprint
+
+  # A swap that changed a cell's size is taken back, since it would need legalization and wires.
+  set reverted 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "the setup repair added $name, which the routed database has no wires for"
+    }
+    set old [dict get $masters $name]
+    if {$old eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[lindex [flavour $old] 0] ne [lindex [flavour [[$inst getMaster] getName]] 0]} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      incr reverted
+    } else {
+      incr swapped
+    }
+  }
+  set hold_swapped 0
+  foreach corner {fast typical} {
+    incr hold_swapped [hold_swaps $corner 2.0]
+  }
+  global_route -end_incremental
+  puts "eco round $round: $swapped setup swaps to a faster Vt ($reverted resizes taken back), $hold_swapped hold swaps to a slower Vt"
+  report_corners "eco round $round"
+  if {$swapped + $hold_swapped == 0} {
     break
   }
-
-  # REPAIR
-  # Buffers are never removed here, so every net whose wiring changes touches a new, resized or moved
-  # cell, and only those nets lose their wires.
-  # The routed database keeps no global routing, so the router plans every net again first. Without
-  # that plan the detailed router read guides that missed the pins of untouched nets and crashed.
-  set before [cell_state]
-  set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUST)
-  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
-  global_route -allow_congestion -congestion_iterations 30
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_passes 200
-  repair_timing -hold -hold_margin 4 -skip_buffer_removal -max_buffer_percent 5
-
-  # LEGALIZATION
-  # Cells that the repair left alone are locked, so that only new and resized cells move.
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-      lappend changed $inst
-    }
-  }
-  set changed [lsort -unique $changed]
-  check_placement -verbose
-
-  # ROUTING OF CHANGED NETS
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-  }
-  set nets [lsort -unique $nets]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco round $round: [llength $changed] cells new, resized or moved, [llength $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion_$round.rpt
-  tee -variable detail_log [list detailed_route -output_drc $out/reports/eco_drc_$round.rpt -verbose 1]
-  set markers [regexp -all -inline {Number of violations = (\d+)} $detail_log]
-  if {![llength $markers]} {
-    error "no violation count in the detailed route log of round $round"
-  }
-  puts "eco round $round: detailed route left [lindex $markers end] DRC markers"
-  if {![design_is_routed]} {
-    error "the design has unrouted nets after round $round"
-  }
-
-  extract eco_$round
-  report_corners "eco round $round"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $out/5_3_eco.odb
 

@@ -75,9 +75,11 @@ report_corners "global route"
 # REPAIR ON ROUTED PARASITICS
 # Hold was repaired on placement estimates, and the routed wires move it by up to 40 ps at the fast
 # corner. The repair runs again on the global route's parasitics, and the changed nets are routed again.
+# Hold keeps 10 ps of margin, since the extracted wires took up to 17 ps more in backend-3 and the
+# stage after detailed route can only swap Vt flavours.
 repair_design
 repair_timing -setup -repair_tns 20
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
