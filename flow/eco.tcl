@@ -106,10 +106,11 @@ proc hold_swaps {corner margin} {
     }
     set changed 0
     foreach path_end $ends {
-      foreach pin [lrange [lreverse [[$path_end path] pins]] 1 end] {
+      # The path's pins run from the endpoint back to the launching register, then into its clock.
+      foreach pin [lrange [[$path_end path] pins] 1 end] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(S?DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
-          continue
+          break
         }
         set old [[$inst getMaster] getName]
         set new [slower $old]
