@@ -1,4 +1,3 @@
-# Pampero-LDC build
 SHELL := /bin/bash
 NUM_THREADS ?= 8
 PYTHON ?= python3

@@ -1,15 +1,17 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the
-statement of work and the plan, each working concrete cases through it. A
-second reading of the plan and the requirements added cases R2-1 to R2-5,
-and the Murphi models of the slot protocol added MC-1 to MC-3. The change to
-three lanes was reviewed the same way, with the statement of work and the
-changed plan and interface specification only, which added R3-1 to R3-8.
+We reviewed the Pampero-LDC plan before design work by working concrete
+cases through it, with only the requirements and the plan at hand (rows DR-1
+to DR-14). A second reading of the plan and the requirements added R2-1 to
+R2-5, and the Murphi models of the slot protocol added MC-1 to MC-3. The
+change to three lanes was reviewed in the same way, from the requirements,
+the changed plan and "Pampero-LDC interface" only, which added R3-1 to
+R3-8.
+
 Each row gives the failing case, its severity, the fix, and the test or run
-that covers it. Bench runs are named by their ``+test`` argument. A row whose
-cover has not run yet says so.
+that covers it. Testbench runs are named by their ``+test`` argument. A row
+whose cover has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,8 @@ cover has not run yet says so.
      - covered by
    * - DR-1
      - A half-pixel shift at stripe width 256 spans 17 tile columns, and
-       line 15 reads tile rows 0 and 1 together: 34 slots against 32. With
+       line 15 reads tile rows 0 and 1 together, which needs 34 slots
+       against 32. With
        stripes fixed at multiples of 256, columns 240 to 255 of each 256
        could never be written.
      - serious
@@ -33,8 +36,8 @@ cover has not run yet says so.
        128); runs ``narrow``, ``wide``, ``split4k``
    * - DR-2
      - Each output macro read 64 bits a cycle, the fill rate, and a line
-       issued only into a drained buffer: about 10 cycles lost every two
-       lines, 3.7 pixels a cycle at width 256 and 3.05 at 64.
+       issued only into a drained buffer. About 10 cycles were lost every
+       two lines, giving 3.7 pixels a cycle at width 256 and 3.05 at 64.
      - serious
      - Words of a line alternate between the two macros, the drain reads
        both at once (twice the fill rate), and the issue rule follows the
@@ -58,13 +61,16 @@ cover has not run yet says so.
      - One schedule covers the pass and counts lines across stripes, so a
        stripe's first tiles load during the previous stripe's last lines.
        Slots empty only at pass start. A seam tile is read once by each
-       stripe that uses it, stated in the specification as the one case
-       outside "each tile is fetched once per frame".
-     - reads per tile checked in every bench run against the model's count
+       stripe that uses it. Section "Cache slots and the issue rule" of
+       the interface states this as the one case outside "each tile is
+       fetched once per frame".
+     - reads per tile checked in each testbench run against the count of
+       the model
    * - DR-5
      - With three lanes and width 256, group 86 holds entry 255 of line y
        and entries 0 and 1 of line y+1. Entry 0 waits for a load with
-       after_lines y+1, which waits for entry 255 to pass stage M: deadlock.
+       after_lines y+1, which waits for entry 255 to pass stage M, and the
+       pass deadlocks.
      - serious
      - No issue group spans the end of a line.
      - Murphi pipeline model at three lanes; at three lanes, the default
@@ -72,21 +78,21 @@ cover has not run yet says so.
        (widths 120, 128 and 136) and run ``wide`` (width 256)
    * - DR-6
      - An identity warp (weights zero) still read the whole quad window, so
-       line 15 needed 34 slots or read words never written, and X times zero
-       stayed X in the bench and the four-state start-up check.
+       line 15 needed 34 slots or read words not yet written, and X times
+       zero stayed X in the testbench and the four-state start-up check.
      - moderate
      - Pixel select zeroes each corner whose weight is zero, and the issue
        rule and the compiler ignore slots used only by such corners.
      - run ``identity``
    * - DR-7
      - A reset of the block alone with a read burst half received and a
-       write burst half sent: after reset the old read beats land in a new
+       write burst half sent. After reset the old read beats land in a new
        slot and the old write burst is completed with new data.
      - serious
      - No change in hardware. ``rst_n`` is the ARESETn of both AXI4
        interfaces, and the integration requires the interconnect port of
-       each instance to take it. The specification states what a reset does
-       to each port.
+       each instance to take it. Section "Reset" of the interface states
+       what a reset does to each port.
      - run ``reset`` (memory models reset with the block, an access in the
        first cycle after reset)
    * - DR-8
@@ -103,9 +109,9 @@ cover has not run yet says so.
        line 2 read slot 6's old tile, and an after_lines past the line count
        hung the pass.
      - moderate
-     - The loader checks that after_lines never decreases and stays below
+     - The loader checks that after_lines does not decrease and stays below
        the line count. A failed check or a schedule read error sets
-       ``map_error`` and releases every interlock for the rest of the pass.
+       ``map_error`` and releases all interlocks for the rest of the pass.
      - run ``bad_schedule``
    * - DR-10
      - With ``scan_en`` held at 1 in the flow's SDC, OpenSTA passes no edge
@@ -126,18 +132,18 @@ cover has not run yet says so.
    * - DR-12
      - The stage budget of 800 ps left out the flip-flops.
      - moderate
-     - Every stage is budgeted at 650 ps of logic and wire (plan, "Stage
-       budget").
-     - placed timing at the slow corner with OCV and uncertainty: +25.6 ps
-       at run place-b, before scan flops and the clock tree
+     - Each stage is budgeted at 650 ps of logic and wire (Pampero-LDC
+       plan, section "Stage budget").
+     - placed timing at the slow corner with OCV and uncertainty (+25.6 ps
+       at run place-b, before scan flops and the clock tree)
    * - DR-13
      - An outline sized at 48% from about 5,000 um2 of cells and 4,962 um2
        of macros is about 132 by 158 um, but the fixed stack of bands was
        139 by 175 um, which would start near 40%.
      - moderate
      - Band heights and strip widths follow from the synthesized area.
-     - floorplan check: 48.0% at the start, 151.85 x 181.44 um at run
-       place-b
+     - floorplan check (48.0% at the start, 151.85 x 181.44 um at run
+       place-b)
    * - DR-14
      - The cell table left out 768 pass-through port buffers, hold buffers
        on 1,436 SRAM inputs and scan-shift hold buffers, 3,350 to 9,100
@@ -145,8 +151,8 @@ cover has not run yet says so.
      - moderate
      - The cell table has rows for port buffers, the clock tree, hold
        buffers and repair. SRAM hold buffers sit at the channel ends.
-     - cell count by unit in the plan ("Cells"), run place-b: 56,217 placed
-       cells before the tree and hold repair
+     - cell count by unit in the Pampero-LDC plan (section "Cells"), run
+       place-b, with 56,217 placed cells before the tree and hold repair
    * - R2-1
      - A mirrored 2:1 warp with lane references x = 6, 4, 2, 0 is legal by
        its corners, but each lane claimed its whole quad window, so lane 0
@@ -162,12 +168,12 @@ cover has not run yet says so.
      - serious
      - The tile base is 512-byte aligned by its encoding, the schedule base
        16-byte aligned, and schedule bursts split at 4 KB.
-     - run ``split4k`` with the bench's 4 KB rule on every burst
+     - run ``split4k`` with the 4 KB rule of the testbench on all bursts
    * - R2-3
      - A pass could finish with tile reads outstanding after a failed
        schedule check, and their late beats then corrupted the next pass.
      - serious
-     - ``map_done`` waits for every schedule and tile burst of the pass as
+     - ``map_done`` waits for all schedule and tile bursts of the pass as
        well as the last write response.
      - runs ``bad_schedule`` and ``back_to_back`` (a good pass after a
        failed one)
@@ -183,31 +189,32 @@ cover has not run yet says so.
        beat, and the fetcher had no defined way to restart, nor a mark that
        payload could not imitate.
      - moderate
-     - Every configuration beat names itself by its kind bits and opcode.
-       Outside a pass the fetcher accepts and drops every beat but PASS.
+     - A configuration beat identifies itself by its kind bits and opcode.
+       Outside a pass the fetcher accepts and drops all beats but PASS.
      - run ``reset`` (cut inside a configuration packet and inside pixel
        data)
    * - MC-1
      - An unsorted schedule whose failing entry waits at the head for its
-       slot, which is pending with a load that the failing entry's own
-       after_lines holds back: the pass deadlocks before the check runs.
+       slot, which is pending with a load that the after_lines of the
+       failing entry holds back. The pass deadlocks before the check runs.
      - serious
      - The loader checks each entry at the head of the schedule buffer
-       before it waits for its slot (interface specification, "Load
+       before it waits for its slot (Pampero-LDC interface, section "Load
        schedule").
      - Murphi pipeline model (mutation "check after the slot wait" gives the
        deadlock); run ``bad_schedule``
    * - MC-2
      - Neighbour fields switched when an entry is accepted rather than when
-       its load starts: lanes still reading the old tile at x = 15 take their
-       right quads from the new neighbour slot (DR-3 at three slots).
+       its load starts. Lanes still reading the old tile at x = 15 take
+       their right quads from the new neighbour slot (DR-3 at three
+       slots).
      - serious
      - Neighbour fields switch at the load start, as DR-3 fixed.
      - Murphi message and pipeline models (mutation gives a stale read)
    * - MC-3
      - The pending bit cleared in the cycle the last tile beat arrives, one
-       cycle before the write stage writes it: a read meets the write of the
-       same word.
+       cycle before the write stage writes it, and a read meets the write
+       of the same word.
      - serious
      - The pending bit clears in the cycle after the last quad reaches the
        macro. The models show one cycle to spare, because the cache is read
@@ -246,28 +253,30 @@ cover has not run yet says so.
    * - R3-4
      - At three lanes a line of width w takes ceil(w / 3) cycles, so no
        more than 1000 w / (3 ceil(w / 3)) pixels per 1000 cycles and lane
-       can be reached: 969.7 at widths 32 and 64, 952.4 at 40, 888.9 at 8
-       and 16, against the target of 970.
+       can be reached. That is 969.7 at widths 32 and 64, 952.4 at 40 and
+       888.9 at 8 and 16, against the target of 970.
      - moderate
      - The target is held on the workload (stripes of 128, bound 992.2).
-       The plan gives the bound for every width.
+       The Pampero-LDC plan gives the bound for all widths (section
+       "Targets").
      - ``FIGURE pixels_per_kcycle`` of run ``workload`` (2,956, 985 per
-       lane; the bench fails below 970)
+       lane, and the testbench fails below 970)
    * - R3-5
-     - The plan's Cells section still said that only four lanes were
-       written, and the saving of about 6,000 cells left out the entry queue
-       and the masked writes.
+     - Section "Cells" of the Pampero-LDC plan still said that only four
+       lanes were written, and the saving of about 6,000 cells left out the
+       entry queue and the masked writes.
      - minor
-     - Cells gives both trial syntheses by unit (runs synth-l3 and
-       synth-l4: 53,510 and 55,613 cells flat). The outline is derived
-       again for three lanes (Floorplan).
+     - Section "Cells" gives both trial syntheses by unit (runs synth-l3
+       and synth-l4, with 53,510 and 55,613 cells flat). The outline is
+       derived again for three lanes (section "Floorplan").
      - runs synth-l3 and synth-l4
    * - R3-6
      - The bank-claim text named one of the three pairs that cross a beat
        boundary in a group of three. At width 16, group 2 holds entries 2
        and 3 of beat 1 and entry 0 of beat 2.
      - minor
-     - The interface lists the pairs (2, 0'), (3, 0') and (3, 1').
+     - Section "Bank claims" of the interface lists the pairs (2, 0'),
+       (3, 0') and (3, 1').
      - run ``collision`` (pair (3, 0')) and its ``own_collisions`` pass
        (pairs (0, 3), (3, 1'), (2, 0') and (3, 0'))
    * - R3-7
@@ -277,11 +286,13 @@ cover has not run yet says so.
      - minor
      - A stream is valid only for the lane count that it was compiled for.
        The integration notes give the built value.
-     - the bench checks the lane count of each case against its own
+     - the testbench checks the lane count of each case against its
+       ``LANES``
    * - R3-8
      - "The word steps whenever the position is not 0" did not say whose
        position, and read with the new group's position it put pixel 3 in
        word 1.
      - minor
-     - The plan gives word ``3 g div 4`` and position ``3 g mod 4``.
-     - every data-checked run at three lanes
+     - The Pampero-LDC plan gives word ``3 g div 4`` and position
+       ``3 g mod 4`` (section "Issue groups").
+     - all data-checked runs at three lanes

@@ -2,29 +2,28 @@ Integration notes
 =================
 
 The ISP top carries two instances of Pampero-LDC as a hard block, each
-serving six cameras. These notes give what the top needs to place, feed,
-clock and time the block. The ports and their behaviour are in
+serving six cameras. The ports and their behaviour are given in
 "Pampero-LDC interface", and the floorplan and budgets in "Pampero-LDC
 plan".
 
-The views are built from a routed database by ``make handoff``. Every
-figure below comes from run backend-3 (the routed database in
-``build/pnr_e``): the static drop and the slack from its sign-off run, and
-the rest from its views, built with::
+The views are built from a routed database by ``make handoff``. The
+figures below come from run backend-3 (the routed database in
+``build/pnr_e``). The static drop and the slack are taken from its sign-off
+run, and the rest from its views, built with::
 
    make -j2 handoff FLOW_OUT=build/pnr_e HANDOFF_OUT=build/handoff_e HANDOFF_RUN=backend-3 HANDOFF_THREADS=2
 
 The views will be rebuilt on the closing run. Each build writes
 ``summary.txt`` into its view folder, with the clock, pin, supply, scan,
-check and build-time figures of these notes, so that the tables below can
-be replaced from it and the run name changed.
+check and build-time figures of these notes. The tables below can then be
+replaced from it and the run name changed.
 
 Outline and pins
 ----------------
 
 At backend-3 the outline is a rectangle of 151.794 x 181.44 um with its
 origin at the lower-left corner, and the core lies 2.16 um inside it on
-every side. The outline follows the RTL that a run is built from, and
+each side. The outline follows the RTL that a run is built from, and
 ``summary.txt`` gives it for each build. Signal pins are 0.2 um deep at
 the outline and are placed as follows (x or y of the pin centre, run
 backend-3).
@@ -62,27 +61,27 @@ backend-3).
      - y 34.256 to 130.256
 
 That is 317 pins on the north edge, 218 on the south edge and 384 on each
-of the west and east edges. The bit positions of every bus are in the LEF.
-Each build checks that every pin sits on the edge that the interface gives
-it, on the layer placed, and that ``pt_in[i]`` and ``pt_out[i]`` share one
-height (``flow/handoff/check_lef.py``).
+of the west and east edges. The bit positions of the buses are in the LEF.
+Each build checks that all pins sit on the edges that the interface gives
+them, on the layers placed, and that ``pt_in[i]`` and ``pt_out[i]`` share
+one height (``flow/handoff/check_lef.py``).
 
 Pass-through bus
 ----------------
 
 ``pt_in[i]`` enters the west edge and ``pt_out[i]`` leaves the east edge at
-the same height, so that the bus from the ISP front end to the temporal
-noise reducer can cross the block in a straight channel. The bits rise from
+the same height. The bus from the ISP front end to the temporal noise
+reducer can then cross the block in a straight channel. The bits rise from
 south to north in index order:
 
 - Bits 0 to 191 lie at y = 34.256 to 67.216 um, over the south bank row.
 - Bits 192 to 383 lie at y = 96.848 to 130.256 um, over the north bank row.
 
 The gap between the two halves is the centre band, which the bus does not
-cross. Inside the block the bus runs on M6. It has exactly two register
-stages, the first in the west strip and the second in the east strip, with
-no reset and no enable, so data keeps passing during reset. The top must
-count those two cycles in the noise reducer's alignment.
+cross. Inside the block the bus runs on M6. It has two register stages,
+the first in the west strip and the second in the east strip, with no reset
+and no enable, and data keeps passing during reset. The top must count
+those two cycles in the alignment of the noise reducer.
 
 Note that at backend-3 the pass-through registers are clocked 40 to 97 ps
 after the mean register arrival at the slow corner, and the sign-off
@@ -93,15 +92,16 @@ Clock
 -----
 
 ``clk`` is the only clock, 1.125 GHz (889 ps), with its pin on the north
-edge. Every port is synchronous to it. The port budgets (400 ps outside on
+edge. All ports are synchronous to it. The port budgets (400 ps outside on
 the map stream, 356 ps on AXI4, 444 ps on the pass-through bus, reset and
-scan) count from the mean clock arrival at the block's flops. The top must
-balance its tree so that the clock reaches its own registers on these paths
-at that mean arrival, that is, the arrival at the ``clk`` pin plus the
+scan) count from the mean clock arrival at the flops of the block. The top
+must balance its tree so that the clock reaches the registers of the top
+on these paths at that mean arrival, which is the arrival at the ``clk`` pin plus the
 insertion delay below.
 
-Insertion delay from an ideal edge at the ``clk`` pin to the rising edge at
-the block's flops, derated 5% early and late (run backend-3, ps):
+The table gives the insertion delay from an ideal edge at the ``clk`` pin to
+the rising edge at the flops of the block, derated 5% early and late (run
+backend-3, ps).
 
 .. list-table::
    :header-rows: 1
@@ -131,52 +131,51 @@ the block's flops, derated 5% early and late (run backend-3, ps):
      - 204.5
      - 297.7
 
-The SRAM clock pins are left out of these figures, since the SRAMs are
-clocked ahead of the flops on purpose. The timing model's
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest
-and latest figures without the derate (209.7 and 392.3 ps at the slow
-corner). Their midpoint lies 15 ps above the mean at the slow corner, so a
-tree builder that balances to the midpoint of these arcs must be given the
-mean instead.
+The SRAM clock pins are left out of these figures, because the SRAMs are
+clocked ahead of the flops on purpose. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the timing model give the earliest and
+latest figures without the derate (209.7 and 392.3 ps at the slow corner).
+Their midpoint lies 15 ps above the mean at the slow corner. A tree builder
+that balances to the midpoint of these arcs must be given the mean instead.
 
-The project's SDCs drive ``clk`` with a BUFx4, as the specification's port
-environment does, and the mean then moves to 339.2 ps at the slow
-corner, 255.6 ps at the typical one and 210.8 ps at the fast one. The
-stand-alone SDCs count their budgets from these figures, as sign-off does.
-A top that balances to the block must use the figures of its own driver and
-slew at the pin.
+The project SDCs drive ``clk`` with a BUFx4, as the required port environment
+does, and the mean then moves to 339.2 ps at the slow corner,
+255.6 ps at the typical one and 210.8 ps at the fast one. The stand-alone
+SDCs count their budgets from these figures, as sign-off does. A top that
+balances to the block must use the figures of its actual driver and slew at
+the pin.
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low, and it is registered next to its
-pin like every other input. It is also the ARESETn of both AXI4
-interfaces. The interconnect port that each instance's masters reach must
-take the same reset, because AXI4 resets both ends of an interface
-together: a read burst cut by reset on one side only would land in a new
-pass's cache slots, and a cut write burst would be completed with new data.
-The map source need not be reset with the block, since after a reset the
-block accepts and drops every beat up to the next PASS beat.
+pin like the other inputs. It is also the ARESETn of both AXI4 interfaces.
+The interconnect port that the masters of each instance reach must take the
+same reset, because AXI4 resets both ends of an interface together. A read
+burst cut by reset on one side only would land in the cache slots of a new
+pass, and a cut write burst would be completed with new data. The map
+source need not be reset with the block, because after a reset the block
+accepts and drops all beats up to the next PASS beat.
 
 AXI4 tie-offs
 -------------
 
 Both masters use one ID, INCR bursts of 16-byte beats and full strobes. The
 fields that are not ports are tied at the interconnect as "AXI4 fields that
-are not ports" in the interface lists them. Every read and write burst is
-at most 32 beats and never crosses a 4 KB boundary.
+are not ports" in the interface lists them. Read and write bursts are at
+most 32 beats and do not cross a 4 KB boundary.
 
-These output bits are constant zero, tied in synthesis, and have no arc in
-the timing model: ``m_axi_araddr[3:0]``, ``m_axi_awaddr[3:0]``,
-``m_axi_arlen[7:5]`` and ``m_axi_awlen[7:6]``. The top connects them as
+The output bits ``m_axi_araddr[3:0]``, ``m_axi_awaddr[3:0]``,
+``m_axi_arlen[7:5]`` and ``m_axi_awlen[7:6]`` are constant zero, tied in
+synthesis, and have no arc in the timing model. The top connects them as
 usual.
 
 Power
 -----
 
-VDD and VSS are block pins on the block's M8 and M9 mesh. At backend-3 the
-straps were 1.6 um wide on a 21.6 um pitch, the M9 straps from y = 2.151 to
-179.289 um and the M8 straps from x = 2.16 to 149.634 um:
+VDD and VSS are block pins on the M8 and M9 mesh of the block. At
+backend-3 the straps were 1.6 um wide on a 21.6 um pitch, the M9 straps from
+y = 2.151 to 179.289 um and the M8 straps from x = 2.16 to 149.634 um.
 
 .. list-table::
    :header-rows: 1
@@ -192,20 +191,20 @@ straps were 1.6 um wide on a 21.6 um pitch, the M9 straps from y = 2.151 to
      - 9, at 4.16 + 21.6 j (top one 176.96)
 
 The static drop is computed with each supply fed only at the crossings of
-its own M9 and M8 straps, the ``[power]`` sources of the sign-off
-configuration, and not along the whole strap. At backend-3 these were 56
+its M9 and M8 straps (the ``[power]`` sources of the sign-off
+configuration), and not along the whole strap. At backend-3 these were 56
 points for VDD and 63 for VSS. The top must land its vias on the M9 straps
-at every one of these points, and hold each of them within its own share
-of the drop. The sign-off configuration as it stands lists points about
-10.8 um apart, for a grid newer than backend-3's, so the straps and points
-of the closing run will differ. ``summary.txt`` lists the straps of the
+at all of these points, and hold each of them within the top share of the
+drop. The sign-off configuration as it stands lists points about 10.8 um
+apart, for a grid newer than that of backend-3. The straps and points of
+the closing run will therefore differ. ``summary.txt`` lists the straps of the
 views it belongs to and the number of points in the configuration.
 
 The static drop limit of 3% per rail is the budget of this level, block and
-top together. The block's share is the figure measured on the closing run,
-and the top has the rest. At backend-3 the block alone dropped 3.94% on VDD
-and 3.30% on VSS, both at an SRAM clock buffer in a south-row channel, so
-it leaves the top nothing yet.
+top together. The share of the block is the figure measured on the
+closing run, and the top has the rest. At backend-3 the block alone dropped
+3.94% on VDD and 3.30% on VSS, both at an SRAM clock buffer in a south-row
+channel, which leaves nothing for the top yet.
 
 Halo and keep-outs
 ------------------
@@ -215,14 +214,14 @@ Halo and keep-outs
 - M8 and M9 are obstructed over the whole outline except the supply straps
   themselves, where the top's vias land.
 - The Vt implant layers are obstructed over the whole outline as well,
-  because the abstract covers every layer that holds a shape.
+  because the abstract covers all layers that hold a shape.
 - We ask for no halo. No shape of the block lies outside its outline, and
-  its cells stay in the core, 2.16 um inside it. The top may keep a halo of
-  its own for pin access, above all on the west and east edges, where 384
-  M6 pins each stand as close as 0.128 um.
+  its cells stay in the core, 2.16 um inside it. The top may keep a halo
+  for pin access, above all on the west and east edges, where 384 M6 pins
+  each stand as close as 0.128 um.
 
-OpenROAD's abstract obstructs M8 and M9 over the straps too, so the build
-cuts those two layers' obstructions around the supply pins. The LEF check
+The OpenROAD abstract obstructs M8 and M9 over the straps too, and the build
+cuts the obstructions of those two layers around the supply pins. The LEF check
 fails on the abstract as OpenROAD writes it ("OBS on M8 covers supply
 pins"), and on one written without ``-bloat_occupied_layers``, where it
 finds M7 obstructed over only 33.3% of the outline (run backend-3).
@@ -231,7 +230,7 @@ Scan
 ----
 
 ``scan_en`` is 0 in functional operation. In scan shift (5 ns) it is 1 and
-opens every clock gate. The block has 16 chains, from ``scan_in[i]`` to
+opens all clock gates. The block has 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, traced in the final database (run backend-3):
 
 .. list-table::
@@ -247,12 +246,17 @@ opens every clock gate. The block has 16 chains, from ``scan_in[i]`` to
      - 667
      - inverted
 
-SDFHx1 has only an inverted output, so every stage inverts and a chain of
-odd length inverts as a whole. ``pampero_ldc.scan.csv`` gives each chain's
-pins, length, inversion and end flops, ``pampero_ldc.scan_order.csv`` the
-order of all 10,685 flops, and ``pampero_ldc.scan_modes.csv`` the value of
-``scan_en`` in each mode. The build traces every chain through its buffers
-and fails if the order differs from the one recorded at scan insertion. With
+SDFHx1 has only an inverted output. Each stage inverts, and a chain of odd
+length inverts as a whole. The scan files are:
+
+- ``pampero_ldc.scan.csv``, with the pins, length, inversion and end flops
+  of each chain
+- ``pampero_ldc.scan_order.csv``, with the order of all 10,685 flops
+- ``pampero_ldc.scan_modes.csv``, with the value of ``scan_en`` in each
+  mode
+
+The build traces each chain through its buffers and fails if the order
+differs from the one recorded at scan insertion. With
 two flops of chain 4 swapped in a copy of that record, it stopped with
 "chain 4 in the database differs from scan_chains.json".
 
@@ -262,9 +266,9 @@ Views
 ``make handoff`` builds the views into ``$(HANDOFF_OUT)`` (default
 ``build/handoff``) from the database in ``$(FLOW_OUT)``, and fails if a step
 fails or a view is missing. Given a rule file that does not exist for the
-slow corner, it stopped at that corner's first session and left no slow
-model behind. Corners are slow (SS), typical (TT) and fast (FF). Build times are those of run backend-3 at ``-j2`` with two threads a
-session.
+slow corner, it stopped at the first session of that corner and left no
+slow model behind. Corners are slow (SS), typical (TT) and fast (FF). Build
+times are those of run backend-3 at ``-j2`` with two threads a session.
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +314,9 @@ session.
      - none
      - 4
 
-A corner's models take one OpenROAD session for extraction and the raw
-model (126 to 130 s) and one for the block's port timing (232 to 241 s),
-and its model check another 61 to 72 s. ``make -j2 handoff`` took 13 min
+The models of a corner take one OpenROAD session for extraction and the
+raw model (126 to 130 s) and one for the port timing of the block (232 to
+241 s), and the model check another 61 to 72 s. ``make -j2 handoff`` took 13 min
 17 s in all for run backend-3, with two corners at a time. Its steps add
 up to about 22 minutes, so a run without ``-j`` should take about that
 long. We have not timed one.
@@ -320,21 +324,21 @@ long. We have not timed one.
 Parasitics
 ~~~~~~~~~~
 
-Each corner's SPEF is extracted by OpenRCX with the kit's
-``rcx_patterns.rules``. The kit has one rule set, with no minimum or
-maximum, so the slow, typical and fast SPEF are the same nominal
-extraction, and the corners differ in their Liberty only. Each corner names
-its own rule file in ``mk/handoff.mk`` (``RCX_RULES_slow`` and so on), so a
-maximum set for slow and a minimum set for fast can be put in without
-other changes. M8 and M9 carry no signal net, so their missing resistance
-in the database does not touch the SPEF.
+The SPEF of each corner is extracted by OpenRCX with
+``rcx_patterns.rules`` from the PDK. The PDK has one rule set, with no
+minimum or maximum. The slow, typical and fast SPEF are therefore the same
+nominal extraction, and the corners differ in their Liberty only. Each
+corner names a rule file in ``mk/handoff.mk`` (``RCX_RULES_slow`` and so
+on), and a maximum set for slow and a minimum set for fast can be put in
+without other changes. M8 and M9 carry no signal net, and their missing
+resistance in the database does not affect the SPEF.
 
 Timing model
 ~~~~~~~~~~~~
 
-Each corner's model is written by OpenSTA's ``write_timing_model`` in an
-OpenROAD session of its own, from the routed database with that corner's
-SPEF and ``pampero_ldc.model.sdc``. That file is the functional SDC with the
+The model of each corner is written by ``write_timing_model`` (OpenSTA) in
+a separate OpenROAD session, from the routed database with the SPEF of that
+corner and ``pampero_ldc.model.sdc``. That file is the functional SDC with the
 clock, its uncertainty, the case analysis and the derates, and without
 driving cells, port loads or port delays. A driving cell on ``clk`` would be
 counted into every arc of the model.
@@ -343,35 +347,35 @@ We found that ``write_timing_model`` drops the derates, the clock
 uncertainty and the clock gates' enable checks, and that it gives each
 output one delay, the late one. At the slow corner of backend-3 its setup
 figures came out 10 to 35 ps too small and its hold figures 13 to 36 ps
-too small, and its clock to output 0.5 to 3.8 ps below the block's own.
-The block's own timing is therefore written into the model afterwards:
+too small, and its clock to output 0.5 to 3.8 ps below that of the block.
+The timing of the block is therefore written into the model afterwards:
 
 - Setup and hold of each input, timed on the block with zero input delay,
-  with the block's derates and clock gate checks, and without the clock
-  uncertainty, which the top applies to every check at the block's pins.
-- Clock to output at each load of the model's table, underated, so that the
-  top's own 5% derates on the model's arcs give back the block's late and
-  early arrival. The late figures go into ``pampero_ldc_CORNER.lib`` and
+  with the derates and clock gate checks of the block, and without the
+  clock uncertainty, which the top applies to all checks at the block pins.
+- Clock to output at each load of the model table, underated. The 5%
+  derates that the top applies to the model arcs then give back the late
+  and early arrival of the block. The late figures go into ``pampero_ldc_CORNER.lib`` and
   the early ones into ``pampero_ldc_CORNER_early.lib``, which the top reads
   as the ``-max`` and ``-min`` library of the corner
   (``read_liberty -corner slow -max pampero_ldc_slow.lib`` and
   ``-min pampero_ldc_slow_early.lib``).
 
 The early clock to output lies 19 to 33 ps below the late one at the slow
-corner, beyond the derates (run backend-3, at the first load), so a top
-that read the late figure for hold would be that much optimistic. The model's area is the
-outline's, 27,541.5 um2.
+corner, beyond the derates (run backend-3, at the first load). A top that
+read the late figure for hold would be optimistic by that much. The area of
+the model is that of the outline, 27,541.5 um2.
 
-``scripts/check_timing_model.py`` compares each corner's pair of models
-with the block's own timing at that corner. It first reads both models in
+``scripts/check_timing_model.py`` compares the pair of models of each
+corner with the timing of the block at that corner. It first reads both models in
 OpenSTA and fails on any error or warning. It then times the routed database
 with the same SDC and SPEF, zero port delays and the model's first load
 (1.44 fF) on the outputs, using ``report_checks`` on each edge of 8 inputs
 and 7 outputs, and reads setup from the late model, hold from the early one
-and clock to output from both after the top's derates. The tolerance is 2
-ps. Every build runs it, and at backend-3 the largest difference was 0.2
-ps at the slow corner and under 0.05 ps at the others. Run with the fast
-models against the slow corner, the check fails as it should::
+and clock to output from both after the derates of the top. The tolerance
+is 2 ps. Each build runs it, and at backend-3 the largest difference was
+0.2 ps at the slow corner and under 0.05 ps at the others. Run with the fast
+models against the slow corner, the check fails as expected::
 
    python3 scripts/check_timing_model.py --flow-out build/pnr_e --corner slow \
      --model build/handoff_e/pampero_ldc_fast.lib --early-model build/handoff_e/pampero_ldc_fast_early.lib \
@@ -389,22 +393,23 @@ All 60 figures were then off, for example::
 Stand-alone SDCs
 ~~~~~~~~~~~~~~~~
 
-The project's SDCs source the sign-off tool's ``at_mean_arrival``, which
+The project SDCs source ``at_mean_arrival`` from the sign-off tool, which
 takes the flop nearest the mean clock arrival as a reference pin. The
-stand-alone SDCs replace it by numbers, one file for each mode and corner:
-the mean early arrival is added to the ``-min`` input delays, the mean late
-one to the ``-max`` input delays, and both are taken off the output delays
-in the same way, since OpenSTA reads the reference pin's arrival late for
-``-max`` and early for ``-min``. The clock is set propagated. Everything
-else is the project's SDC as it stands, port budgets, drivers and loads
-included. In a comparison made once, outside the build, at the slow corner
-of backend-3 with its SPEF, the stand-alone ``func`` SDC gave the setup and hold slack of 17 ports (inputs and outputs
-of every interface) within 0.73 ps of the project's SDC. The difference is
-the offset of the project's reference flop from the mean.
+stand-alone SDCs replace it by numbers, with one file for each mode and
+corner. The mean early arrival is added to the ``-min`` input delays and the
+mean late one to the ``-max`` input delays, and both are taken off the
+output delays in the same way, because OpenSTA reads the arrival of the
+reference pin late for ``-max`` and early for ``-min``. The clock is set
+propagated. The rest is the project SDC as it stands, port budgets, drivers
+and loads included. In a comparison made once, outside the build, at the
+slow corner of backend-3 with its SPEF, the stand-alone ``func`` SDC gave
+the setup and hold slack of 17 ports (inputs and outputs of all interfaces)
+within 0.73 ps of the project SDC. The difference is the offset of the
+project reference flop from the mean.
 
 In shift, OpenSTA gives no clock to the flops behind a clock gate whose
 test enable is held at 1, so only 1,199 flops count towards the shift
-mean, as in the project's SDC.
+mean, as in the project SDC.
 
 What rests on typical-only SRAM models
 --------------------------------------
@@ -414,12 +419,12 @@ at every corner with a 10% derate.
 
 - The block's internal timing into and out of the SRAMs (the R stage, the
   hold at the SRAM inputs) at the slow and fast corners is an estimate.
-- The port figures of the timing models should not rest on them, since
-  every port is registered next to its pin. We have not traced every port
-  path to confirm that none passes an SRAM.
-- The SRAMs' power (3 mW each) and with it the static drop are estimates.
+- The port figures of the timing models should not rest on them, because
+  all ports are registered next to their pins. We have not traced all port
+  paths to confirm that none passes an SRAM.
+- The SRAM power (3 mW each) and with it the static drop are estimates.
 - The SRAMs have no layout. The GDS holds empty boxes for them, and the
-  top's GDS needs their layout from the memory source.
+  GDS of the top needs their layout from the memory source.
 
 What was not checked
 --------------------
@@ -429,8 +434,8 @@ What was not checked
   the hierarchical and flat timing of the two instances have not been
   compared.
 - The model check covers 15 ports at the first load of the table. Other
-  loads come from the same timing, and the transition tables are
-  OpenSTA's own.
+  loads come from the same timing, and the transition tables come from
+  OpenSTA.
 - The shift mode has no timing model. The top times shift from the
   netlist, the SPEF and the stand-alone shift SDCs.
 - The slow and fast SPEF carry no RC corner (see Parasitics).
@@ -438,7 +443,7 @@ What was not checked
   layout, and the scan chains are traced in the database but not shifted by
   ``make handoff`` (``make scan-shift`` shifts them).
 - The abstract carries no antenna figures.
-- The block itself is not signed off at backend-3: setup misses by 35.5 ps
-  at the slow corner, hold by 12.4 ps at the fast one, and the port skew,
-  clock slew, slew and static drop checks fail. The views show the block as
+- The block itself is not signed off at backend-3. Setup misses by 35.5 ps
+  at the slow corner and hold by 12.4 ps at the fast one, and the port
+  skew, clock slew, slew and static drop checks fail. The views show the block as
   routed.

@@ -2,9 +2,8 @@ Pampero-LDC interface
 =====================
 
 Pampero-LDC warps one 12-bit image plane per pass by backward mapping with
-bilinear interpolation, at ``LANES`` output pixels per cycle. Everything
-that can be seen at its ports is specified here, fully enough to verify from.
-All ports are synchronous to the rising edge of ``clk``.
+bilinear interpolation, at ``LANES`` output pixels per cycle. All ports are
+synchronous to the rising edge of ``clk``.
 
 ``LANES`` is a parameter of ``pampero_ldc``, 4 or 3, fixed when the block is
 built. It sets the number of output pixels that the engine issues in a
@@ -31,7 +30,7 @@ Ports
      - in
      - 1
      - north
-     - synchronous reset, active low; also ARESETn of both AXI4 interfaces
+     - synchronous reset, active low, also ARESETn of both AXI4 interfaces
    * - ``map_data``
      - in
      - 128
@@ -111,7 +110,7 @@ Ports
      - in, out
      - 16, 16
      - south
-     - scan chains; ``scan_out`` is low until scan insertion
+     - scan chains, ``scan_out`` low until scan insertion
    * - ``pt_in``
      - in
      - 384
@@ -151,7 +150,7 @@ integration ties the interconnect's inputs for the missing fields as follows.
    * - ``WSTRB``
      - all ones
    * - ``RID``, ``BID``
-     - ignored; responses return in order
+     - ignored, responses return in order
 
 Data formats
 ------------
@@ -177,7 +176,7 @@ Map stream
 
 A beat is transferred in a cycle in which ``map_valid`` and ``map_ready`` are
 both high. ``map_data[32i+31:32i]`` holds entry i, for i from 0 to 3. Bits
-[31:30] of every entry give its kind.
+[31:30] of each entry give its kind.
 
 .. list-table::
    :header-rows: 1
@@ -244,17 +243,17 @@ lower-right neighbour. The neighbour slots come from the load schedule
 
 ``I = ((64-b)((64-a) I00 + a I01) + b((64-a) I10 + a I11) + 2048) >> 12``
 
-computed exactly. It never exceeds 4095. A corner whose weight in this sum is
-zero (I01 and I11 when a = 0, I10 and I11 when b = 0) is never read and may
-lie in a slot that holds no valid tile, or outside the image.
+computed in exact integer arithmetic. The result does not exceed 4095. A corner whose weight in this sum is zero (I01 and I11 when
+a = 0, I10 and I11 when b = 0) is not read and may lie in a slot that holds
+no valid tile, or outside the image.
 
 Configuration beat
 ~~~~~~~~~~~~~~~~~~
 
 The 120-bit payload ``p`` of a configuration beat is formed from the low 30
-bits of its entries: ``p[30i+29:30i] = entry_i[29:0]``. ``p[3:0]`` is the
-opcode. Each configuration beat names itself, so no payload can be taken for
-the start of a packet. Bits not listed are zero.
+bits of its entries (``p[30i+29:30i] = entry_i[29:0]``). ``p[3:0]`` is the
+opcode. Each configuration beat identifies itself by its kind bits and
+opcode, and no payload can be taken for the start of a packet. Bits not listed are zero.
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +263,18 @@ the start of a packet. Bits not listed are zero.
      - fields
    * - 1
      - PASS
-     - ``p[34:4]`` src_base[39:9]; ``p[70:35]`` sched_base[39:4];
-       ``p[86:71]`` sched_len, the number of schedule entries;
-       ``p[102:87]`` pass_lines, the number of output lines in the pass
+     - ``p[34:4]`` src_base[39:9], ``p[70:35]`` sched_base[39:4],
+       ``p[86:71]`` sched_len (number of schedule entries),
+       ``p[102:87]`` pass_lines (number of output lines in the pass)
    * - 2
      - DEST
-     - ``p[39:4]`` dst_base[39:4]; ``p[55:40]`` dst_stride, the line pitch
-       in 16-byte units
+     - ``p[39:4]`` dst_base[39:4], ``p[55:40]`` dst_stride (line pitch in
+       16-byte units)
    * - 3
      - STRIPE
-     - ``p[19:4]`` x0, the stripe's first output column, a multiple of 8;
-       ``p[35:20]`` y0, its first output line; ``p[44:36]`` width in pixels,
-       a multiple of 8 from 8 to 256; ``p[60:45]`` lines, at least 1
+     - ``p[19:4]`` x0 (first output column of the stripe, a multiple of
+       8), ``p[35:20]`` y0 (first output line), ``p[44:36]`` width (pixels,
+       a multiple of 8 from 8 to 256), ``p[60:45]`` lines (at least 1)
    * - other
      - reserved
      - malformed
@@ -293,41 +292,46 @@ stripes in stream order. This global line number is the one that the load
 schedule counts in.
 
 A DEST beat may also stand between two stripes. It sets the destination of
-the stripes whose STRIPE beat follows it. Every line of a stripe is written
-with the ``dst_base`` and ``dst_stride`` in force when the stripe's STRIPE
-beat is acted upon, and with that beat's width, however long its groups
-wait to issue.
+the stripes whose STRIPE beat follows it. All lines of a stripe are written
+with the ``dst_base`` and ``dst_stride`` in force when the STRIPE beat of
+the stripe is acted upon, and with the width of that beat, however long
+their groups wait to issue.
 
 A PASS beat opens a pass. It is acted upon only when no pass is open and
 the previous pass has finished (``map_done`` has pulsed), and the fetcher
-holds it until then, so ``map_ready`` falls once the fetcher's input buffer
-(two beats) is full. A STRIPE beat is acted upon once every group of the
-previous stripe has issued. The fetcher accepts beats from the first cycle
-after reset.
+holds it until then. ``map_ready`` falls once the input buffer of the
+fetcher (two beats) is full. A STRIPE beat is acted upon once all groups of
+the previous stripe have issued. The fetcher accepts beats from the first
+cycle after reset.
 
 Beats are judged in stream order. A pass is open for the beats that follow
 its PASS beat, up to and including the last pixel beat of its
-``pass_lines``-th line. Every later beat is outside the pass, even while
-groups of the pass are still waiting to issue (at ``LANES`` = 3 the fetcher
-takes pixel beats into its entry queue ahead of issue). Outside a pass
-(after reset, and after the last pixel beat of a pass) every beat but PASS
-is accepted and discarded without error. This is how the stream restarts
-after a reset that struck in mid-pass, whatever the source does: the first
-PASS beat opens a new pass, and pixel beats, DEST, STRIPE and the rest of an
-interrupted packet are dropped.
+``pass_lines``-th line. Later beats are outside the pass, even while groups
+of the pass are still waiting to issue (at ``LANES`` = 3 the fetcher takes
+pixel beats into its entry queue ahead of issue). Outside a pass (after
+reset, and after the last pixel beat of a pass) all beats but PASS are
+accepted and discarded without error. The stream restarts in this way after
+a reset in mid-pass, whatever the source does. The first PASS beat opens a
+new pass, and pixel beats, DEST, STRIPE and the rest of an interrupted
+packet are dropped.
 
-Inside a pass, these beats are malformed: a beat of kind 3 or mixed kinds, a
-reserved opcode, a PASS beat, a STRIPE beat that comes before the last
-pixel beat of the current stripe, and a pixel beat with no stripe lines
-left. A malformed beat sets ``map_error`` and is discarded.
+Inside a pass, these beats are malformed:
+
+- a beat of kind 3 or of mixed kinds
+- a reserved opcode
+- a PASS beat
+- a STRIPE beat that comes before the last pixel beat of the current stripe
+- a pixel beat with no stripe lines left
+
+A malformed beat sets ``map_error`` and is discarded.
 
 Issue groups
 ~~~~~~~~~~~~
 
 The fetcher issues the pixel entries of a line to the lanes in groups, one
 group a cycle at most. Group g of a line holds output pixels ``LANES g`` to
-``LANES g + LANES - 1``, in lane order. No group spans the end of a line:
-when ``width mod LANES`` is not zero, the last group of the line holds only
+``LANES g + LANES - 1``, in lane order. No group spans the end of a line.
+When ``width mod LANES`` is not zero, the last group of the line holds only
 the remaining ``width mod LANES`` entries, and its other lanes are idle. A
 line therefore takes ``ceil(width / LANES)`` groups.
 
@@ -346,26 +350,27 @@ line therefore takes ``ceil(width / LANES)`` groups.
        when it is 1 (16, 64, 256, ...), full when it is 0 (24, 48, ...)
 
 Fill entries take their place in a group like pixel entries. A group is
-cut short only at a line end, never at a beat boundary or at a DEST beat
+cut short only at a line end, not at a beat boundary or at a DEST beat
 between stripes. A stripe boundary is always a line end. Idle lanes read
 nothing and write nothing.
 
 A group issues in the first cycle in which the issue rule (see "Cache slots
-and the issue rule") holds for it and its entries have arrived, so the
-cycle counts below are exact, not bounds:
+and the issue rule") holds for it and its entries have arrived. The cycle
+counts below are therefore exact, not bounds.
 
-- Once every schedule entry of the pass has been accepted, a line of a
+- Once all schedule entries of the pass have been accepted, a line of a
   stripe other than its first, whose slots are loaded and whose output
-  words are drained, takes exactly ``ceil(width / LANES)`` cycles from its
-  first group to the first group of the next line, with the map source
-  presenting a beat in every cycle.
-- The first AW request of a line follows the issue of the line's last group
-  by the same number of cycles for every line, while ``m_axi_awready`` is
-  high and fewer than eight write responses are outstanding.
-- While schedule entries remain to be accepted, the loader's schedule
-  condition is low for one cycle after each acceptance, so a group can wait
-  one cycle for each entry accepted, even one with ``after_lines`` above its
-  line.
+  words are drained, takes ``ceil(width / LANES)`` cycles from its first
+  group to the first group of the next line, with the map source
+  presenting a beat in each cycle.
+- The first AW request of a line follows the issue of the last group of
+  the line by the same number of cycles for all lines, while
+  ``m_axi_awready`` is high and fewer than eight write responses are
+  outstanding.
+- While schedule entries remain to be accepted, the schedule condition of
+  the loader is low for one cycle after each acceptance. A group can then
+  wait one cycle for each entry accepted, even one with ``after_lines``
+  above its line.
 
 Load schedule
 -------------
@@ -381,7 +386,7 @@ two in each 16-byte word (entry 2k in bits [63:0], 2k+1 in [127:64]).
      - meaning
    * - [23:0]
      - tile
-     - source tile number; the tile is read from ``src_base + 512 tile``
+     - source tile number, read from ``src_base + 512 tile``
    * - [28:24]
      - slot
      - destination slot
@@ -396,7 +401,7 @@ two in each 16-byte word (entry 2k in bits [63:0], 2k+1 in [127:64]).
      - slot of the lower-right neighbour tile
    * - [59:44]
      - after_lines
-     - global line number; the load may start once lines
+     - global line number, the load may start once lines
        0 to after_lines-1 have been read
    * - [63:60]
      - reserved
@@ -405,8 +410,8 @@ two in each 16-byte word (entry 2k in bits [63:0], 2k+1 in [127:64]).
 The entries must be sorted by ``after_lines``, and each ``after_lines`` must
 be less than ``pass_lines``. The loader checks both on each entry when it
 reaches the head of the schedule buffer, before the entry waits for its
-slot, so that an unsorted schedule cannot hang the pass. Every entry ahead of
-the first failing one is loaded as usual.
+slot, to avoid a hang on an unsorted schedule. Entries ahead of the first
+failing one are loaded as usual.
 
 Cache slots and the issue rule
 ------------------------------
@@ -417,28 +422,31 @@ word ``4 s + 2 (qy div 4) + (qx div 4)``. The 2x2 quad window that holds a
 reference pixel and its right and lower neighbours therefore always falls on
 four different banks, across tile edges too.
 
-Each slot has a pending bit, the pending load's ``after_lines``, the
+Each slot has a pending bit, the ``after_lines`` of the pending load, the
 neighbour slots of its current tile and those of its pending tile.
 
 - The loader accepts schedule entries in order. Accepting an entry sets the
   slot's pending bit and records its ``after_lines`` and neighbour slots. An
-  entry for a slot whose pending bit is set waits until that load completes.
+  entry for a slot whose pending bit is set waits until that load
+  completes.
 - A load with ``after_lines = K`` starts when ``lines_read >= K``.
   ``lines_read`` counts the lines of the pass whose last group has passed
-  the cache's address stage. When the load starts (its read address is
+  the address stage of the cache. When the load starts (its read address is
   accepted), the pending neighbour slots become the current ones.
 - The pending bit clears in the cycle after the last quad of the tile is
-  written, so a read issued from then on reaches the memory after the write.
-- A group of line y issues only when, for each of its pixel entries, no
-  slot that holds a corner of nonzero weight is pending with
-  ``after_lines <= y``, when the loader has accepted every schedule entry
-  with ``after_lines <= y``, and when every output buffer word that holds
-  one of its pixels has been drained of the line that used it before.
+  written. A read issued from then on reaches the memory after the write.
+- A group of line y issues only when all of the following hold:
+
+  - for each of its pixel entries, no slot that holds a corner of nonzero
+    weight is pending with ``after_lines <= y``
+  - the loader has accepted all schedule entries with ``after_lines <= y``
+  - each output buffer word that holds one of its pixels has been drained
+    of the line that used it before
 
 Slots are emptied only when a pass opens. Each tile is fetched once per
-frame, with one exception: a tile that straddles a stripe seam is read once
-by each stripe that uses it, since no schedule for 32 slots can keep the
-tiles of a seam column from one stripe to the next in general. The map
+frame, except that a tile that straddles a stripe seam is read once by each
+stripe that uses it. In general no schedule for 32 slots can keep the tiles
+of a seam column from one stripe to the next. The map
 compiler produces schedules in which no read meets a write of the same word
 in one cycle.
 
@@ -449,18 +457,19 @@ A pixel entry claims the bank of each quad of its window that holds one of
 its corners of nonzero weight, and no other bank. Fill entries and idle
 lanes claim no bank. Two entries of one group that claim the same bank at
 the same word share the read. Two entries of one group that claim the same
-bank at different words are a map compiler fault: the entry in the lowest
-lane gets the bank, the other entry's pixel is undefined, and ``map_error``
-is set. Entries of different groups never compete. The map compiler checks
-every pair of entries in each group of the lane count that the stream is
-made for, and rejects every warp in which such a claim can occur.
+bank at different words are a map compiler fault. The entry in the lowest
+lane gets the bank, the pixel of the other entry is undefined, and
+``map_error`` is set. Entries of different groups do not compete. The map
+compiler checks all pairs of entries in each group of the lane count that
+the stream is made for, and rejects any warp in which such a claim can
+occur.
 
 At ``LANES`` = 3 the groups differ from the beats. A group that starts at
 entry 2 of beat n holds entries 2 and 3 of beat n and entry 0 of beat n+1,
 and one that starts at entry 3 holds entry 3 of beat n and entries 0 and 1
 of beat n+1, so the pairs (2, 0'), (3, 0') and (3, 1') across a beat
 boundary are checked too. Pairs of one beat in different groups, such as
-entries 0 and 3, never compete at three lanes but do at four. A stream is
+entries 0 and 3, do not compete at three lanes but do at four. A stream is
 therefore valid only for the lane count that it was compiled for, in both
 directions, and the map compiler must be given the ``LANES`` value of the
 block that it feeds. No port or register shows that value.
@@ -468,9 +477,9 @@ block that it feeds. No port or register shows that value.
 Read latency
 ~~~~~~~~~~~~
 
-From a group's entries at the lane inputs to the four corner pixels of each
-entry registered at the interpolator takes exactly five cycles, from every
-bank.
+The read takes five cycles from the entries of a group at the lane inputs
+to the four corner pixels of each entry registered at the interpolator, for
+any bank.
 
 Output buffer and write master
 ------------------------------
@@ -482,18 +491,18 @@ is, so a group can write the end of one word and the start of the next, and
 a word is complete once all four of its pixels are written. A line is
 complete with its last group. Each line carries the destination address and
 width of its stripe (Pass structure). A line is written once it is complete,
-as one burst of ``width / 8`` beats, split in two where it would cross a 4
-KB boundary. Bursts leave in line order, at most one beat a cycle. Write
-data is never sent ahead of its address.
+as one burst of ``width / 8`` beats, split in two where it would cross a
+4 KB boundary. Bursts leave in line order, at most one beat a cycle. Write
+data is not sent ahead of its address.
 
 Tile and schedule reads
 -----------------------
 
 A tile is read as one burst of 32 beats (``arlen = 31``). Beat k holds quads
 2k and 2k+1 of the tile. The schedule is read in bursts of at most 16 beats
-that never cross a 4 KB boundary. Reads of both kinds share the address
-channel and return in order. The engine keeps ``m_axi_rready`` high for every
-beat that it has asked for. Read data of a schedule beat past ``sched_len``
+that do not cross a 4 KB boundary. Reads of both kinds share the address
+channel and return in order. The engine keeps ``m_axi_rready`` high for all
+beats that it has asked for. Read data of a schedule beat past ``sched_len``
 is ignored.
 
 Errors
@@ -508,14 +517,14 @@ high until the next PASS beat is acted upon.
    * - event
      - outcome
    * - two entries of a group claim one bank at different words
-     - the lowest lane wins; the other entry's pixel is undefined
+     - the lowest lane wins, and the pixel of the other entry is undefined
    * - malformed beat inside a pass
      - the beat is discarded
    * - a schedule entry whose ``after_lines`` is below the previous entry's,
        or not below ``pass_lines``
-     - the loader stops reading the schedule, and every slot interlock is
-       released for the rest of the pass; loads already accepted complete;
-       the pass ends with wrong pixels and never hangs
+     - the loader stops reading the schedule, and all slot interlocks are
+       released for the rest of the pass. Loads already accepted complete.
+       The pass ends with wrong pixels and does not hang
    * - ``m_axi_rresp`` not OKAY on a schedule beat
      - as for a failed schedule check
    * - ``m_axi_rresp`` not OKAY on a tile beat
@@ -526,9 +535,9 @@ high until the next PASS beat is acted upon.
 Finishing a pass
 ~~~~~~~~~~~~~~~~
 
-``map_done`` pulses for one cycle when every line of the pass has been
-written and its last write response has arrived, and every schedule and tile
-burst of the pass has returned its last beat. ``map_error`` then shows that
+``map_done`` pulses for one cycle when all lines of the pass have been
+written, the last write response has arrived, and all schedule and tile
+bursts of the pass have returned their last beat. ``map_error`` then shows that
 pass's errors until the next PASS beat is acted upon. A PASS beat that
 arrives earlier waits in the input buffer.
 
@@ -538,8 +547,8 @@ Reset
 ``rst_n`` is sampled on the rising edge of ``clk``. From the first edge at
 which it is low, ``map_ready``, ``map_done``, ``map_error``,
 ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
-``m_axi_bready`` are low, every control state returns to idle, the input
-buffer, the entry queue of a three-lane build and every slot empty, and
+``m_axi_bready`` are low, all control states return to idle, the input
+buffer, the entry queue of a three-lane build and all slots are empty, and
 bursts in progress are forgotten. The groups of a line cut by reset are lost
 with it, and output buffer words that they wrote in part are rewritten in
 full by later lines before they are drained. From the first edge at which it
@@ -557,7 +566,7 @@ Pass-through bus
 ----------------
 
 ``pt_out`` equals ``pt_in`` two clock cycles earlier, bit for bit, through
-exactly two register stages. The stages have no reset and no enable and keep
+two register stages. The stages have no reset and no enable and keep
 passing data during reset. ``pt_out[i]`` leaves the east edge at the height
 at which ``pt_in[i]`` enters the west edge.
 
@@ -574,23 +583,23 @@ Requests that meet
    * - two entries of one group on one bank, different words
      - lowest lane wins, ``map_error``
    * - two groups writing parts of one output buffer word (``LANES`` = 3)
-     - each writes only its own pixels; the word is drained once the line is
-       complete
+     - each writes only the pixels of its group, and the word is drained
+       once the line is complete
    * - cache read and tile write of one word in one cycle
-     - cannot occur for a valid schedule; after a failed schedule check the
-       read data is undefined
+     - cannot occur for a valid schedule, and after a failed schedule check
+       the read data is undefined
    * - a slot reload against the beats that still read its old tile
-     - the load starts only after every line below its ``after_lines`` has
+     - the load starts only after all lines below its ``after_lines`` have
        been read, and groups that need the new tile wait for its last quad
    * - schedule and tile bursts on the read address channel
      - schedule reads go first when the schedule buffer has room for a
-       burst; data returns in order
+       burst, and data returns in order
    * - a PASS beat while the previous pass drains
      - held until ``map_done``
    * - a STRIPE or DEST beat while earlier lines drain
-          - DEST at once, STRIPE once the earlier groups have issued; each line
-       keeps the destination and width in force at its stripe's STRIPE
-       beat
+     - DEST at once, STRIPE once the earlier groups have issued. Each line
+       keeps the destination and width in force at the STRIPE beat of its
+       stripe
    * - error responses
      - see Errors
    * - reset in mid-burst

@@ -8,19 +8,19 @@ on one 1.125 GHz clock. The SoC carries two instances, each serving six
 cameras. The block is flat, on ASAP7, with eighteen two-port SRAM macros and
 about 49,000 placed cells.
 
-The source image is read as 16x16-pixel tiles into a pixel cache of 32 slots
-that never misses, because an offline map compiler decides when each tile is
-loaded and into which slot. We adopt the scheduled cache of "Image Cache for
-FPGA-based Real-time Image Warping" (sections III.1 and III.2). The ports,
-formats and every rule that can be seen from outside are in the interface
-specification, "Pampero-LDC interface". This document covers the units, the
-pipeline, the memories, clocking, the floorplan and the budgets.
+The source image is read as 16x16-pixel tiles into a pixel cache of 32
+slots. The cache does not miss, because an offline map compiler decides when
+each tile is loaded and into which slot. We adopt the scheduled cache of
+"Image Cache for FPGA-based Real-time Image Warping" (sections III.1 and
+III.2). The ports, formats and rules seen from outside are given in
+"Pampero-LDC interface".
 
 ``LANES`` is a parameter of the top level, 4 or 3, and moves area more than
 any other choice. Both values are built, and the one whose synthesized cell
-count comes nearest the estimate of 49,000 cells is taken (see Cells). The
-parameter defaults to 4 until that choice is made. ``flow/synth.tcl`` takes
-it from the environment variable ``LANES``.
+count comes nearest the estimate of 49,000 cells is taken (see Cells). That
+is three lanes (53,510 cells against 55,613), the default since commit
+ee7aa81. ``flow/synth.tcl`` takes another value from the environment
+variable ``LANES`` for a trial synthesis.
 
 Targets
 -------
@@ -35,35 +35,36 @@ All targets are at the slow corner (SS, 0.63 V, 100 C).
    * - clock ``core_clk`` on port ``clk``
      - 889 ps, uncertainty 25 ps setup and 8 ps hold
    * - modes
-     - ``func``; ``shift`` (scan shift, 5 ns, ``scan_en`` = 1)
+     - ``func`` and ``shift`` (scan shift, 5 ns, ``scan_en`` = 1)
    * - scan
      - full scan in 16 chains, clock gating throughout
    * - outline
      - rectangle, height over width 1.0 to 1.3, 48% utilization at the start,
        fixed at RTL freeze
    * - pin edges
-     - map stream and AXI4 read north; AXI4 write and scan south;
-       ``pt_in`` west, ``pt_out`` east at the same heights
+     - map stream and AXI4 read on the north edge, AXI4 write and scan on
+       the south edge, ``pt_in`` west and ``pt_out`` east at the same
+       heights
    * - layers
-     - signal M1 to M7; M8 and M9 power only
+     - signal M1 to M7, M8 and M9 power only
    * - Vt mix
      - SLVT at most 32% of cells
    * - port budgets (outside)
-     - map stream 400 ps; AXI4 356 ps; pass-through 444 ps; reset and scan
+     - map stream 400 ps, AXI4 356 ps, pass-through 444 ps, reset and scan
        444 ps
    * - static IR drop
      - 3% per rail, each SRAM taken at 3 mW
    * - read latency
      - 5 cycles from a map entry at the lane input to its corner pixels
-       registered at the interpolator, from every bank
+       registered at the interpolator, from any bank
    * - pass-through
-     - exactly two register stages inside the outline
+     - two register stages inside the outline
    * - throughput
      - at least 970 output pixels per 1000 cycles per lane on the workload
 
 The target is set on the workload, whose stripes are 128 pixels wide. At
-three lanes a line of width w takes ``ceil(w / 3)`` groups, so no more than
-``1000 w / (3 ceil(w / 3))`` pixels per 1000 cycles per lane can be reached.
+three lanes a line of width w takes ``ceil(w / 3)`` groups, which limits the
+rate to ``1000 w / (3 ceil(w / 3))`` pixels per 1000 cycles per lane.
 That bound is 992.2 at width 128 and 996.1 at 256, but falls below 970 at
 five widths: 969.7 at 32 and 64, 952.4 at 40 and 888.9 at 8 and 16. A
 three-lane build cannot meet the target on stripes of those widths. The
@@ -105,7 +106,7 @@ Units
      - sixteen bank words to ``4 LANES`` window quads (4 quads a lane)
    * - pixel select
      - ``ldc_pixel_select``
-     - four corner pixels per lane by offset parity; zero-weight corners
+     - four corner pixels per lane by offset parity, zero-weight corners
        forced to zero
    * - interpolators
      - ``ldc_interpolator``
@@ -126,7 +127,7 @@ Read pipeline
 -------------
 
 All flow control sits in the fetcher. After the lane input the read pipeline
-never stalls, so its latency is fixed. One issue group moves through it a
+does not stall, and its latency is fixed. One issue group moves through it a
 cycle, with its line half, word, position in the word, idle lanes and
 line-end flag alongside.
 
@@ -144,7 +145,7 @@ line-end flag alongside.
    * - 1
      - A
      - bank read address and enable
-     - centre end of each bank's pin channel
+     - centre end of the bank pin channels
    * - 2
      - M
      - SRAM captures the address
@@ -167,9 +168,9 @@ line-end flag alongside.
      - south band
 
 The tile write path adds one register stage for each bank row between the
-loader's write registers and the macro pins, placed in the band next to that
-row. The loader knows this delay and clears a slot's pending bit in the
-cycle after the last quad reaches the macro.
+loader write registers and the macro pins, placed in the band next to that
+row. The loader accounts for this delay and clears the pending bit of a slot
+in the cycle after the last quad reaches the macro.
 
 Issue groups
 ------------
@@ -177,31 +178,31 @@ Issue groups
 At four lanes a group is the pixel beat at the head of the input buffer, and
 the fetcher works on it directly. At three lanes the fetcher moves each
 pixel beat from the head of the input buffer into an entry queue of eight
-entries, four at a time, and issues groups from the queue's first three
-places. Each queue entry keeps the fill bit (bit 30 of the entry), the
+entries, four at a time, and issues groups from the first three places of
+the queue. Each queue entry keeps the fill bit (bit 30 of the entry), the
 fields in bits [29:5] and a flag that marks the last entry of a line, set on
-entry 3 of the last beat of each line. Bit 31 is zero in every pixel beat,
-and bits [4:0] are reserved.
+entry 3 of the last beat of each line. Bit 31 is zero in a pixel beat, and
+bits [4:0] are reserved.
 
 - A beat moves into the queue when at most four entries are left after this
   cycle's group. The queue then keeps up with one group a cycle, because
   four entries arrive whenever four or fewer remain.
-- The queue's next state is formed twice, as if the group issues and as if
-  it does not, and the issue rule only picks one at the flops. Selected by
-  the issue rule directly, the queue was about 1,100 cells smaller, but its
-  flops became the fetcher's latest endpoints (730 ps against 674 ps in a
-  timing of the synthesized netlist without wires), with the issue rule
-  driving 216 selects.
+- The next state of the queue is formed twice, as if the group issues and
+  as if it does not, and the issue rule only picks one at the flops. With
+  the issue rule selecting the next state directly, the queue was about
+  1,100 cells smaller, but its flops became the latest endpoints of the
+  fetcher (730 ps against 674 ps in a timing of the synthesized netlist
+  without wires), with the issue rule driving 216 selects.
 - The group is the first three entries, cut after the first line-end flag
   among the first two. It is ready when the queue holds all of its entries.
   Group size, line end and idle lanes come from queue flops and the count
   alone, so the neighbour lookup and the blocked-vector check start from
   registers as they do at four lanes.
 - The issue rule (blocked slots, schedule accepted, output words drained,
-  no STRIPE product under way) is checked on the group. The fetcher's line
-  number, line address and the line-ahead guess for the slot table move at
-  the issue of a group with the line-end flag, which is also the group that
-  carries ``l0_last`` and so counts into ``lines_read``.
+  no STRIPE product under way) is checked on the group. The line number,
+  line address and line-ahead guess for the slot table move at the issue of
+  a group with the line-end flag. That group also carries ``l0_last`` and
+  counts into ``lines_read``.
 - The line position is kept twice. Beat counts (beat in line, lines left in
   the stripe and the pass) move when a beat enters the queue and decide
   which beats are malformed or dropped. Group counts (word, position in the
@@ -211,8 +212,8 @@ and bits [4:0] are reserved.
   it only sets what the next STRIPE beat takes.
 - The output condition compares the drain position with the last word that
   the group writes. That is ``word + 1`` when a full group starts at pixel 2
-  or 3 of its word, ``width / 4 - 1`` for the last group of a line, and the
-  group's own word otherwise.
+  or 3 of its word, ``width / 4 - 1`` for the last group of a line, and
+  ``word`` otherwise.
 
 Group g starts at pixel ``3 g``, which is word ``3 g div 4``, position
 ``3 g mod 4``. From one group to the next the position steps 0, 3, 2, 1, and
@@ -223,8 +224,8 @@ both macros in one cycle. Each macro takes a write mask (one bit per data
 bit of the ``fakeregfile_64x64``), and the pixels of the group are rotated
 to their positions in the word. The masks leave the other pixels of each
 word as they are. A word is complete once all four of its pixels are
-written, which the line order ensures before the drain reads it: a line is
-drained only after its last group has been written.
+written. The line order ensures this before the drain reads the word,
+because a line is drained only after its last group has been written.
 
 Memories
 --------
@@ -233,80 +234,82 @@ Sixteen fakeregfile_128x64 banks and two fakeregfile_64x64 output buffers,
 each behind its wrapper (``ldc_bank_ram``, ``ldc_line_ram``), with both
 macro clocks on ``clk``. ``ldc_line_ram`` passes a write mask to its macro,
 which the three-lane build uses. The bank wrapper ties its mask high. The
-kit ships no usable model for them, so the project has its own, with the
-LEF's pins, read data registered on ``rclk``, and X for a read of the word
-written in the same cycle. Their Liberty is typical only (218 ps clock to
-output, 50 ps setup and hold at every corner). Sign-off derates them by 10%,
-and every figure that rests on them is an estimate.
+PDK has no usable simulation model for these macros, so we wrote one with
+the pins of the LEF, read data registered on ``rclk``, and X for a read of
+the word written in the same cycle. Their Liberty is typical only (218 ps
+clock to output, 50 ps setup and hold at all corners). Sign-off derates them
+by 10%, and any figure that rests on them is an estimate.
 
 Clocks, modes, scan and clock gating
 ------------------------------------
 
 There is one clock, ``core_clk`` on port ``clk``. ``shift`` times it at 5 ns
-with ``scan_en`` held at 1. Every register group with an enable is clocked
-through ``ldc_clock_gate`` (ICGx1_ASAP7_75t_R in the RTL), whose test enable is
-``scan_en``, so shift opens every gate. The flow's own SDC leaves ``scan_en``
-free, so that shift paths through the gates get hold repair. Only the
+with ``scan_en`` held at 1. A register group with an enable is clocked
+through ``ldc_clock_gate`` (ICGx1_ASAP7_75t_R in the RTL), whose test enable
+is ``scan_en``, and shift opens all gates. The SDC of the flow leaves
+``scan_en`` free to give shift paths through the gates hold repair. Only the
 sign-off modes hold it by case analysis.
 
 Flip-flops are swapped to SDFH cells and stitched by location into 16
-chains of equal length by an OpenDB script, since scan_replace crashes on
-ASAP7. SDFHx1 has only QN, so chains invert. A chain keeps the registers of
-one clock gate together, and takes each register without a gate on its own,
-so no step of a chain is longer than a bank row's height plus a band.
+chains of equal length by an OpenDB script, because scan_replace crashes on
+ASAP7. SDFHx1 has only QN, and the chains invert. A chain keeps the
+registers of one clock gate together and takes ungated registers one at a
+time. No step of a chain is then longer than the height of a bank row plus
+a band.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the north centre. Port registers lie at all four edges,
-and each must sit within the specification's window (5% of the period,
-44.45 ps) of the mean register arrival at every corner, so the tree is
-built to that mean rather than to a minimum latency. It has four parts, all
-in ``flow/gate_split.tcl`` and ``flow/cts.tcl``.
+The clock enters at the north centre. Port registers lie at all four
+edges, and each must be clocked within 5% of the period (44.45 ps) of the
+mean register arrival at all corners. The tree is therefore built to that
+mean rather than to a minimum latency. It has four parts, all in
+``flow/gate_split.tcl`` and ``flow/cts.tcl``.
 
 - Clock gates. Synthesis gives one ICG to each enable, 238 at four lanes
   and up to 184 registers each, and the tree builder clocked such a gate
-  76 to 126 ps ahead of its registers, which its enable path lost. Before
-  the chains are stitched, every gate is copied once for each placed
-  cluster of at most 16 registers and 40 um of half perimeter, and each
-  copy stands at its cluster's centre and drives it without buffers. The
+  76 to 126 ps ahead of its registers, and the enable path lost that
+  time. Before the chains are stitched, each gate is copied once for each
+  placed cluster of at most 16 registers and 40 um of half perimeter. The
+  copy is placed at the centre of the cluster and drives it without
+  buffers. The
   copies are sized by load (ICGx2 up to 4 registers, ICGx3 up to 10, ICGx5
   above), so their delay stays between 21 and 57 ps at the slow corner.
 - Core tree. The builder (``clock_tree_synthesis`` on the port's net only)
   takes the gates' clock pins and the registers without a gate as sinks,
   with a BUFx16f root and BUFx12f below, and balances the gated registers
-  against the free ones through the gates' delay. Wires are estimated at
-  M5's resistance (19 ohm/um), since the platform's default for clock
+  against the ungated ones through the gate delay. Wires are estimated at
+  the M5 resistance (19 ohm/um), because the platform default for clock
   wires (51 ohm/um) put the tree 40 ps later than the routed one.
-- Pass-through strips. The 384 registers of each stage stand in a strip
-  6 um wide and 100 um tall along the west or east edge, far from every
-  branch point of the core tree, and came out up to 125 ps late in run
-  backend-3. Each strip gets a tree of its own: leaf buffers for 16
+- Pass-through strips. The 384 registers of each stage are placed in a
+  strip 6 um wide and 100 um tall along the west or east edge, far from the
+  branch points of the core tree, and came out up to 125 ps late in run
+  backend-3. Each strip gets a separate tree. It has leaf buffers for 16
   registers in order of height, then buffers for 4 leaves, 3 of those and
-  2, all BUFx12f, so that every register has the same four levels and the
-  root stands at the strip's middle. A trunk of BUFx12f about 30 um apart
-  joins the root to the port's net.
-- Matching. The strips and the builder's own subtree for the registers
-  without a gate are matched to the mean arrival at the slow corner. A
+  2, all BUFx12f. All registers then see the same four levels, and the root
+  is placed at the middle of the strip. A trunk of BUFx12f about 30 um
+  apart joins the root to the net of the port.
+- Matching. The strips and the subtree that the builder made for the
+  ungated registers are matched to the mean arrival at the slow corner. A
   branch more than 12 ps early gets a BUFx4f at its head, and one more than
   12 ps late loses its head buffer if that buffer only drives the next one.
 
 The SRAM clock pins are taken off the net while the tree is built. Each
-SRAM then gets its own BUFx12f fed from the net three levels (banks) or two
-levels (line buffers) above the nearest register leaf, so that it reads out
-early for the R stage and its 50 ps of input hold is mostly covered by the
-registers' later clock. That buffer stands just outside the macro row at
-the end of the SRAM's pin channel, since in the channel it was the worst
-point of the static drop (see Power grid).
+SRAM then gets a BUFx12f fed from the net three levels (banks) or two levels
+(line buffers) above the nearest register leaf. The SRAM then reads out
+early for the R stage, and the later register clock covers most of its
+50 ps of input hold. The buffer is placed just outside the macro row at the
+end of the pin channel, because inside the channel it was the worst point
+of the static drop (see Power grid).
 
 The insertion delay follows from the levels. At the slow corner the port's
 input takes 60 to 70 ps (the SDC drives it with a BUFx4), each buffer level
 25 to 30 ps and a gate 21 to 57 ps, which gives a mean arrival of about
-330 ps. ``scripts/clock_report.tcl`` measures the arrival of every register
-by group, the global skew at the slow and fast corners and the gates'
-distance and lead on any database, and ``make signoff`` runs it on the
+330 ps. ``scripts/clock_report.tcl`` measures the register arrivals by
+group, the global skew at the slow and fast corners and the distance and
+lead of the gates on any database, and ``make signoff`` runs it on the
 final one. On placement parasitics (run cts-l, RTL of commit 0651914) it
-gives:
+gives the following figures.
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +340,11 @@ gives:
      - -31 to +70
 
 The mean is 329 ps at SS and 198 ps at FF, and the global skew 118 ps and
-101 ps, against an aim of about 50 ps. The late end is one region: the
-gates of the tile loader's queue and read-data registers near the north-east
-corner, whose leaf buffers hang on 80 to 100 ps of wire from the core
-tree's last branch point. Those read-data registers (``tw_data``) are the
-only port registers outside the window there.
+101 ps, against an aim of about 50 ps. The late end is one region near the
+north-east corner, with the gates of the tile loader queue and read-data
+registers. Their leaf buffers hang on 80 to 100 ps of wire from the last
+branch point of the core tree. Those read-data registers (``tw_data``) are
+the only port registers outside the window there.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -356,8 +359,9 @@ three-lane RTL, frozen at commit ee7aa81, has 7,262.5 um2 of cells and
 sites by 648 rows, height over width 1.201) and, with 2.16 um of margin, a
 die of 150.012 x 179.28 um (26,894 um2). The floorplan script fixes this
 outline and stops when the netlist fills it at more than 2 points from 48%.
-It is larger than the plan's estimate of 132 x 158 um because synthesis gave
-more cells than estimated (see Cells). From north to south:
+It is larger than the first estimate of 132 x 158 um because synthesis gave
+more cells than estimated (see Cells). The bands and rows from north to
+south are:
 
 - North band: map fetcher, configuration, schedule buffer and tile loader,
   next to the north pins.
@@ -371,7 +375,8 @@ more cells than estimated (see Cells). From north to south:
 - South bank row: banks 8 to 15, mirrored about the x axis (left banks
   R180, right banks MX), so that its read data pins also face the centre
   band. A loader write stage in the south band feeds its write pins from the
-  south end of each channel, so each channel end carries about 150 signals.
+  south end of each channel. Each channel end then carries about 150
+  signals.
 - South band: pixel select, interpolators, the two output macros next to the
   south edge with pins towards the drain logic, the AXI4 write logic and the
   scan pins.
@@ -389,9 +394,9 @@ With the first 8 um channels the global router could not clear the channels
 at a 25% layer reserve, and the detailed router left 14,719 violations after
 two passes, most of them at the channel ends of the south row (run
 backend-2). At 16 um the vertical layers give about 480 tracks a channel
-after the router's reserve. The bands share the height left by the bank
-rows in proportion to their synthesized cell area, except that the centre
-band's area counts 1.6 times, because the crossbar needs wires more than
+after the router reserve. The bands share the height left by the bank rows
+in proportion to their synthesized cell area, except that the area of the
+centre band counts 1.6 times, because the crossbar needs wires more than
 cell area. The south band keeps at least the line buffers' height and 4 um.
 The centre band keeps at least 29 um, the height that routed without
 overflow at four lanes (run backend-3), because its wiring is set by the
@@ -403,10 +408,10 @@ Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
-10.8 um, and an M8 and M9 mesh that carries the block's supply pins. A
-macro grid of M5 straps at 2.16 um joins each SRAM's M4 rails to the core
-grid's M6. Vias from M6 to M7 and from M8 to M9 use the cut pitches that the
-deck's spacing rules need.
+10.8 um, and an M8 and M9 mesh that carries the supply pins of the block.
+A macro grid of M5 straps at 2.16 um joins the M4 rails of each SRAM to M6
+of the core grid. Vias from M6 to M7 and from M8 to M9 use the cut pitches
+that the spacing rules of the deck need.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +419,7 @@ deck's spacing rules need.
    * - layer
      - width, spacing (um)
      - pitch (um)
-     - share of the layer's tracks
+     - share of the layer tracks
    * - M5
      - 0.12, 0.072
      - 5.4
@@ -430,19 +435,19 @@ deck's spacing rules need.
    * - M8, M9
      - 1.6, 0.8
      - about 10.8, spread so that the first and last pair lie 1 um inside
-       the core on every side
+       the core on each side
      - 37% (supply only)
 
-We sized the mesh from the sign-off's own drop map. The block draws its
-current mostly in the bank rows: on backend-3's database the sign-off power
-table gives 111 mW to the eighteen SRAMs (their Liberty energy at the
-workload's activity, with the 3 mW of the specification added to each) and
-30 mW to the logic, of which 5 to 6 mW each to the centre band, the south
-band and the channels of each bank row. The top feeds the block where its
-vias land on the block's pins, which we take to be the crossings of the M8
-and M9 straps of one rail. With backend-3's 21.6 um mesh the drop was 10 to
-15 mV over the bank rows and reached 27.6 mV (3.94%) on VDD, so the limit of
-3% was missed across whole rows, not only at one point. Halving the pitch
+We sized the mesh from the drop map of the sign-off. The block draws its
+current mostly in the bank rows. On the backend-3 database the sign-off
+power table gives 111 mW to the eighteen SRAMs (their Liberty energy at the
+workload activity, with the 3 mW per SRAM of the drop target added to each)
+and 30 mW to the logic, of which 5 to 6 mW each to the centre band, the
+south band and the channels of each bank row. The top feeds the block where
+its vias land on the block pins, which we take to be the crossings of the
+M8 and M9 straps of one rail. With the 21.6 um mesh of backend-3 the drop
+was 10 to 15 mV over the bank rows and reached 27.6 mV (3.94%) on VDD. The
+3% limit was therefore missed across whole rows, not only at one point. Halving the pitch
 gives four times the crossings and a quarter of the lateral path in M7 and
 M8. On the same database with only the grid rebuilt (run ir-a) the drop fell
 to 20.1 mV (2.87%) on VDD and 17.6 mV (2.51%) on VSS, with at most 12 mV
@@ -450,11 +455,11 @@ outside one point. That point, in both runs, was a pair of SRAM clock
 buffers (BUFx12f) in a south-row pin channel, where only short rails run.
 Those buffers now stand outside the macro rows at the channel ends (see
 Clocks), which leaves the drop below about 2% on this grid. M5 to M7 keep
-the pitches of backend-3, so the mesh costs no signal track.
+the pitches of backend-3, and the mesh costs no signal track.
 
 The supply points in the sign-off configuration are written by
 ``scripts/supply_points.py`` from the straps in the routed database, and
-``make signoff`` stops when they no longer match it.
+``make signoff`` stops when they no longer match the database.
 
 Budgets
 -------
@@ -487,7 +492,7 @@ A register-to-register stage at the slow corner keeps:
 We budget each stage at 650 ps of logic and wire. The tightest stages are A
 (claim and select, then up to 100 um to the bank), R (SRAM clock to output,
 218 ps typical and 240 ps derated, then up to 100 um), X (a 16:1 select with
-fanout 16 on every bank bit) and the interpolator stages.
+fanout 16 on each bank bit) and the interpolator stages.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -509,8 +514,8 @@ Port budgets
      - 445 ps
 
 The inside figure still has to carry uncertainty, a register's setup or
-clock to output, and the port buffer. Every port is therefore registered
-next to its pin, and no path runs from an input port to an output port.
+clock to output, and the port buffer. All ports are therefore registered
+next to their pins, and no path runs from an input port to an output port.
 
 Pin counts
 ~~~~~~~~~~
@@ -537,8 +542,8 @@ Pin counts
 Cells
 ~~~~~
 
-The estimate for four lanes before trial synthesis, against synthesized
-netlists counted by module before flattening. Pipeline registers are counted
+The table compares the four-lane estimate made before trial synthesis
+with synthesized netlists counted by module before flattening. Pipeline registers are counted
 in the units that hold them. Run place-b is commit 14ff913. Runs synth-l4
 and synth-l3 are the RTL that takes both lane counts, built by
 ``flow/synth.tcl`` with ``LANES`` = 4 and 3.
@@ -613,7 +618,7 @@ and synth-l3 are the RTL that takes both lane counts, built by
      - after placement
    * - total
      - 47,000 to 50,000
-     - 59,255 (55,541 flat); 56,217 placed
+     - 59,255 (55,541 flat), 56,217 placed
      - 59,300 (55,613 flat)
      - 56,179 (53,510 flat)
 

@@ -4,8 +4,8 @@ Slot protocol models
 The slot protocol couples the map fetcher, the tile loader and the slot table
 of the pixel cache (Pampero-LDC interface, section "Cache slots and the issue
 rule"). We check it with two Murphi models before the fetcher and loader RTL
-exists. Both are run with rumur, which visits every reachable state of a small
-configuration, and both take the lane count as a constant, so each is run for
+exists. Both are run with rumur, which visits all reachable states of a small
+configuration. Both take the lane count as a constant, and each is run for
 LANES = 4 and LANES = 3.
 
 Message model
@@ -21,21 +21,22 @@ Message model
   read channel of one place. Either channel can hold its messages for any
   number of steps.
 - The table keeps a mode for each slot (empty, valid, accepted, loading).
-  Every message that the mode does not expect is an error: an accept into a
-  pending slot, a load start or quad write for another entry, a quad out of
-  order, a pending clear before the last quad write, and a read of a slot
-  that holds no tile or is pending for the line of the read.
+  A message that the mode does not expect is an error. The errors are an
+  accept into a pending slot, a load start or quad write for another entry,
+  a quad out of order, a pending clear before the last quad write, and a
+  read of a slot that holds no tile or is pending for the line of the
+  read.
 - ``lines_read`` counts a line when its last read is taken by the table.
 
 This model checks the ordering rules alone. Any delay between the agents is
-allowed, so the result does not depend on cycle counts. The channels are
+allowed, and the result does not depend on cycle counts. The channels are
 short, though, and several reads in flight at once are not covered.
 
 Pipeline model
 --------------
 
-``model/slot_pipeline.m`` fires one rule per clock cycle. Every register of
-the cycle is updated from the values of the previous cycle.
+``model/slot_pipeline.m`` fires one rule per clock cycle. All registers of
+the cycle are updated from the values of the previous cycle.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +63,7 @@ The cycle behaves as follows.
 
 - The issue rule is checked at L0 in the same cycle in which the right
   neighbour slot is resolved from the current table. A group that has left
-  L0 never stalls.
+  L0 does not stall.
 - ``lines_read`` includes a line from the cycle in which its last group is
   in M, that is as soon as the group has passed the address stage.
 - The loader can raise a tile read address as early as the cycle in which
@@ -81,8 +82,9 @@ The cycle behaves as follows.
   whether the output buffer has drained. An undrained buffer stalls L0.
 
 With LANES = 3 a line of four entries issues as a group of three and a group
-of one. A group never holds entries of two lines, its issue rule is checked
-for its own line, and the last group of a line carries the line end.
+of one. A group does not hold entries of two lines, its issue rule is
+checked for the line of its entries, and the last group of a line carries
+the line end.
 
 Sizes
 -----
@@ -92,7 +94,7 @@ Sizes
 
    * - constant
      - value
-     - specification
+     - design
    * - slots
      - 3
      - 32
@@ -121,50 +123,50 @@ Sizes
      - 1, 2
      - none
 
-Every run starts from all schedules of one to four entries. Slots are
+Each run starts from all schedules of one to four entries. Slots are
 numbered in order of first mention, which removes schedules that differ
 only by slot names. 3,639 schedules are sorted and in range, and 2,266 have a
 valid start followed by one failing entry (``after_lines`` equal to
 ``pass_lines``, or one less than the previous entry). Nothing after the
-failing entry is ever accepted, so it ends the schedule.
+failing entry is accepted, and it ends the schedule.
 
 Each issue group holds at most one pixel entry that reads, and the others are
 fill. The reading entry has a nonzero weight a. At quad 0 it reads both quads
-of its slot, and at quad 1 it reads its own quad and quad 0 of the right
-neighbour. The map reads only slots that hold a tile at its line, as the map
+of its slot, and at quad 1 it reads quad 1 of its slot and quad 0 of
+the right neighbour. The map reads only slots that hold a tile at its line, as the map
 compiler guarantees.
 
 Properties
 ----------
 
-The expected tile of every read is taken from the schedule. Slot s holds, at
+The expected tile of each read is taken from the schedule. Slot s holds, at
 line y, the tile of the last entry for s with ``after_lines <= y``, and its
-right neighbour is the slot that this entry names. Every entry counts as a
+right neighbour is the slot that this entry names. Each entry counts as a
 different tile, which is stricter than needed when one tile is loaded twice.
 
 - Ownership. A quad is written only into the slot of the entry that was last
   accepted for it.
-- Data. Every quad read equals the expected tile for its slot and line, so
-  no read returns a stale or half-loaded tile.
+- Data. Each quad read equals the expected tile for its slot and line. No
+  read returns a stale or half-loaded tile.
 - One word. No quad is read in A while the write register writes it. In the
   message model this is a read of a loading slot.
 - Order. A load starts only after it was accepted and its lines were read,
-  and the loader's counters stay in order. ``lines_read`` never decreases and
-  never passes the lines issued.
-- Deadlock freedom. Every pass finishes, after a failed schedule check too.
+  and the loader counters stay in order. ``lines_read`` does not decrease
+  and does not pass the lines issued.
+- Deadlock freedom. Each pass finishes, after a failed schedule check too.
 - Cover statements show that reads wait for pending slots, reads of reloaded
   slots occur, a right quad is read while its slot waits to reload with
   another neighbour, two tile bursts and a schedule burst behind a tile burst
   are in flight, and a failed check leaves loads still to start. rumur fails
-  a run in which a cover is never hit.
+  a run in which a cover is not hit.
 
-Data and one word are not checked once a schedule check has failed, since
-the specification leaves the read data undefined then.
+Data and one word are not checked once a schedule check has failed,
+because the interface leaves the read data undefined then.
 
 For deadlock freedom, a finished pass opens the next one, and rumur's
-deadlock detection is left on. Every rule firing that changes the state
-advances a counter, raises a request or moves a group or a beat forward, so
-apart from the next pass the state graph has no cycles other than
+deadlock detection is left on. Each rule firing that changes the state
+advances a counter, raises a request or moves a group or a beat forward.
+Apart from the next pass, the state graph then has no cycles other than
 self-loops. A pass that cannot finish therefore ends in a state whose only
 successor is itself or that has none, and rumur reports it. We tried rumur's
 ``liveness`` property first. On an early, larger version of the pipeline
@@ -202,14 +204,15 @@ The runs below were made with ``make -f mk/model.mk model`` (rumur 2025.02.02,
      - 128 s
 
 No error was found in these four runs. ``make -f mk/model.mk model-mutants``
-runs the mutations below on one thread, so that each trace is a shortest one.
+runs the mutations below on one thread to give the shortest trace for
+each.
 
 Mutations
 ---------
 
 Each mutation is a value of the constant ``MUTATION`` (0 by default). The
-mutants target checks that each one ends as the table shows. The
-states are those visited up to the error.
+``model-mutants`` target checks that each mutant ends as the table shows. The states
+are those visited up to the error.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +259,8 @@ states are those visited up to the error.
      - 2,876,849, 47 s
 
 Pipeline 1 finds nothing, because a read issued at L0 reaches the memory one
-cycle later. The rule of the specification thus has one cycle of margin in
-this pipeline. The margin is lost if the RTL drives the cache address from
+cycle later. The pending rule of the interface thus has one cycle of margin
+in this pipeline. The margin is lost if the RTL drives the cache address from
 L0 without a register, and pipeline 2 shows the failure one cycle earlier.
 The traces follow, in cycles for the pipeline model.
 
@@ -326,7 +329,7 @@ read channel, so the read reaches a loading slot.
 Decisions
 ---------
 
-The specification does not state the points below. The models take them as
+The interface does not state the points below. The models take them as
 listed, and each has a testbench case.
 
 .. list-table::
@@ -339,7 +342,7 @@ listed, and each has a testbench case.
      - Reload a slot with ``rvalid`` high every cycle while a beat that reads
        quad 63 of the slot waits. The beat must read the new tile.
    * - ``lines_read`` includes a line once its last group is in M, the
-       earliest count the specification allows.
+       earliest count the interface allows.
      - A load with ``after_lines`` K must not put its address on
        ``m_axi_araddr`` before the last beat of line K-1 has been taken on
        the map stream.
@@ -352,7 +355,7 @@ listed, and each has a testbench case.
        of the failing one reach the head first and are accepted as usual.
      - A failing entry in the second half of a schedule word after a valid
        one. The valid entry's tile is read, and the pass ends.
-   * - The fetcher knows that every entry with ``after_lines <= y`` was
+   * - The fetcher knows that all entries with ``after_lines <= y`` were
        accepted from the oldest entry not yet accepted. With the buffer
        empty and entries still to read, it waits.
      - Hold ``rvalid`` low on the schedule burst. No pixel beat of line 0
@@ -370,7 +373,7 @@ listed, and each has a testbench case.
        in a cycle is accepted in the next.
      - Two entries for one slot with the same ``after_lines``. The second
        tile must be the one read (also covers pipeline 6).
-   * - The neighbour fields of a slot that never held a tile are undefined
+   * - The neighbour fields of a slot that has not held a tile are undefined
        and need no reset. Only a read after a failed check can use them.
      - Failed check followed by reads of empty slots. The pass must end.
    * - With LANES = 3, a group holds entries of one line only, and a short
@@ -383,14 +386,14 @@ listed, and each has a testbench case.
 
 The remaining counterexamples have these testbench cases.
 
-- Pipeline 2 and messages 1: the reload case of the first decision, checked
+- Pipeline 2 and messages 1. The reload case of the first decision, checked
   also with ``rvalid`` gaps before the last beat.
-- Pipeline 3 and messages 2: slot 3 holds A with its right neighbour in slot
+- Pipeline 3 and messages 2. Slot 3 holds A with its right neighbour in slot
   4, and B loads into slot 3 with ``after_lines`` 16 and right neighbour 9.
   Beats of lines up to 15 that read A at x = 15 must take their right quads
-  from slot 4. The schedule must let B's entry be accepted well before line
-  15 is read, since that is the case an early switch breaks.
-- Messages 3: the load start of the second decision, with the map stream
+  from slot 4. The schedule must let the entry of B be accepted well before
+  line 15 is read, because an early switch breaks that case.
+- Messages 3. The load start of the second decision, with the map stream
   running at full rate up to line K-1.
 
 Left out

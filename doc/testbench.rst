@@ -2,22 +2,22 @@ Pampero-LDC testbench
 =====================
 
 The testbench ``pampero_ldc_tb`` drives one ``pampero_ldc`` instance, named
-``dut``. It sees only the ports. Everything it expects comes from the
-Pampero-LDC interface specification, from the test cases in ``tests/cases``,
-which the model's case generator writes, and from a few passes that the
-bench builds itself. We
-wrote it from the specification alone. For the checks added after the
-mutation run we read the RTL lines of the surviving mutants to see what
-went unobserved, and wrote each check from the specification's rule.
+``dut``, through its ports only. The expected behaviour comes from
+"Pampero-LDC interface", from the test cases in ``tests/cases``, which the
+case generator of the model writes, and from a few passes that the
+testbench builds itself. We wrote the checks from the interface alone. For
+the checks added after the mutation run we read the RTL lines of the
+surviving mutants to see what went unobserved, and then wrote each check
+from the interface rule.
 
-The bench has its own ``LANES`` parameter, 4 by default, which must equal
-the lane count that the design is built with. The sign-off does not let a
-bench override a parameter of the design, so the instance takes the top's
-default and the bench never passes ``LANES`` down. The bench uses its
-``LANES`` for the case folder, the lane count in ``meta.hex``, the
-throughput floor, the groups of its own passes and the expected line
-periods. A bench built for another lane count than the design fails in the
-line period check of ``late_load``.
+The testbench has a ``LANES`` parameter, 3 by default like the top, which must equal the
+lane count that the design is built with. The sign-off does not let a
+testbench override a parameter of the design. The instance therefore takes
+the default of the top, and ``LANES`` is not passed down. The testbench
+uses ``LANES`` for the case folder, the lane count in ``meta.hex``, the
+throughput floor, the groups of the passes that it builds and the expected
+line periods. A testbench built for another lane count than the design
+fails in the line period check of ``late_load``.
 
 Structure
 ---------
@@ -38,11 +38,11 @@ Structure
    * - ``ldc_passthrough_check``
      - random ``pt_in`` every cycle and the check of ``pt_out``
 
-The memory model takes ``rst_n`` with the engine, so a reset forgets every
-burst in progress at both ends. It has a read latency (cycles from the
+The memory model takes ``rst_n`` with the engine, and a reset forgets all
+bursts in progress at both ends. It has a read latency (cycles from the
 address handshake to the first data beat), a write response latency, a
 stall percentage that applies to ``arready``, ``rvalid``, ``awready``,
-``wready`` and ``bvalid`` every cycle, and two error injectors. The read
+``wready`` and ``bvalid`` in each cycle, and two error injectors. The read
 injector returns SLVERR once, on the first beat read from a chosen word.
 The write injector returns SLVERR once, for the burst that starts at a
 chosen word. Data is always returned and written as usual. The testbench can
@@ -51,34 +51,34 @@ edited.
 
 The map source sends the case's ``stream.hex`` in order, with an optional
 stall percentage on ``map_valid``, and holds a beat until ``map_ready``.
-Some runs insert beats into the stream after it is loaded, so the case files
-stay as the generator wrote them.
-The testbench decodes every beat that the engine accepts, following the
-map stream rules of the specification, and so knows each pass, its schedule
-and tile area, and the list of line bursts it must write.
+Some runs insert beats into the stream after it is loaded, and the case
+files stay as the generator wrote them. The testbench decodes each beat that
+the engine accepts, following the map stream rules of the interface. From
+this it knows each pass, its schedule and tile area, and the list of line
+bursts to be written.
 
 Running
 -------
 
-The bench is built by Verilator 5 with ``--binary --timing`` and runs from
-the repository root::
+The testbench is built by Verilator 5 with ``--binary --timing`` and runs
+from the repository root::
 
    verilator --binary --timing -j 2 --top-module pampero_ldc_tb \
      -Mdir build/bench/obj -o sim tb/*.sv rtl/*.sv rtl/models/*.sv \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    build/bench/obj/sim +test=workload +period_ns=0.889
 
-For three lanes the design must be built with ``LANES`` = 3. We build it from
-a copy of the RTL in the build folder whose top has 3 as its default, and
-give the bench ``-GLANES=3``. The bench then reads its cases from
-``tests/cases/lanes3``::
+For four lanes the design must be built with ``LANES`` = 4. We build it from
+a copy of the RTL in the build folder whose top has 4 as its default, and
+give the testbench ``-GLANES=4``. The testbench then reads its cases from
+``tests/cases``::
 
-   cp -r rtl build/bench/rtl3
-   sed -i 's/^  parameter int LANES = 4$/  parameter int LANES = 3/' build/bench/rtl3/pampero_ldc.sv
-   verilator --binary --timing -j 2 --top-module pampero_ldc_tb -GLANES=3 \
-     -Mdir build/bench/obj3 -o sim tb/*.sv build/bench/rtl3/*.sv rtl/models/*.sv \
+   cp -r rtl build/bench/rtl4
+   sed -i 's/^  parameter int LANES = 3$/  parameter int LANES = 4/' build/bench/rtl4/pampero_ldc.sv
+   verilator --binary --timing -j 2 --top-module pampero_ldc_tb -GLANES=4 \
+     -Mdir build/bench/obj4 -o sim tb/*.sv build/bench/rtl4/*.sv rtl/models/*.sv \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-   build/bench/obj3/sim +test=workload +period_ns=0.889
+   build/bench/obj4/sim +test=workload +period_ns=0.889
 
 .. list-table::
    :header-rows: 1
@@ -102,38 +102,39 @@ The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` with the number
 of errors. Each error is printed with its cycle as it is found, the first
 30 in full.
 
-Checks in every run
--------------------
+Checks in all runs
+------------------
 
-Each check follows a section of the interface specification.
+Each check follows a section of "Pampero-LDC interface", named in
+parentheses.
 
-- Destination data. At the end of each case, every word listed in
+- Destination data. At the end of each case, each word listed in
   ``expect.hex`` must have been written since the case started (and since
   the last reset), and must equal ``expect.hex`` under ``mask.hex``. A write
   to any word that ``expect.hex`` does not list fails at once. (Data
   formats, Output buffer and write master)
-- Line bursts. Every AW burst must be the next line of the accepted stream,
+- Line bursts. Each AW burst must be the next line of the accepted stream,
   at ``dst_base + 16 dst_stride (y0 + j) + 2 x0`` with ``width / 8`` beats,
   or one of its two halves where it crosses 4 KB. A stripe keeps the
   destination and stride in force at its STRIPE beat. This also checks that
   bursts leave in line order, that a DEST beat between stripes applies to
   the following stripes only, and that no line of the next pass is written
   before ``map_done``. (Pass structure, Output buffer and write master)
-- Reads. Every AR burst must lie in the schedule or the tile area of the
+- Reads. Each AR burst must lie in the schedule or the tile area of the
   pass that the engine is working on. A tile burst starts on a tile and has
-  ``arlen`` 31, a schedule burst has ``arlen`` of 15 at most. Tile bursts
+  ``arlen`` 31. A schedule burst has ``arlen`` of 15 at most. Tile bursts
   are counted per tile and compared with ``tile_reads.hex``. (Tile and
   schedule reads, Cache slots and the issue rule)
 - AXI4 rules on both masters. ``arvalid``, ``awvalid`` and ``wvalid`` are
   held with a stable payload until ready. No burst crosses 4 KB, addresses
   are 16-byte aligned and below the 16 MB of the test memory. ``wlast`` is
-  set exactly on the last beat of each AW burst, and no W beat comes before
-  its address. ``rready`` is high whenever a beat is returned, since every
-  beat was asked for. (AXI4 fields that are not ports, Output buffer and
+  set on the last beat of each AW burst and on no other, and no W beat comes
+  before its address. ``rready`` is high whenever a beat is returned,
+  because all beats were asked for. (AXI4 fields that are not ports, Output buffer and
   write master, Tile and schedule reads)
-- ``map_done``. It pulses for one cycle, exactly once per pass. When it
-  pulses, every line burst of the pass has been issued, all its W beats
-  sent, every write response received and every read burst returned.
+- ``map_done``. It pulses for one cycle, once per pass. When it pulses,
+  all line bursts of the pass have been issued, all their W beats sent, all
+  write responses received and all read bursts returned.
   (Finishing a pass)
 - ``map_error``. At ``map_done`` it must equal bit p of ``meta.hex`` word 3,
   or-ed with the faults that the run injected into the pass and with any
@@ -146,20 +147,21 @@ Each check follows a section of the interface specification.
   ``map_done``, ``map_error``, ``m_axi_arvalid``, ``m_axi_rready``,
   ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` must be low, and
   no handshake counts. In the first cycle after reset ``map_ready`` must be
-  high. Every run starts with a reset. (Reset)
-- Pass-through. ``pt_in`` takes a new random value every cycle, reset
+  high. Each run starts with a reset. (Reset)
+- Pass-through. ``pt_in`` takes a new random value in each cycle, reset
   included, and ``pt_out`` must equal ``pt_in`` of two cycles earlier in
-  every cycle from the third. By the end of the run every bit of ``pt_out``
+  each cycle from the third. By the end of the run each bit of ``pt_out``
   must have risen and fallen. (Pass-through bus)
 - Case files. ``meta.hex`` must agree with the stream on the number of
   passes, the first ``src_base``, the first stripe width, the start of pass
-  1, the number of output pixels and the lane count, so that a generator
-  change that the bench does not follow fails instead of passing quietly.
+  1, the number of output pixels and the lane count. A generator change
+  that the testbench does not follow then fails instead of passing
+  quietly.
 - Watchdogs. A run fails when no handshake happens on any port for 5,000
   cycles, or when a case takes more than 20,000 cycles plus 8 cycles a
   stream beat.
 
-The ``bad_schedule`` run adds one check of its own. Once ``map_error`` has
+The ``bad_schedule`` run adds one check. Once ``map_error`` has
 risen in a pass, no schedule read may be presented on the AR channel for the
 rest of that pass (the loader stops reading the schedule). A request that
 first appears two or more cycles after the rise fails, which leaves room for
@@ -169,10 +171,11 @@ Runs
 ----
 
 Unless stated, all ports are always ready, the read latency is 20 cycles and
-the write response comes 4 cycles after the last W beat. Every run is the
+the write response comes 4 cycles after the last W beat. The runs are the
 same at both lane counts, with the cases generated for that lane count.
 Cases whose name is not a folder of ``tests/cases`` (line_loads,
-queue_edges, own_collisions) are built by the bench (see Own passes).
+queue_edges, own_collisions) are built by the testbench (see Passes built
+by the testbench).
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +208,8 @@ queue_edges, own_collisions) are built by the bench (see Own passes).
        burst returns, then a 3-cycle reset in the middle of the pixel data
        while a write burst is under way. Each time a beat is presented in
        the first cycle after reset, the rest of the stream follows, and the
-       complete pass is checked with its tile reads against its own
-       schedule. Then ten more cuts and an idle cut (see below)
+       complete pass is checked with its tile reads against its schedule.
+       Then ten more cuts and an idle cut (see below)
    * - ``errors``
      - narrow, twice
      - SLVERR on one tile beat, then SLVERR on the write response of the
@@ -246,29 +249,30 @@ queue_edges, own_collisions) are built by the bench (see Own passes).
 The pixels-per-kilocycle figure is the number of output pixels times 1000,
 divided by the cycles from the first write beat to the last, both
 included. The workload run divides it by ``LANES`` and fails below 970, the
-throughput target of the plan. At three lanes a line of the workload's
-stripes (128 pixels) takes 43 groups, so 992 is the most that can be
-reached there.
+throughput target of the Pampero-LDC plan (section "Targets"). At three
+lanes a line of the workload stripes (128 pixels) takes 43 groups, which
+limits the rate to 992.
 
-Own passes
-~~~~~~~~~~
+Passes built by the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three runs end with passes that the bench builds itself, because the case
+Three runs end with passes that the testbench builds, because the case
 generator has no such streams. They read four tiles of random pixels,
-bits [15:12] included, which the bench writes at ``0x100000``, and every
-pixel entry has a = b = 0. The output pixel is then the low 12 bits of the
-reference pixel, so the bench knows every expected word. Pixel x of a line
+bits [15:12] included, which the testbench writes at ``0x100000``, and all
+pixel entries have a = b = 0. The output pixel is then the low 12 bits of
+the reference pixel, and all expected words are known. Pixel x of a line
 reads column ``(x + row) mod 16`` of one row, which keeps the quads of a
 group on different banks. Some entries are fills with random bits below
 the kind, which must still give 0, claim no bank and block nothing. On odd
-rows the last pixel of the line is always a fill, so that at three lanes a
-fill stands alone in a last group (width 136) and in lane 1 of a last group
+rows the last pixel of the line is always a fill. At three lanes a fill
+then stands alone in a last group (width 136) and in lane 1 of a last group
 of two (widths 8 and 128).
 
-The bench works out bank claims by group of ``LANES`` pixels, as the
-specification states them: the lowest lane keeps the bank, and a later
-entry of the same group that claims it at another word loses. A loser's
-pixel is not checked, and its pass must end with ``map_error``.
+The testbench works out bank claims by group of ``LANES`` pixels, following
+section "Bank claims" of the interface. The lowest lane keeps the bank, and
+a later entry of the same group that claims it at another word loses. The
+pixel of a losing entry is not checked, and its pass must end with
+``map_error``.
 
 .. list-table::
    :header-rows: 1
@@ -283,11 +287,11 @@ pixel is not checked, and its pass must end with ``map_error``.
    * - ``queue_edges``
      - ``back_to_back``
      - two passes sent without a gap. The first has four stripes 8 pixels
-       wide, of 1, 1, 2 and 1 lines, each behind its own DEST beat. Line 0
-       waits for the load of slot 0, and line 4 for a load of slot 1 that
+       wide, of 1, 1, 2 and 1 lines, each behind a separate DEST beat. Line
+       0 waits for the load of slot 0, and line 4 for a load of slot 1 that
        is due at line 4. At three lanes a whole line then sits in the entry
-       queue while DEST and STRIPE beats come up behind it. Every line must
-       go to its own stripe's destination. After the last line come a fill
+       queue while DEST and STRIPE beats come up behind it. Each line must
+       go to the destination of its stripe. After the last line come a fill
        beat, a DEST and a STRIPE beat, which are outside the pass and must
        be dropped without error, and the next PASS beat, which must wait
        for ``map_done``. The second pass has stripes of 16 and 8 pixels
@@ -297,7 +301,7 @@ pixel is not checked, and its pass must end with ``map_error``.
        3 claim one bank at two words, which is a fault at four lanes only.
        In the second, pixels 3 and 5, 6 and 8, and 15 and 16 do the same.
        They are entries (3, 1), (2, 0) and (3, 0) of two consecutive beats
-       and share a group at three lanes only. Each lane count so sees one
+       and share a group at three lanes only. Each lane count thus sees one
        pass with faults and one without
 
 Line periods
@@ -306,32 +310,31 @@ Line periods
 The ``line_loads`` pass at the end of ``late_load`` has three stripes of 10
 lines, 120, 128 and 136 pixels wide. Its pixel entries read slot 0, which is
 loaded before line 0, and a quarter of them are fills. The schedule also
-loads a tile into slot k with ``after_lines`` k for every line k from 1 to
-29, so a load is in flight at every line end, while no group reads those
+loads a tile into slot k with ``after_lines`` k for each line k from 1 to
+29. A load is then in flight at each line end, while no group reads those
 slots. The pixel beats are held back until 100 cycles after the last
 schedule beat has been returned, so the whole schedule is accepted before
 the first group issues.
 
-From then on the issue rule never holds a group back, the output buffer
-drains faster than lines are issued, and ``awready`` is always high. Every
+From then on the issue rule does not hold a group back, the output buffer
+drains faster than lines are issued, and ``awready`` is always high. Each
 line but the first of its stripe must therefore follow the line before it by
-exactly ``ceil(width / LANES)`` cycles, measured between the first AW
-handshakes of the two lines. That is 30, 32 and 34 cycles at four lanes and
+``ceil(width / LANES)`` cycles, measured between the first AW handshakes of
+the two lines. That is 30, 32 and 34 cycles at four lanes and
 40, 43 and 46 at three. The check fails on any other distance, for
 example::
 
    BENCH FAIL cycle 5984: case line_loads: line at 0000400400 took 31 cycles, expected 30 for width 120
 
-The specification does not say that a group issues as soon as the issue rule
-allows, nor that the AW request follows the last group by a fixed delay. The
-check assumes both.
+The check assumes that a group issues as soon as the issue rule allows,
+and that the AW request follows the last group by a fixed delay.
 
 Malformed beats
 ~~~~~~~~~~~~~~~
 
-The second pass of ``narrow`` carries one beat of each malformed kind that
-the specification lists. They are placed between lines of the first stripe
-so that each one lands inside the open pass:
+The second pass of ``narrow`` carries one beat of each malformed kind listed
+in section "Pass structure" of the interface. They are placed between lines
+of the first stripe, inside the open pass:
 
 .. list-table::
    :header-rows: 1
@@ -345,30 +348,30 @@ so that each one lands inside the open pass:
    * - 4
      - a configuration beat with opcode 15
    * - 5
-     - a copy of the pass's own PASS beat
+     - a copy of the PASS beat of the pass
    * - 6
      - a copy of the first STRIPE beat, with 26 lines of the stripe left
    * - 32, the end of the first stripe
      - a fill beat, with no stripe line left
 
-Every beat must be dropped, so the lines, their bursts and the data must be
-exactly those of the clean pass, and ``map_error`` must be high at
+All these beats must be dropped. The lines, their bursts and the data must
+then match those of the clean pass, and ``map_error`` must be high at
 ``map_done``.
 
 Reset cuts
 ~~~~~~~~~~
 
 After the two cuts in the table, the ``reset`` run cuts the first pass of
-``restart`` ten more times with a single reset cycle, each in its own phase.
-The cut is placed while beats are taken at the full rate, 1 to 10 beats
-after the last beat of a line was taken, so that a line end meets the reset
-in each stage of the read pipeline. The full rate is ``width / 4`` beats in
+``restart`` ten more times with a single reset cycle, each in a separate
+phase. The cut is placed while beats are taken at the full rate, 1 to 10
+beats after the last beat of a line was taken. A line end then meets the
+reset in each stage of the read pipeline. The full rate is ``width / 4`` beats in
 ``ceil(width / LANES)`` cycles, and the 8 cycles before the cut must have
 taken that share (8 beats at four lanes, 5 at three for the stripes of 64
 pixels). At three lanes the cuts also fall while groups that span two beats
-are in the entry queue. Nothing of the cut pass
-may reach the output buffer or the memory after reset: every write burst
-must belong to the new pass, and its data must be right.
+are in the entry queue. Nothing of the cut pass may reach the output
+buffer or the memory after reset. All write bursts must belong to the new
+pass, and their data must be right.
 
 The last cut stops the source after five lines, waits until those lines
 have been written and answered, and resets for two cycles in the idle gap.
@@ -380,8 +383,8 @@ Results
 -------
 
 All 12 runs were made at both lane counts on the RTL that builds both, at
-four lanes as the design's default and at three from a copy with the
-default set to 3. The figures come from the ``workload`` run and the line
+four lanes from a copy with the default set to 4 (the default before commit
+ee7aa81) and at three from the design's default. The figures come from the ``workload`` run and the line
 periods from ``late_load``.
 
 .. list-table::
@@ -414,12 +417,12 @@ What is not checked
 -------------------
 
 - The pixel data of the ``bad_schedule`` cases, and their tile reads. After
-  a failed schedule check or a schedule SLVERR the specification allows
-  wrong pixels, and which loads were accepted depends on timing. Every line
-  must still be written, and ``map_done`` must come.
+  a failed schedule check or a schedule SLVERR the interface allows wrong
+  pixels, and which loads were accepted depends on timing. All lines must
+  still be written, and ``map_done`` must come.
 - The tile reads of the interrupted pass in ``reset``, which depend on
-  where the reset falls. ``tile_reads.hex`` counts the whole case, so the
-  complete pass is checked against its own schedule instead (one burst per
+  where the reset falls. ``tile_reads.hex`` counts the whole case. The
+  complete pass is checked against its schedule instead (one burst per
   entry), and ``tile_reads.hex`` must be at least that count.
 - Internal timing that does not reach a port: the five-cycle read latency,
   the moment a PASS beat is acted upon and the schedule-first arbitration.
@@ -431,24 +434,24 @@ What is not checked
 - ``map_error`` timing for malformed beats and bank collisions, because the
   cycle in which a beat is processed is not visible at the ports. Only the
   value at ``map_done`` is checked for them.
-- ``scan_out``, which is low only until scan insertion, so the same bench
-  can run on the netlists. ``scan_en`` and ``scan_in`` are held at 0.
+- ``scan_out``, which is low only until scan insertion. The same testbench
+  can then run on the netlists. ``scan_en`` and ``scan_in`` are held at 0.
 - The cycle in which an accepted schedule entry starts to block its slot,
   which no port shows (see below).
 - The AXI4 fields that are not ports, since the integration ties them.
 - At three lanes, the entry queue, the idle lanes of a short group and the
   masked writes into the output buffer. They are seen only in the words
   that reach memory and in the line periods.
-- The sign-off runs the bench at the design's default of four lanes only.
-  The three-lane runs are made by hand as described under Running.
+- The sign-off runs the testbench at the design default of three lanes
+  only. The four-lane runs are made by hand as described under Running.
 
 Surviving mutants
 -----------------
 
 The sign-off mutation run before the line period check caught 29 of 30
-mutants and 19 of 20 in control logic. We applied each of its two survivors
-by hand to a copy of the RTL in the build folder and ran all 12 runs on it
-and on the clean copy. The ``head_valid`` mutant at three lanes, applied to
+mutants and 19 of 20 in control logic. We applied each of its two
+survivors by hand to a copy of the RTL in the build folder and made all 12
+runs on it and on the clean copy. The ``head_valid`` mutant at three lanes, applied to
 the line-ahead guess of the entry queue, also fails ``late_load`` (27 lines
 one cycle long, 41 cycles for 40 at width 120).
 
@@ -460,31 +463,31 @@ one cycle long, 41 cycles for 40 at width 120).
      - result
    * - ``u_map_fetcher.head_valid`` stuck at 0 in ``line_ahead``
        (``rtl/ldc_map_fetcher.sv``)
-     - the blocked vectors are never built one line ahead, so the first
+     - the blocked vectors are not built one line ahead, and the first
        group of a line waits one cycle whenever a load is due at that line
      - killed by the line period check. ``late_load`` fails with 27 lines
        one cycle long, and the other runs pass. The workload falls from
        3961 to 3940 pixels per 1000 cycles, still above the floor
-   * - ``u_slot_table.accept_due`` stuck at 0 in the slot's own blocked bit
-       (``rtl/ldc_slot_table.sv``)
+   * - ``u_slot_table.accept_due`` stuck at 0 in the blocked bit of the
+       same slot (``rtl/ldc_slot_table.sv``)
      - an accepted entry blocks its slot one cycle later
-     - survives. In that cycle the loader's registered schedule check holds
-       every group of a line that the entry is due for. When the entry is
-       due for the next line and the line's last group did not issue, the
-       line-end hold stops that group. No group can issue in that cycle
-       with or without the mutant, and the port traces of all 12 runs were
-       identical in every cycle, at both lane counts
+     - survives. In that cycle the registered schedule check of the loader
+       holds all groups of a line that the entry is due for. When the entry
+       is due for the next line and the last group of the line did not
+       issue, the line-end hold stops that group. No group can issue in
+       that cycle with or without the mutant, and the port traces of all 12
+       runs were identical in all cycles, at both lane counts
 
 A sign-off mutation run with the new checks, on the RTL that builds both
 lane counts, caught 29 of 30 mutants and 20 of 20 in control logic. The
-``head_valid`` mutant is now drawn in ``group_ahead``, the fetcher's new
-name for the line-ahead guess, and ``late_load`` catches it. The only
+``head_valid`` mutant is now drawn in ``group_ahead``, the new name of the
+line-ahead guess in the fetcher, and ``late_load`` catches it. The only
 survivor is the ``accept_due`` mutant.
 
 The ``accept_due`` mutant can only be told apart when the loader accepts
 more entries than ``sched_len``. That needs read bursts of another length than
-the one requested, against the AXI4 rules, so no test of the bench can kill
-it.
+the one requested, against the AXI4 rules. No test of the testbench can
+therefore kill it.
 
 A third survivor of an earlier run, an inverted bit of the registered drain
 word in the fetcher, was caught once the second half of the

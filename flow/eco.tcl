@@ -67,11 +67,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # FLAVOUR SWAPS
 # Every repair here swaps a cell for the same cell in another Vt, which keeps its footprint and pins,
-# so no wire changes. Buffers inserted on the routed database made the detailed router report
-# guides that missed the pins of untouched nets and crash (trial eco-e), so buffers and slew repair
-# stay with the global-route stage. Setup takes the resizer's own Vt moves. Hold takes the opposite:
-# a cell on a failing hold path at the fast or typical corner goes to the next slower Vt (SL, L, R),
-# from the capture end back, as long as the worst setup slack at the slow corner does not fall.
+# so no wire changes. Buffers inserted on the routed database made the detailed router report guides
+# that missed the pins of untouched nets and crash (trial eco-e), so buffers and slew repair stay with
+# the global-route stage. Setup takes the Vt moves of the resizer, and a resize that it also makes is
+# taken back. For hold, a cell on a failing hold path at the fast or typical corner goes to the next
+# slower Vt (SL, L, R), from the capture end back, as long as the worst setup slack at the slow corner
+# does not fall.
 proc flavour {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base vt]} {
     return ""
@@ -98,42 +99,44 @@ proc setup_worst {} {
 
 proc hold_swaps {corner margin} {
   set swaps 0
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 \
-                -slack_max [sta::time_ui_sta $margin]]
-    if {![llength $ends]} {
-      break
-    }
-    set changed 0
-    foreach path_end $ends {
+  set tried [dict create]
+  for {set pass 0} {$pass < 500} {incr pass} {
+    # Paths found before a swap are stale after it, so only names are kept and the search starts again.
+    set candidate ""
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 \
+                        -slack_max [sta::time_ui_sta $margin]] {
       # The path's pins run from the endpoint back to the launching register, then into its clock.
       foreach pin [lrange [[$path_end path] pins] 1 end] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(S?DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
           break
         }
-        set old [[$inst getMaster] getName]
-        set new [slower $old]
-        if {$new eq ""} {
+        set new [slower [[$inst getMaster] getName]]
+        if {$new eq "" || [dict exists $tried [$inst getName]]} {
           continue
         }
         set master [[ord::get_db] findMaster $new]
-        if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
-          continue
+        if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
+          set candidate [list [$inst getName] [[$inst getMaster] getName] $new]
+          break
         }
-        set before [setup_worst]
-        $inst swapMaster $master
-        if {[setup_worst] < min(0.0, $before)} {
-          $inst swapMaster [[ord::get_db] findMaster $old]
-          continue
-        }
-        incr swaps
-        set changed 1
+      }
+      if {$candidate ne ""} {
         break
       }
     }
-    if {!$changed} {
+    if {$candidate eq ""} {
       break
+    }
+    lassign $candidate name old new
+    dict set tried $name 1
+    set inst [[ord::get_db_block] findInst $name]
+    set before [setup_worst]
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    if {[setup_worst] < min(0.0, $before)} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+    } else {
+      incr swaps
     }
   }
   return $swaps

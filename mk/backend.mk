@@ -1,15 +1,15 @@
 # BACK END
-# This file is read ahead of flow.mk, so the names that both use get their values here too.
+# Read ahead of flow.mk, so the names that both use are set here.
 FLOW_OUT ?= build/pampero_ldc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 BACKEND_THREADS ?= 6
-# Detailed routing needs about 25 GB, so it runs alone on most of the machine.
+# Detailed routing needs about 25 GB and runs alone on most of the machine.
 ROUTE_THREADS ?= 12
 ROUTE_ITERATIONS ?= 64
 GRT_ADJUST ?= 0.20
 GRT_ADJUST_M2 ?= 0.30
-# Own sign-off scripts, run after the signoff command
+# Project checks after the signoff command
 SIGNOFF_SCRIPTS ?= scripts/check_floorplan.py scripts/check_targets.py
 
 .PHONY: scan cts groute route eco finish gds signoff clock-report
@@ -44,7 +44,7 @@ $(FLOW_OUT)/5_2_route.odb: $(call content,droute,flow/detail_route.tcl) $(FLOW_O
 	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_2_route.log; exit 1; }
 	grep -E "^detailed route" $(FLOW_OUT)/logs/5_2_route.log
 
-# Repair on the routed database's own parasitics, routing only the nets that it changes.
+# Repair on routed parasitics, rerouting changed nets only
 ECO_ROUNDS ?= 2
 $(FLOW_OUT)/5_3_eco.odb: $(call content,eco,flow/eco.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/5_2_route.odb
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
@@ -58,7 +58,7 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: $(call content,finish,flow/fi
 	  || { rm -f $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds; tail -20 $(FLOW_OUT)/logs/6_finish.log; exit 1; }
 
 # SIGN-OFF
-# The verdict's exit code is kept while the own scripts still run.
+# Keep the signoff exit code while the project checks run.
 signoff: gds
 	SUPPLY_DB=$(FLOW_OUT)/6_final.odb SUPPLY_CHECK=1 $(OPENROAD) -python -exit scripts/supply_points.py
 	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) -j $(BACKEND_THREADS); status=$$?; \
@@ -68,7 +68,7 @@ signoff: gds
 	$(MAKE) clock-report || status=1; \
 	exit $$status
 
-# Clock arrival by register group and the clock gates' reach, on the final database's own extraction.
+# Clock arrival by register group
 clock-report: $(FLOW_OUT)/6_final.odb
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) CLOCK_DB=6_final.odb CLOCK_PARASITICS=extract \
 	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_OUT)/logs/clock_report.log 2>&1 \

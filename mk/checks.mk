@@ -1,12 +1,12 @@
-# OWN CHECKS
+# PROJECT CHECKS
 XCHECK_OUT := build/xcheck
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: xcheck
 
-# Icarus cannot read the RTL as written, so Yosys elaborates it to plain Verilog first; the
-# registers keep their X start, which is what the check needs.
+# Icarus cannot read the RTL as written, so Yosys elaborates it to plain Verilog first. The
+# registers keep their X start, which the check needs.
 xcheck:
 	mkdir -p $(XCHECK_OUT)
 	yosys -q -l $(XCHECK_OUT)/elaborate.log -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
@@ -18,8 +18,7 @@ xcheck:
 	vvp -n $(XCHECK_OUT)/sim | tee $(XCHECK_OUT)/sim.log
 	grep -q "^X CHECK PASS" $(XCHECK_OUT)/sim.log
 
-# Shift a random pattern through every chain of the final netlist, with its clock tree and hold
-# buffers, in Icarus with the kit's cell models.
+# Scan shift on the final netlist
 .PHONY: scan-shift
 scan-shift: $(FLOW_OUT)/6_final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.json

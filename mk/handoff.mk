@@ -1,19 +1,16 @@
 # HAND-OFF VIEWS
-# Views of a routed database for the top, built into HANDOFF_OUT. Generated files name HANDOFF_RUN as
-# the run that made their figures.
 HANDOFF_OUT ?= build/handoff
 HANDOFF_RUN ?= $(notdir $(FLOW_OUT))
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 MODEL_TOLERANCE ?= 2
-# The kit has a single extraction rule set, so every corner takes it until a minimum and a maximum exist.
+# The PDK has a single extraction rule set, used at all corners until a minimum and a maximum exist.
 RCX_RULES_slow ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 RCX_RULES_typical ?= $(RCX_RULES_slow)
 RCX_RULES_fast ?= $(RCX_RULES_slow)
 
-# The routed database is named by its absolute path, so that make never rebuilds it by the flow's own
-# rules: the views take a run as it stands.
+# Absolute path, to keep make from rebuilding the routed database by the flow rules
 handoff_in = $(abspath $(FLOW_OUT))
 handoff_step = flow/handoff/step.sh $(HANDOFF_OUT)/logs
 handoff_flow = env FLOW_OUT=$(FLOW_OUT) HANDOFF_OUT=$(HANDOFF_OUT) NUM_THREADS=$(HANDOFF_THREADS)
@@ -56,7 +53,7 @@ $(HANDOFF_OUT)/work/pampero_ldc.%.clock.sdc: constraints/pampero_ldc.%.sdc flow/
 	mkdir -p $(HANDOFF_OUT)/work
 	$(handoff_step) clock_sdc_$* $(PYTHON) flow/handoff/derive_sdc.py clock $< $@
 
-# One corner a session: with several corners loaded, a model takes the slow corner's delays.
+# One corner a session, because with several corners loaded a model takes the slow delays.
 handoff_timing = $(HANDOFF_OUT)/pampero_ldc_$*.lib $(HANDOFF_OUT)/pampero_ldc_$*_early.lib \
                  $(HANDOFF_OUT)/pampero_ldc_$*.spef $(HANDOFF_OUT)/work/clock_model_$*.txt \
                  $(HANDOFF_MODES:%=$(HANDOFF_OUT)/work/clock_%_$*.txt)

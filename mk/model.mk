@@ -3,11 +3,11 @@ MODEL_SOURCES := model/slot_messages.m model/slot_pipeline.m
 MODEL_LIMIT   := 300
 MODEL_THREADS := 4
 
-# runs are named model.lanesN.mutM
+# model.lanesN.mutM
 MODEL_RUNS := slot_messages.lanes4.mut0 slot_messages.lanes3.mut0 \
               slot_pipeline.lanes4.mut0 slot_pipeline.lanes3.mut0
 
-# Every mutant must end with its own error at both lane counts, with two exceptions. The
+# Mutants end with their expected error at both lane counts, with two exceptions. The
 # pending clear moved into the write cycle is still safe in the pipeline model, and groups
 # that run on across a line end can differ from the rule only at three lanes.
 MODEL_MUTANTS := slot_pipeline.lanes4.mut1 slot_pipeline.lanes3.mut1 \
@@ -35,13 +35,12 @@ model_lanes = $(patsubst lanes%,%,$(word 2,$(subst ., ,$*)))
 model_mut   = $(patsubst mut%,%,$(word 3,$(subst ., ,$*)))
 model_expected = $(model_expect.$(model_name).mut$(model_mut))
 
-# A mutant that must end with an error runs on one thread, so that its trace is a shortest one.
+# One thread for a mutant that must fail, to get the shortest trace
 model_threads = $(if $(filter 0,$(model_mut))$(findstring No error found,$(model_expected)),$(MODEL_THREADS),1)
 
 .PHONY: model model-mutants
 
-# Runs take the machine's whole share of threads, so they run one at a time
-# even under make -j.
+# One run at a time even under make -j, because each takes the whole thread share.
 .NOTPARALLEL: model model-mutants
 .PRECIOUS: $(MODEL_DIR)/%.verifier
 
@@ -50,8 +49,7 @@ model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.log)
 model-mutants: $(MODEL_MUTANTS:%=$(MODEL_DIR)/%.mutant)
 
 # VERIFIERS
-# Lane count and mutation are constants of the model, so each run gets its
-# own copy of the source with the two lines rewritten.
+# Lane count and mutation are model constants, rewritten in a copy of the source.
 $(MODEL_DIR)/%.verifier: $(MODEL_SOURCES) mk/model.mk
 	mkdir -p $(MODEL_DIR)
 	sed -e 's/^  LANES    : 4;/  LANES    : $(model_lanes);/' \

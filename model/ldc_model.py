@@ -4,7 +4,7 @@ import numpy as np
 
 LANES = 4
 LANE_COUNTS = (3, 4)
-ENTRIES = 4                   # map entries in a beat, for every lane count
+ENTRIES = 4                   # map entries in a beat, at both lane counts
 SLOTS = 32
 BANKS = 16
 TILE_SIZE = 16

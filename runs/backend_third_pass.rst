@@ -106,6 +106,12 @@ gates led their registers by 76 to 126 ps.
      - 79 ps
      - -44 to +21 ps, strips +12 to +15 ps
      - 42 ps
+   * - cts-m
+     - the committed ``flow/cts.tcl``: subtrees balanced, then strips and
+       free registers matched, full repair
+     - 61 ps
+     - -24 to +23 ps, strips -5 to -2 ps
+     - 42 ps
 
 Cts-a built trees below every copy of a gate and put them on their own
 balanced subtree; the copies' registers came 70 ps after their gates and
@@ -127,13 +133,25 @@ spacing of 40 um between tree buffers (cts-j) left the second unchanged.
 Moving the largest late subtrees one level up, and delaying the largest
 early one, took the global skew from 118 to 79 ps in trial cts-l late.
 Both corrections now run in ``flow/cts.tcl`` ahead of the matching of the
-strips and free registers.
+strips and free registers. With the whole script (cts-m) the subtree step
+moved three late subtrees up (3,595, 1,280 and 540 registers, 27 to 50 ps
+late) and put one early subtree of 502 registers behind a BUFx4f::
+
+   core subtree below clkbuf_4_15_0_clk: 1280 registers +50.2 ps late, fed from the net above clkbuf_2_3_0_clk
+   core subtree below clkbuf_4_12_0_clk: 502 registers -31.1 ps early, behind clkbuf_subtree_delay0
+
+and the matching then brought the strips from -80 ps to -5 ps in five
+steps. The global skew came to 61 ps at SS and 60 ps at FF, with every
+port register within 27 ps of the mean at both corners on placement
+parasitics. The gated registers span -29 to +31 ps at SS.
 
 The split also costs hold buffers. Cts-l inserted 5,964 (535 of them at
 SRAM inputs) against backend-3's 3,582 (1,193), because every step of a
 scan chain between two gate copies is a hold path in shift, but it placed
 63,922 cells against 64,691, since setup repair needed less (WNS -0.1 ps
-at SS after the tree, against -16.0 ps).
+at SS after the tree, against -16.0 ps). With the subtrees balanced (cts-m)
+the hold buffers fell to 4,822 (529 at SRAM inputs) and the cells to
+62,778.
 
 Scan chains
 -----------

@@ -15,3 +15,11 @@ backend-3,0651914 RTL with eb1bc93 scripts,4_cts,-16.0,-54.8,2.5,n/a,not routed,
 backend-3,0651914 RTL with eb1bc93 scripts,5_1_grt,-25.9,-426.5,-21.2,0,not routed,n/a,n/a,after repair on global-route parasitics; before it -53.8 ps setup and -71.7 ps hold; 32.3% usage; 790432 um
 backend-3,0651914 RTL with eb1bc93 scripts,5_2_route,n/a,n/a,n/a,0,0 router violations after 9 passes,n/a,n/a,2 h 47 min at 12 threads; 671287 um; 809444 vias
 backend-3,0651914 RTL with eb1bc93 scripts,6_final sign-off,-35.5,-512.3,-12.4,0,0 (drc on 61 of 304 windows),9665,66403,SIGNOFF FAIL: slack clocks (port skew 96.5 ps; clock slew 94.3 ps) electrical (27 pins over 320 ps) ir (VSS 3.30%); 24 checks pass
+synth-l4,ee7aa81 RTL with LANES=4,1_synth,n/a,n/a,n/a,n/a,not routed,7440 cells without macros,55613,trial synthesis of four lanes with flow/synth.tcl
+synth-l3,ee7aa81,1_synth,n/a,n/a,n/a,n/a,not routed,7262,53510,trial synthesis of three lanes; nearer the 49000 estimate so implemented
+ir-a,backend-3 database with the grid of b318141,6_final ir only,n/a,n/a,n/a,n/a,n/a,n/a,66403,signoff --only ir: VDD 2.87% (20.1 mV) VSS 2.51% with 238 supply points a rail; worst at two SRAM clock buffers in a channel
+cts-b,0651914 RTL; split gates; tree on the port net only,4_cts before repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,placement parasitics: skew 82.7 ps at SS; port registers -23 to +47 ps; gate lead 44 ps
+cts-i,0651914 RTL; as cts-b with strip trees and free-register matching,4_cts before repair,-185.6,-35178.6,-116.6,n/a,n/a,n/a,n/a,placement parasitics: skew 124 ps at SS; strips -1 to +2 ps; north-east quarter up to +81 ps
+cts-l,0651914 RTL; as cts-i with gates sized by load,4_cts,-0.1,-0.1,4.8,n/a,n/a,n/a,63922,placement parasitics: skew 118 ps at SS; 5964 hold buffers; late subtrees then moved by script: skew 79 ps
+eco-e,backend-3 routed database,5_3_eco trial,-42.7 before,-944.7 before,-12.4 before,n/a,crashed in detailed route,n/a,n/a,buffers on the routed database: router crashed (exit 139) then 1.2 million violations; ECO changed to Vt swaps only
+cts-m,0651914 RTL; flow/cts.tcl of b318141 (subtree balancing and branch matching),4_cts,-5.3,-10.0,4.8,n/a,n/a,n/a,62778,placement parasitics: skew 60.9 ps at SS and 59.7 at FF; port registers -24 to +23 ps at SS; strips -5 to -2 ps; 4822 hold buffers (529 at SRAM inputs)

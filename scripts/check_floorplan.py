@@ -59,8 +59,8 @@ figure("height over width", f"{aspect:.3f}", 1.0 <= aspect <= 1.3, "1.0 to 1.3")
 
 
 # MACROS
-# Banks stand as g_row[row].g_bank[bank]. The north row holds banks 0 to 7 west to east, the south row
-# 8 to 15, as facing pairs: the even bank of a pair has its pins east, the odd one west.
+# Banks are g_row[row].g_bank[bank]. The north row holds banks 0 to 7 west to east and the south row
+# 8 to 15, as facing pairs. The even bank of a pair has its pins east, the odd one west.
 def bank_number(inst):
     numbers = [int(n) for n in re.findall(r"\[(\d+)\\?\]", inst.getName())]
     return 8 * numbers[0] + numbers[1] if len(numbers) == 2 else numbers[0]
@@ -176,7 +176,7 @@ supply_layers = sorted({box.getTechLayer().getName() for bterm in block.getBTerm
                         for pin in bterm.getBPins() for box in pin.getBoxes()})
 figure("supply pin layers", " ".join(supply_layers), set(supply_layers) <= {"M8", "M9"} and bool(supply_layers),
        "M8 and M9")
-# Every stage that routes or estimates wires sets its layers, and none may reach above M7.
+# Signal layers of each routing stage, none above M7
 flow_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
 tops = {}
 for stage in ("place.tcl", "cts.tcl", "global_route.tcl", "detail_route.tcl"):

@@ -65,8 +65,8 @@ def first_load(path):
 
 
 # BLOCK TIMING
-# The block is timed with the model's own SDC, zero port delays and the model's first load index, so
-# each figure reads straight off the first entry of a table.
+# The block is timed with the model SDC, zero port delays and the first load index of the model,
+# so each figure reads straight off the first entry of a table.
 SESSION = """
 set corner {corner}
 read_db {flow_out}/6_final.odb

@@ -1,6 +1,3 @@
-# Clock arrival at every register, by group, at the slow and fast corners, and the distance from
-# each clock gate to the registers that it drives. Run with openroad -no_init -exit; FLOW_OUT and
-# CLOCK_DB name the database, CLOCK_PARASITICS is extract (the kit's rules), global or placement.
 set out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "6_final.odb"}]
@@ -212,8 +209,8 @@ if {[info exists ::env(CLOCK_TABLE)]} {
 }
 
 # CLOCK GATES
-# The lead of a gate is how much earlier its own clock pin sees the edge than its registers do, which
-# the enable path loses.
+# The lead of a gate is how much earlier its clock pin sees the edge than its registers do. The
+# enable path loses that time.
 set leads {}
 set distances {}
 set sizes {}

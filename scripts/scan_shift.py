@@ -29,8 +29,8 @@ if len(chains) != 16:
     fail(f"{len(chains)} chains, 16 expected")
 
 # CELL MODELS
-# The kit models only its RVT cells. The LVT and SLVT cells share their function, so run-time copies
-# under their own names stand in for them.
+# The PDK models only its RVT cells. The LVT and SLVT cells share their function, so renamed copies
+# stand in for them at run time.
 models = sorted(glob.glob(os.path.join(cell_dir, "asap7sc7p5t_*_RVT_TT_*.v")))
 if not models:
     fail(f"no cell models in {cell_dir}")
@@ -44,8 +44,8 @@ for flavour in ("L", "SL"):
     cell_files.append(path)
 
 # BENCH
-# Every chain shifts its own random pattern. Bit j enters before edge j+1 and leaves scan_out after
-# edge j+length, inverted once for every stage, so scan_out then equals the bit xor the chain's parity.
+# Bit j enters before edge j+1 and leaves scan_out after edge j+length, inverted once per stage, as
+# the bit xor the chain parity.
 random.seed(1)
 length = max(chain["length"] for chain in chains)
 cycles = length + extra_bits

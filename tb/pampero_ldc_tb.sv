@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module pampero_ldc_tb #(
-  parameter int LANES = 3    // lane count the design is built with; the bench never overrides it
+  parameter int LANES = 3    // lane count of the design, not passed down
 );
 
   localparam int     MEM_WORDS    = 1 << 20;
@@ -186,7 +186,7 @@ module pampero_ldc_tb #(
     if (bench_errors <= MAX_MESSAGES) $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endfunction
 
-  // $finish takes effect at the end of the time step, so later calls must do nothing.
+  // Later calls must do nothing, because $finish takes effect at the end of the time step.
   task automatic finish_run();
     if (finished) return;
     if (!(&pt_rose) || !(&pt_fell))
@@ -228,8 +228,6 @@ module pampero_ldc_tb #(
   endfunction
 
   // STREAM DECODER
-  // Beats outside a pass are dropped and malformed beats inside one are flagged, as the fetcher
-  // does. Every completed line gives its destination word and length.
   typedef struct {
     bit           open;
     int unsigned  pass_lines;
@@ -443,7 +441,7 @@ module pampero_ldc_tb #(
     burst_count++;
   endfunction
 
-  // A line is one burst, split in two where it crosses 4 KB (256 words).
+  // Line burst, split at 4 KB (256 words)
   function automatic void add_line(input logic [35:0] word, input int unsigned beats);
     int unsigned room = 256 - int'(word[7:0]);
     if (beats > room) begin
@@ -699,7 +697,7 @@ module pampero_ldc_tb #(
         last_progress = cycle;
       end
 
-      // map_error moves only inside a pass, and falls only once the next PASS beat is in
+      // map_error rise and fall
       if (map_error && !map_error_q && active_pass >= passes_before)
         fail("map_error rose with no pass open");
       if (schedule_stopped) stopped_cycles++;
@@ -786,7 +784,7 @@ module pampero_ldc_tb #(
     $readmemh(case_file(name, "mask.hex"), mask_probe);
     memory.load(case_file(name, "mem.hex"));
 
-    // Every file must have been read in full.
+    // Files read in full
     if (stream[stream_length - 1] == {4{32'hc000_0000}})
       abort_run({"stream.hex is shorter than meta.hex says in case ", name});
     if (tile_count != 0 && tile_reads_expected[tile_count - 1] == 32'hffff_ffff)
@@ -849,8 +847,7 @@ module pampero_ldc_tb #(
     return stream_length;
   endfunction
 
-  // One beat of each malformed kind, placed between lines of the first pass. The last one
-  // follows the final line of the first stripe, so it finds no stripe line left.
+  // Malformed beats between lines of the first pass
   function automatic void insert_malformed();
     decoder_t     offline = '{default: '0};
     int unsigned  line_end [$];
@@ -893,9 +890,8 @@ module pampero_ldc_tb #(
     find_passes();
   endfunction
 
-  // The load of the slot that the first pixel beat reads moves to the end of the loads with
-  // after_lines 0, so that the beat can issue only once that entry is accepted. Loads with
-  // equal after_lines may come in any order, so expect.hex still holds.
+  // Move the load read by the first pixel beat to the end of the after_lines 0 loads. The
+  // expected data still hold, because loads with equal after_lines may come in any order.
   function automatic void hold_back_first_load();
     decoder_t     offline = '{default: '0};
     logic [35:0]  sched_word;
@@ -940,7 +936,7 @@ module pampero_ldc_tb #(
   // PHASE CONTROL
   longint phase_deadline = 0;
 
-  // A phase may take 20,000 cycles plus 8 a stream beat, ten times what a correct design needs.
+  // Limit of about ten times the cycles that a correct design needs
   task automatic new_phase();
     phase_deadline = cycle + 20000 + 8 * longint'(stream_length);
     send_stop = 0;
@@ -1019,7 +1015,7 @@ module pampero_ldc_tb #(
                missing);
   endtask
 
-  // Each schedule entry is one tile burst.
+  // One tile burst per schedule entry
   int unsigned tile_reads_scheduled [MAX_TILES];
 
   function automatic void count_schedule_loads(input int unsigned pass);
@@ -1124,9 +1120,9 @@ module pampero_ldc_tb #(
   endtask
 
   // LINE PERIODS
-  // With awready always high, a line's first AW handshake follows the issue of its last group
-  // by a fixed delay, so the distance between the handshakes of two lines of one stripe is the
-  // number of cycles that the second line took to issue.
+  // With awready always high, the first AW handshake of a line follows the issue of its last
+  // group by a fixed delay. The distance between two lines of one stripe is then the issue time
+  // of the second line.
   function automatic int unsigned line_groups(input int unsigned width);
     return (width + LANES - 1) / LANES;
   endfunction
@@ -1153,11 +1149,9 @@ module pampero_ldc_tb #(
     $display("case %s: %0d line periods checked, %0d wrong", case_name, checked, wrong);
   endtask
 
-  // OWN PASSES
-  // Passes that the bench builds itself read tiles of random pixels, bits [15:12] included,
-  // with zero weights, so that each output pixel is the low 12 bits of its reference pixel.
-  // Pixel x of a line reads column (x + row) mod 16 of the given row, so the quads of a group
-  // lie on different banks unless a pair is moved 8 columns on purpose.
+  // PASSES BUILT BY THE BENCH
+  // Column (x + row) mod 16 keeps the quads of a group on different banks, unless a pair is
+  // moved 8 columns on purpose.
   localparam int          OWN_TILES = 4;
   localparam logic [35:0] OWN_SRC_WORD = 36'h1_0000;
   localparam logic [35:0] OWN_SCHED_WORD = 36'h0_8000;
@@ -1176,8 +1170,8 @@ module pampero_ldc_tb #(
   bit          own_lost [256];
   int          own_column [256];
 
-  // The steps of an own case are listed in stream order first and turned into beats in one
-  // place, own_build, because every call of a function is a copy in the simulator's code.
+  // Steps are listed first and turned into beats in one place (own_build), because each
+  // function call is a copy in the simulator code.
   localparam int OWN_PASS = 0;
   localparam int OWN_DEST = 1;
   localparam int OWN_STRIPE = 2;
@@ -1187,8 +1181,8 @@ module pampero_ldc_tb #(
   typedef struct {
     int          kind;
     logic [35:0] word;             // schedule word of a PASS, destination word of a DEST
-    int unsigned value [4];        // PASS lines, first entry, entries; DEST stride;
-                                   // STRIPE x0, width, lines; LINE slot, tile, row, fill percent
+    int unsigned value [4];        // PASS lines, first entry, entries. DEST stride.
+                                   // STRIPE x0, width, lines. LINE slot, tile, row, fill percent
     int unsigned moved [6];        // LINE pixel pairs moved 8 columns apart
     int unsigned moved_count;
   } own_step_t;
@@ -1278,12 +1272,8 @@ module pampero_ldc_tb #(
     own_stripe_line = 0;
   endfunction
 
-  // One line of the current stripe. fill_percent of the entries are fills with random bits,
-  // and on odd rows so is the last, which puts a fill alone or in lane 1 of a short last group.
-  // In each pair (a, b) of moved, pixel b reads 8 columns right of pixel a, which is the same
-  // bank at the other word. Within each group of LANES pixels the lowest lane takes a bank,
-  // and a later entry that claims it at another word loses: its pixel is not checked and the
-  // pass must end with map_error.
+  // One line of the current stripe. On odd rows the last entry is also a fill. In each moved
+  // pair (a, b), pixel b reads 8 columns right of pixel a, on the same bank at the other word.
   function automatic void own_line(input int unsigned slot, input int unsigned tile,
                                    input int unsigned row, input int unsigned fill_percent,
                                    input int unsigned moved [6], input int unsigned moved_count);
@@ -1403,12 +1393,7 @@ module pampero_ldc_tb #(
   endfunction
 
   // LINE LOADS
-  // Three stripes of 10 lines, 120, 128 and 136 pixels wide, so that width mod 3 is 0, 2 and
-  // 1. Slot 0 is loaded before line 0, and every line k from 1 on has a tile load into slot k
-  // due at its start, so loads are in flight at every line end while no group reads those
-  // slots. The pixel beats are held back until 100 cycles after the last schedule beat has
-  // been returned, so the whole schedule is accepted before the first group issues, and every
-  // line but the first of its stripe must then take exactly its groups.
+  // Line k loads slot k, which no group reads, so that a load is in flight at each line end.
   localparam int          LOAD_STRIPE_LINES = 10;
   localparam int unsigned LOAD_WIDTHS [3] = '{120, 128, 136};
 
@@ -1428,13 +1413,8 @@ module pampero_ldc_tb #(
   endfunction
 
   // QUEUE EDGES
-  // Two passes sent without a gap. The first has four stripes 8 pixels wide, of 1, 1, 2 and 1
-  // lines, each behind its own DEST beat. Line 0 waits for the load of slot 0 and line 4 for
-  // that of slot 1, due at line 4, so at three lanes a whole line sits in the entry queue while
-  // the DEST beats, the next STRIPE beat, and at the end a fill, a DEST and a STRIPE beat and
-  // the next PASS beat come up behind it. Every line must go to its own stripe's destination.
-  // The beats after the last line are outside the pass and must be dropped without error, and
-  // the PASS beat must wait for map_done.
+  // Lines 0 and 4 wait for their loads, so that at three lanes a whole line sits in the entry
+  // queue while DEST, STRIPE and PASS beats come up behind it.
   function automatic void plan_queue_edges();
     int unsigned first [$][3] = '{'{0, 0, 0}, '{4, 1, 1}};
     int unsigned second [$][3] = '{'{0, 0, 2}, '{0, 2, 3}};
@@ -1462,11 +1442,9 @@ module pampero_ldc_tb #(
     step_line(0, 2, 9, 0, none);
   endfunction
 
-  // OWN COLLISIONS
-  // Pairs of entries on one bank at different words. Pixels 0 and 3 share a group only at four
-  // lanes. Pixels 3 and 5, 6 and 8, and 15 and 16 share one only at three lanes, where they
-  // are entries (3, 1), (2, 0) and (3, 0) of two consecutive beats. Each lane count so sees
-  // one pass with faults and one without.
+  // BANK COLLISIONS
+  // Pixels 0 and 3 share a group only at four lanes. Pixels 3 and 5, 6 and 8, and 15 and 16
+  // share one only at three lanes.
   function automatic void plan_own_collisions();
     int unsigned first [$][3] = '{'{0, 0, 0}};
     int unsigned second [$][3] = '{'{0, 0, 1}};
@@ -1484,7 +1462,7 @@ module pampero_ldc_tb #(
     step_line(0, 1, 13, 20, three_only);
   endfunction
 
-  // The line_loads pixel beats wait until the whole schedule has been accepted.
+  // Hold line_loads pixel beats until the schedule is accepted
   task automatic run_own(input string name);
     int unsigned waited = 0;
     own_start(name);
@@ -1513,7 +1491,7 @@ module pampero_ldc_tb #(
     if (name == "line_loads") check_line_periods();
   endtask
 
-  // Own passes that end a run
+  // Bench passes at the end of a run
   task automatic run_own_cases(input string test);
     case (test)
       "late_load": run_own("line_loads");
@@ -1523,7 +1501,7 @@ module pampero_ldc_tb #(
     endcase
   endtask
 
-  // A tile beat in the middle of the read tiles, so that it is surely read.
+  // Tile beat in the middle of the read tiles
   function automatic logic [19:0] tile_error_word();
     int unsigned read_tiles = 0;
     int unsigned chosen = 0;
@@ -1640,7 +1618,7 @@ module pampero_ldc_tb #(
     read_error_arm = 1'b0;
   endtask
 
-  // Beats taken in 8 cycles when every group of the current stripe issues at once
+  // Beats taken in 8 cycles at the full rate
   function automatic int full_rate();
     if (decoder.width == 0) return 8;
     return 8 * (decoder.width / 4) / line_groups(decoder.width);
@@ -1702,10 +1680,8 @@ module pampero_ldc_tb #(
     apply_reset(3, 1'b1);
     finish_phase(count_pass_beats(present_index));
 
-    // Single reset cycles while beats stream into the read pipeline at the full rate, which is
-    // width / 4 beats in ceil(width / LANES) cycles. The cut moves one beat further past a line
-    // end each time, so that the line's last beat meets the reset in every pipeline stage. At
-    // three lanes the offsets also move the cut across groups that span two beats.
+    // Single reset cycles at the full rate, one beat further past a line end each time, so
+    // that the last beat of a line meets the reset in each pipeline stage
     for (int offset = 1; offset <= 10; offset++) begin
       load_case("restart");
       new_phase();
@@ -1729,8 +1705,8 @@ module pampero_ldc_tb #(
       finish_phase(count_pass_beats(present_index));
     end
 
-    // Cut in an idle gap after five lines, so that the line counts since reset are not a
-    // multiple of eight and a count that kept its value would show
+    // Cut in an idle gap after five lines. A line count that survived the reset would then
+    // show, because five is not a multiple of eight.
     load_case("restart");
     new_phase();
     apply_reset(4, 1'b0);
@@ -1780,8 +1756,7 @@ module pampero_ldc_tb #(
         read_latency = 8;
         run_case("narrow", 1'b1);
 
-        // The write side then drains a beat about one cycle in ten, so the map fetcher waits
-        // on the output buffer at every word of a line.
+        // Drain about one beat in ten cycles to make the fetcher wait at each word
         stall_percent = 0;
         map_stall_percent = 0;
         write_stall_percent = 90;
