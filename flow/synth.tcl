@@ -42,7 +42,15 @@ read_slang --keep-hierarchy --ignore-assertions {*}$overrides {*}$::env(RTL_FILE
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -noabc
+# Carry chains are mapped as Kogge-Stone prefix trees. With the default ripple map the loader's 36-bit
+# schedule address adder took 700 ps of SLVT gates and missed by 71 ps at global route (closing-a).
+synth -top $top -noabc -run :fine
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+synth -top $top -noabc -run check:
 opt_clean -purge
 
 # REGISTER NAMES
