@@ -101,12 +101,15 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 
 # MACROS ON THE REGISTER TREE
 # Each SRAM is clocked ahead of the registers around it. Its clock pins get a buffer of their own,
-# driven from a net above the nearest register leaf. The buffer stands just outside the macro row at
-# the end of the pin channel nearest the clock pin, because in the channel it sat on short rails that
-# the supply straps do not cross, and it was the worst point of both rails' static drop. A bank takes the net three levels above the leaf, so it reads
-# out early for the R stage and its 50 ps of hold at the inputs is mostly covered by the registers'
-# later clock. A line buffer takes the net two levels above, because its read enable comes from the
-# AXI4 ready inputs and needs the later clock.
+# driven from a net above the nearest leaf of the core tree that feeds clock gates. The leaves of the
+# free registers' subtree are left out, because its upper nets run from the block's centre, and a
+# bank hung there came 235 ps late at global route (closing-a). The registers sit one gate delay
+# below such a leaf, so a bank takes the net two levels above it and reads out early for the R
+# stage, with its 50 ps of input hold mostly covered by the registers' later clock. A line buffer
+# takes the net one level above, because its read enable comes from the AXI4 ready inputs and needs
+# the later clock. The buffer stands just outside the macro row at the end of the pin channel nearest
+# the clock pin, because in the channel it sat on short rails that the supply straps do not cross, and
+# it was the worst point of both rails' static drop.
 set leaf_buffers {}
 set pending [list $clock_net]
 while {[llength $pending]} {
@@ -123,16 +126,16 @@ while {[llength $pending]} {
       if {$output ne "NULL"} {
         lappend pending $output
       }
-    } elseif {[string match SDFH* $master] && [lsearch -exact $leaf_buffers [[$net getFirstOutput] getInst]] < 0} {
+    } elseif {[string match ICG* $master] && [lsearch -exact $leaf_buffers [[$net getFirstOutput] getInst]] < 0} {
       set source [$net getFirstOutput]
-      if {$source ne "NULL"} {
+      if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
         lappend leaf_buffers [$source getInst]
       }
     }
   }
 }
 if {![llength $leaf_buffers]} {
-  error "no leaf buffer of the clock tree drives a register"
+  error "no leaf buffer of the clock tree drives a clock gate"
 }
 
 proc driving_buffer {inst} {
@@ -163,9 +166,9 @@ dict for {macro iterms} $macro_clocks {
     }
   }
   if {$best eq ""} {
-    error "no register leaf below a tree buffer for [$macro getName]"
+    error "no clock gate leaf below a tree buffer for [$macro getName]"
   }
-  set branch [driving_buffer $best]
+  set branch $best
   if {[[$macro getMaster] getName] eq "fakeregfile_128x64" && [driving_buffer $branch] ne ""} {
     set branch [driving_buffer $branch]
   }
