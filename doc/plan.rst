@@ -289,62 +289,80 @@ mean rather than to a minimum latency. It has four parts, all in
   2, all BUFx12f. All registers then see the same four levels, and the root
   is placed at the middle of the strip. A trunk of BUFx12f about 30 um
   apart joins the root to the net of the port.
+- Core subtrees. The builder left whole branches of the core tree up to
+  75 ps late, the north-east quarter above all. The largest subtree of 100
+  registers or more whose mean lies more than 25 ps after the mean of all
+  registers is fed from the net above its parent, and the largest one more
+  than 25 ps before it gets a BUFx4f at its head, up to four times.
 - Matching. The strips and the subtree that the builder made for the
-  ungated registers are matched to the mean arrival at the slow corner. A
-  branch more than 12 ps early gets a BUFx4f at its head, and one more than
-  12 ps late loses its head buffer if that buffer only drives the next one.
+  ungated registers are then matched to the mean arrival at the slow
+  corner. A branch more than 12 ps early gets a BUFx4f at its head, and one
+  more than 12 ps late loses its head buffer if that buffer only drives the
+  next one.
 
 The SRAM clock pins are taken off the net while the tree is built. Each
-SRAM then gets a BUFx12f fed from the net three levels (banks) or two levels
-(line buffers) above the nearest register leaf. The SRAM then reads out
-early for the R stage, and the later register clock covers most of its
-50 ps of input hold. The buffer is placed just outside the macro row at the
-end of the pin channel, because inside the channel it was the worst point
-of the static drop (see Power grid).
+SRAM then gets a BUFx12f fed from the net two levels (banks) or one level
+(line buffers) above the nearest leaf of the core tree that feeds clock
+gates. The registers sit one gate delay below such a leaf, so the SRAM
+reads out early for the R stage, and the later register clock covers most
+of its 50 ps of input hold. The leaves of the ungated registers' subtree are
+not used, because its upper nets start at the centre of the block. A bank
+hung there in run closing-a came 235 ps late at global route, and 2,875
+endpoints missed hold by up to 103 ps at FF. The buffer is placed just
+outside the macro row at the end of the pin channel, because inside the
+channel it was the worst point of the static drop (see Power grid).
+
+The builder gives its root nets a non-default rule (CTS_NDR_0 and
+CTS_NDR_1, on 8 nets in run closing-b). The rest of the tree, the strip
+trunks included, routes with the signal rules on M2 to M7. A gate drives at
+most 16 register clock pins within 40 um of half perimeter, to keep the
+clock pin slew under the 60 ps that the specification allows at TT.
 
 The insertion delay follows from the levels. At the slow corner the port's
 input takes 60 to 70 ps (the SDC drives it with a BUFx4), each buffer level
 25 to 30 ps and a gate 21 to 57 ps, which gives a mean arrival of about
-330 ps. ``scripts/clock_report.tcl`` measures the register arrivals by
-group, the global skew at the slow and fast corners and the distance and
-lead of the gates on any database, and ``make signoff`` runs it on the
-final one. On placement parasitics (run cts-l, RTL of commit 0651914) it
-gives the following figures.
+300 ps. ``scripts/clock_report.tcl`` measures the register arrivals by
+group, the SRAM clock pins, the global skew at the slow and fast corners and
+the distance and lead of the gates on any database, and ``make signoff``
+runs it on the final one. On placement parasitics after the tree of run
+closing-b (three lanes, commit 7d03fef) it gives the following figures.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - registers
+     - pins
      - arrival from the mean, SS (ps)
      - arrival from the mean, FF (ps)
    * - pass-through stage 1
      - 384
-     - +1 to +4
-     - -8 to -5
+     - -9 to -8
+     - -7 to -6
    * - pass-through stage 2
      - 384
-     - +0 to +3
-     - -8 to -6
+     - -11 to -9
+     - -8 to -7
    * - other port registers
      - 660
-     - -28 to +63
-     - -21 to +64
+     - -22 to +20
+     - -13 to +20
    * - registers without a gate
-     - 372
-     - -29 to +19
-     - -14 to +23
+     - 376
+     - -23 to +12
+     - -13 to +15
    * - gated registers
-     - 8,885
-     - -43 to +75
-     - -31 to +70
+     - 8,733
+     - -31 to +25
+     - -20 to +21
+   * - SRAM clock pins
+     - 36
+     - -76 to -32
+     - -41 to -13
 
-The mean is 329 ps at SS and 198 ps at FF, and the global skew 118 ps and
-101 ps, against an aim of about 50 ps. The late end is one region near the
-north-east corner, with the gates of the tile loader queue and read-data
-registers. Their leaf buffers hang on 80 to 100 ps of wire from the last
-branch point of the core tree. Those read-data registers (``tw_data``) are
-the only port registers outside the window there.
+The mean is 300 ps at SS and 174 ps at FF, and the global skew 55 ps and
+40 ps. The 1,018 gate copies lead their registers by 21 to 57 ps (41 ps on
+average) and stand at most 30 um from them. The routed figures are in the
+closing run's record.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 

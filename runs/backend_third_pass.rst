@@ -185,3 +185,32 @@ guides that missed pins on nets that the repair had not touched::
 The routed database keeps no global routing, so the incremental router
 planned only the changed nets. The stage now runs a full global route
 before ``global_route -start_incremental``.
+
+Closing run a
+-------------
+
+Run closing-a took commit 1e1ae15 (three lanes, the outline, tree, grid and
+stages above) from a clean clone with an empty build folder through
+``make route`` at 8, 6 and 12 threads. It placed 54,396 cells without
+overflow, and the tree came out as the trials promised, on placement
+parasitics::
+
+   clock slow: 10537 registers, arrival 262.7 to 320.3 ps, mean 295.6 ps, global skew 57.6 ps
+     other port registers        660    274.4   303.7   316.4 ps  from mean  -21.2  +20.7 ps
+     pass-through stage 1        384    293.7   294.5   295.2 ps  from mean   -1.9   -0.4 ps
+     pass-through stage 2        384    291.0   291.9   292.6 ps  from mean   -4.6   -3.0 ps
+
+with 2,964 hold buffers (447 at SRAM inputs, against 1,193 in backend-3)
+and 58,806 cells. Global route had no overflow, but repair on its
+parasitics left setup at -71.4 ps on seven endpoints, all bits of the
+tile loader's schedule address::
+
+   final | 0 | 438 | 31 | 1 | 14 | +0.0% | -71.425 | -206.2 | -336.5 | 7 | u_tile_loader.sched_addr_q\[35\]_reg/D
+
+The path is the 36-bit sum ``sched_addr_q + burst_beats_q``, which the
+generic synthesis maps as a ripple chain of 21 MAJ and OR3 gates, already
+SLVT, 700 ps long. Vt swaps after routing cannot recover it. Synthesis now
+maps carry chains as Kogge-Stone prefix trees (trial synth-ks), which gives
+the path 196 ps of slack without wires, against 61 ps, for 185 more cells.
+Closing-a was stopped after global route, before its detailed route, and
+run closing-b started from commit 138c47f.

@@ -191,6 +191,29 @@ foreach corner {slow fast} {
   }
 }
 
+# SRAM CLOCKS
+foreach corner {slow fast} {
+  set times {}
+  foreach cell [get_cells -hierarchical *u_macro] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+        continue
+      }
+      set edges [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $edges core_clk $corner]} {
+        lappend times [sta::time_sta_ui [dict get $edges core_clk $corner]]
+      }
+    }
+  }
+  if {![llength $times]} {
+    error "no SRAM clock pin has an arrival"
+  }
+  set mean [lindex [summary [dict values [dict get $arrival $corner]]] 2]
+  lassign [summary $times] count low sram_mean high
+  puts [format "  %-24s %6d  %7.1f %7.1f %7.1f ps  from mean %+6.1f %+6.1f ps (%s)" "SRAM clock pins" $count $low \
+          $sram_mean $high [expr {$low - $mean}] [expr {$high - $mean}] $corner]
+}
+
 # ARRIVAL TABLE
 # One line a register, for maps of the tree.
 if {[info exists ::env(CLOCK_TABLE)]} {
