@@ -58,10 +58,12 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: $(call content,finish,flow/fi
 	  || { rm -f $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds; tail -20 $(FLOW_OUT)/logs/6_finish.log; exit 1; }
 
 # SIGN-OFF
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_ARGS ?=
 # Keep the signoff exit code while the project checks run.
 signoff: gds
 	SUPPLY_DB=$(FLOW_OUT)/6_final.odb SUPPLY_CHECK=1 $(OPENROAD) -python -exit scripts/supply_points.py
-	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) -j $(BACKEND_THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) -j $(BACKEND_THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	for script in $(SIGNOFF_SCRIPTS); do $(PYTHON) $$script $(FLOW_OUT)/6_final.odb || status=1; done; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-shift || status=1; \

@@ -2,7 +2,8 @@ First back-end pass
 ===================
 
 The back end takes a placed database to GDS in four make stages, each an
-OpenROAD session at 6 threads with its log in ``build/backend``:
+OpenROAD session at 6 threads with its log in ``build/backend``. The stages
+are listed below.
 
 .. list-table::
    :header-rows: 1
