@@ -1,6 +1,6 @@
 set out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 8}]
 set_thread_count $::env(NUM_THREADS)
 file mkdir $out/reports
 
@@ -35,7 +35,6 @@ if {[regexp {WARNING STA-} $sdc_log]} {
   error "the flow SDC has warnings"
 }
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
 
 proc report_corners {title} {
   foreach corner {slow typical fast} {
@@ -71,8 +70,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # that missed the pins of untouched nets and crash (trial eco-e), so buffers and slew repair stay with
 # the global-route stage. Setup takes the Vt moves of the resizer, and a resize that it also makes is
 # taken back. For hold, a cell on a failing hold path at the fast or typical corner goes to the next
-# slower Vt (SL, L, R), from the capture end back, as long as the worst setup slack at the slow corner
-# does not fall.
+# slower Vt (SL, L, R), from the capture end back to the launching register, as long as neither the
+# worst nor the total negative setup slack at the slow corner gets worse.
 proc flavour {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base vt]} {
     return ""
@@ -97,6 +96,10 @@ proc setup_worst {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
 
+proc setup_total {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+}
+
 proc hold_swaps {corner margin} {
   set swaps 0
   set tried [dict create]
@@ -108,16 +111,20 @@ proc hold_swaps {corner margin} {
       # The path's pins run from the endpoint back to the launching register, then into its clock.
       foreach pin [lrange [[$path_end path] pins] 1 end] {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(S?DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
           break
         }
+        # The launching register is the last candidate, since a slower Vt also delays its clock to output.
+        set launch [regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]
         set new [slower [[$inst getMaster] getName]]
-        if {$new eq "" || [dict exists $tried [$inst getName]]} {
-          continue
+        if {$new ne "" && ![dict exists $tried [$inst getName]]} {
+          set master [[ord::get_db] findMaster $new]
+          if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
+            set candidate [list [$inst getName] [[$inst getMaster] getName] $new]
+            break
+          }
         }
-        set master [[ord::get_db] findMaster $new]
-        if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
-          set candidate [list [$inst getName] [[$inst getMaster] getName] $new]
+        if {$launch} {
           break
         }
       }
@@ -132,10 +139,70 @@ proc hold_swaps {corner margin} {
     dict set tried $name 1
     set inst [[ord::get_db_block] findInst $name]
     set before [setup_worst]
+    set before_total [setup_total]
     $inst swapMaster [[ord::get_db] findMaster $new]
-    if {[setup_worst] < min(0.0, $before)} {
+    if {[setup_worst] < min(0.0, $before) || [setup_total] < $before_total - 0.01} {
       $inst swapMaster [[ord::get_db] findMaster $old]
     } else {
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
+# ROUTER CALLBACKS
+# The database brings the global router's callbacks, and a swap with the router idle crashes in them.
+# In incremental mode the router takes the nets of swapped cells as dirty and strips their wires
+# (297 open nets in closing-b's first sign-off). The swaps here are therefore made on this session's
+# database only for timing, which reads the extracted parasitics, and the final masters are then
+# set on a second copy of the routed database that no router watches.
+global_route -start_incremental
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
+
+proc faster {master} {
+  set parts [flavour $master]
+  if {$parts eq ""} {
+    return ""
+  }
+  lassign $parts base vt
+  set next [dict get {R L L SL SL ""} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  return $base$next
+}
+
+# Pins over the slew limit get the driver of their net in the next faster Vt, which drives harder.
+proc slew_swaps {} {
+  set swaps 0
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    dict set drivers [[$driver getInst] getName] 1
+  }
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set new [faster [[$inst getMaster] getName]]
+    if {$new eq "" || [regexp {^(S?DFF|SDF|ICG)} $new]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $new]
+    if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
+      $inst swapMaster $master
       incr swaps
     }
   }
@@ -147,7 +214,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  global_route -start_incremental
   repair_timing -setup -repair_tns 100 -max_passes 200 -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_buffering -skip_buffer_removal -skip_last_gasp -match_cell_footprint
 
@@ -170,20 +236,57 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr swapped
     }
   }
+  set slew_swapped [slew_swaps]
   set hold_swapped 0
   foreach corner {fast typical} {
     incr hold_swapped [hold_swaps $corner 2.0]
   }
-  global_route -end_incremental
-  puts "eco round $round: $swapped setup swaps to a faster Vt ($reverted resizes taken back), $hold_swapped hold swaps to a slower Vt"
+  puts "eco round $round: $swapped setup swaps to a faster Vt ($reverted resizes taken back), $slew_swapped slew swaps to a faster Vt, $hold_swapped hold swaps to a slower Vt"
   report_corners "eco round $round"
-  if {$swapped + $hold_swapped == 0} {
+  if {$swapped + $slew_swapped + $hold_swapped == 0} {
     break
   }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $out/5_3_eco.odb
+# ROUTED COPY
+proc wire_count {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $out/5_2_route.odb
+set routed_block [[$routed getChip] getBlock]
+set wires_before [wire_count $routed_block]
+set changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $original $name]} {
+    error "the repair added $name, which the routed database has no wires for"
+  }
+  if {$master eq [dict get $original $name]} {
+    continue
+  }
+  set target [$routed_block findInst $name]
+  set new [$routed findMaster $master]
+  if {$target eq "NULL" || $new eq "NULL" || [$new getWidth] != [[$target getMaster] getWidth]} {
+    error "cannot swap $name to $master on the routed copy"
+  }
+  $target swapMaster $new
+  incr changes
+}
+set wires_after [wire_count $routed_block]
+puts "eco: $changes cells swapped on the routed copy, routed nets $wires_before before and $wires_after after"
+if {$wires_after != $wires_before} {
+  error "the swaps changed the routing of [expr {$wires_before - $wires_after}] nets"
+}
+odb::write_db $routed $out/5_3_eco.odb
 
 # REPORTS
 set fields {fanout capacitance slew}

@@ -45,7 +45,7 @@ $(FLOW_OUT)/5_2_route.odb: $(call content,droute,flow/detail_route.tcl) $(FLOW_O
 	grep -E "^detailed route" $(FLOW_OUT)/logs/5_2_route.log
 
 # Repair on routed parasitics, rerouting changed nets only
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 8
 $(FLOW_OUT)/5_3_eco.odb: $(call content,eco,flow/eco.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/5_2_route.odb
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
 	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_OUT)/logs/5_3_eco.log 2>&1 \
