@@ -472,7 +472,9 @@ to 20.1 mV (2.87%) on VDD and 17.6 mV (2.51%) on VSS, with at most 12 mV
 outside one point. That point, in both runs, was a pair of SRAM clock
 buffers (BUFx12f) in a south-row pin channel, where only short rails run.
 Those buffers now stand outside the macro rows at the channel ends (see
-Clocks), which leaves the drop below about 2% on this grid. M5 to M7 keep
+Clocks). On the closing run (closing-b, three lanes) the sign-off measured
+1.81% (12.7 mV) on VDD and 1.65% (11.6 mV) on VSS, both worst at the odd
+line buffer. M5 to M7 keep
 the pitches of backend-3, and the mesh costs no signal track.
 
 The supply points in the sign-off configuration are written by

@@ -23,3 +23,7 @@ cts-i,0651914 RTL; as cts-b with strip trees and free-register matching,4_cts be
 cts-l,0651914 RTL; as cts-i with gates sized by load,4_cts,-0.1,-0.1,4.8,n/a,n/a,n/a,63922,placement parasitics: skew 118 ps at SS; 5964 hold buffers; late subtrees then moved by script: skew 79 ps
 eco-e,backend-3 routed database,5_3_eco trial,-42.7 before,-944.7 before,-12.4 before,n/a,crashed in detailed route,n/a,n/a,buffers on the routed database: router crashed (exit 139) then 1.2 million violations; ECO changed to Vt swaps only
 cts-m,0651914 RTL; flow/cts.tcl of b318141 (subtree balancing and branch matching),4_cts,-5.3,-10.0,4.8,n/a,n/a,n/a,62778,placement parasitics: skew 60.9 ps at SS and 59.7 at FF; port registers -24 to +23 ps at SS; strips -5 to -2 ps; 4822 hold buffers (529 at SRAM inputs)
+closing-a,1e1ae15,5_1_grt,-71.4,-336.5,n/a,0,not routed,n/a,58806 after the tree,clean clone; stopped after global route: schedule address adder (ripple; fixed by the prefix map) and SRAM clocks hung on the free registers' subtree (hold -102.9 ps at FF before repair)
+closing-b,138c47f then 7d03fef (tree) then c3438a8 (ECO),5_1_grt,-14.9,-18.5,8.9,0,not routed,n/a,57663 after the tree,clean clone; usage 28.3%; 1819 hold buffers at global route
+closing-b,7d03fef,5_2_route,n/a,n/a,n/a,0,0 router violations,n/a,n/a,41 min at 12 threads; 577759 um; 720852 vias
+closing-b,c3438a8,6_final sign-off,-7.7,-12.0,0.06,0,0 (drc on the sampled windows),8853,59523,SIGNOFF FAIL: 23 pass; slack (2 endpoints) and electrical (54 scan_en pins at SS) open; ir 1.81%; port skew 35.9 ps; clock slew 59.2 ps

@@ -2,86 +2,116 @@
 
 Pampero-LDC is the lens-distortion correction engine of a camera ISP. It warps
 one 12-bit image plane per pass by backward mapping with bilinear
-interpolation, at four output pixels per cycle on one 1.125 GHz clock. Source
-tiles come over an AXI4 read master into a scheduled pixel cache of 32 tile
-slots that never misses, and output lines leave over an AXI4 write master. A
-384-bit pass-through bus crosses the block in two register stages. The block
-is flat on ASAP7, with sixteen fakeregfile_128x64 cache banks and two
-fakeregfile_64x64 line buffers.
+interpolation, at three output pixels per cycle (``LANES`` = 3) on one
+1.125 GHz clock. Source tiles come over an AXI4 read master into a scheduled
+pixel cache of 32 tile slots that does not miss, and output lines leave over
+an AXI4 write master. A 384-bit pass-through bus crosses the block in two
+register stages. The block is flat on ASAP7, with sixteen fakeregfile_128x64
+cache banks and two fakeregfile_64x64 line buffers.
 
-![routed layout](runs/pampero_ldc_routed.png)
+<img src="runs/pampero_ldc_floorplan.png" width="360" alt="placed floorplan of run closing-b: two rows of eight cache banks, the two line buffers at the south edge, cells grey">
+
+The picture is the placed database of run closing-b: the north band
+(fetcher and loader), the north bank row, the centre band (crossbar), the
+south bank row and the south band (interpolators, line buffers and AXI4
+write), with the pass-through strips along the west and east edges.
 
 ## Status
 
-The design is **not signed off**. Its first complete sign-off run (backend-3,
-`signoff run signoff/pampero_ldc.toml`, both modes, every check) ended in
-SIGNOFF FAIL, with 24 checks passed and four failed: `slack`, `clocks`,
-`electrical` and `ir`. All four are listed in `signoff/pending` with their
-figures. The figures below come from
-run backend-3 (RTL of commit 0651914, flow scripts of commit eb1bc93, sign-off
-configuration of commit 6e46e1d) and its sign-off run, unless the run column
-says otherwise. Runs are listed in
-`runs/runs.csv`, with records in `runs/*.rst`. The RTL is frozen at commit
-0651914, and the outline with it: die 151.794 x 181.44 um, core 147.474 x
-177.12 um.
+The design is **not signed off**. The closing run closing-b took the
+three-lane design from a clean clone to GDS and through the whole sign-off
+(`make signoff`, both modes, every check) and ended in SIGNOFF FAIL with 23
+checks passed. Two stay open in `signoff/pending` with their figures and
+causes: `slack` (setup -7.7 ps at SS on 2 of 23,621 endpoints) and
+`electrical` (54 scan_en pins over the 320 ps slew limit at SS). The checks
+`ir` and `clocks` failed in that run only because their pending rows still
+stood. Both are met (static drop 1.81%, port registers within 35.9 ps of
+the mean, clock pin slew 59.2 ps) and their rows are removed. The project's
+own scripts passed on the final database. `signoff run --release` was run on
+the same database (see Release).
 
-| target | specification | measured | run |
+The figures below come from run closing-b on the commits given in
+`runs/closing_run.rst` (routed database from c3438a8; the RTL is that of
+commit ee7aa81, the RTL freeze at three lanes) unless the run column says
+otherwise. Runs are listed in `runs/runs.csv`, with records in `runs/*.rst`.
+The outline is frozen with the RTL: die 150.012 x 179.28 um (26,894 um2),
+core 145.692 x 174.96 um.
+
+| target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 990 (3,961 at 4 lanes) | bench workload, CI at e9211aa |
-| bench runs | all pass | 12 of 12 | CI at e9211aa |
-| coverage, lines / branches | 90% / 90% | 99.7% / 98.3% | CI at e9211aa |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | CI at e9211aa |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion, every bench run) | CI at e9211aa |
-| utilization at the start | 48% | 48.0% | backend-3 |
-| height over width | 1.0 to 1.3 | 1.195 (151.794 x 181.44 um) | backend-3 |
-| SLVT share of cells | at most 32% | 5.0% of 66,403 cells in the final database | backend-3, `scripts/check_targets.py` |
-| pass-through stages | exactly 2 on every bit | 384 of 384 in the final database | backend-3, `scripts/check_targets.py` |
-| pin edges, pt bit heights, channels, layers | as planned | all met | backend-3, `scripts/check_floorplan.py` |
-| cells | about 49,000 | 55,476 synthesized, 56,474 placed (15% over), 66,403 in the final database with 3,582 hold buffers and the clock tree | backend-3 |
-| setup at SS, placed, ideal clocks | within 5% of 889 ps | no failing path | backend-3 |
-| setup, extracted, 5% OCV, both modes | no negative slack | -35.5 ps at SS on 51 of 23,010 endpoints (TNS -512 ps) | backend-3 sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack | -12.4 ps at FF on 9 endpoints, -1.2 ps at TT on 1 | backend-3 sign-off |
-| port registers' clock | within 5% of the period (44.45 ps) of the mean arrival | up to 96.5 ps at SS, 498 of 1,448 port registers over (pass-through registers late) | backend-3 sign-off |
-| clock pin slew at TT | at most 60 ps | 94.3 ps, 98 of 10,685 pins over | backend-3 sign-off |
-| clock insertion and skew | figures | mean register arrival 339 ps at SS, 211 ps at FF; skew 171 ps | backend-3 sign-off |
-| slew | Liberty's and the SDC's | 27 pins over 320 ps at SS (worst 376 ps) | backend-3 sign-off |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck`, CI at e9211aa |
-| scan shift through every chain | 16 chains shift | 16 chains of up to 668 shift 732 random bits, inversion as recorded | `scripts/scan_shift.py` on backend-3's final netlist |
-| routing, DRC, LVS | clean | 0 router violations (671,287 um, 809,444 vias); `drc` and `lvs` pass (the deck on 61 of 304 windows; the SRAMs are black boxes) | backend-3 sign-off |
-| static IR drop | 3% per rail | VDD 3.94% (27.6 mV), VSS 3.30% (23.1 mV), both at an SRAM clock buffer in a south-row channel (VDD from `signoff run --only ir` after the supply points were corrected) | backend-3 sign-off |
-| power on the workload | figure | 195.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | backend-3 sign-off |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-b sign-off bench; CI at 1e1ae15 |
+| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand) | closing-b sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-b sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-b sign-off |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-b |
+| lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
+| utilization at the start | 48% | 48.0% | closing-b, `scripts/check_floorplan.py` |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-b |
+| die area | at most 27,542 um2 | 26,894 um2 | closing-b sign-off (goals) |
+| SLVT share of cells | at most 32% | 5.1% of 59,523 cells | closing-b, `scripts/check_targets.py` |
+| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-b, `scripts/check_targets.py` |
+| pin edges, pt bit heights, channels, layers | as planned | all met | closing-b, `scripts/check_floorplan.py` |
+| cells | about 49,000 | 53,695 synthesized, 54,238 placed, 59,523 in the final database | closing-b |
+| setup, extracted, 5% OCV, both modes | no negative slack | -7.7 ps at SS in func on 2 endpoints (TNS -12 ps); shift +2.50 ns | closing-b sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack | +0.06 ps at FF, +8.4 ps at TT, +9.5 ps at SS | closing-b sign-off |
+| port registers' clock | within 44.45 ps of the mean arrival | 35.9 ps | closing-b sign-off |
+| clock pin slew at TT | at most 60 ps | 59.2 ps | closing-b sign-off |
+| clock insertion and skew | figures | mean register arrival 297 ps at SS, 222 at TT, 182 at FF; skew 84 ps | closing-b sign-off |
+| slew | Liberty's and the SDC's | 54 pins over 320 ps at SS (worst 356 ps), 64 at TT, 87 at FF, all scan_en at clock gate SE pins | closing-b sign-off |
+| static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.65% (11.6 mV) | closing-b sign-off |
+| routing, DRC, LVS | clean | 0 router violations (577,759 um, 720,852 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-b sign-off |
+| power on the workload | figure | 191.9 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-b sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-b |
+| scan shift through every chain | 16 chains shift | 16 chains of up to 659 flops shift 723 bits each, inversion as recorded | `make scan-shift` on closing-b's final netlist |
+
+### Closed
+
+- Three lanes: RTL, reference model, map compiler, cases and bench take
+  both lane counts, and the review of the change (R3-1 to R3-8 in
+  `doc/design_review.rst`) is answered with tests.
+- Clock tree: clock gates split by location, strip trees for the
+  pass-through registers, subtree and branch matching (`doc/plan.rst`,
+  Clock tree). The sign-off's `clocks` check passes.
+- Power grid: 10.8 um M8 and M9 mesh and generated supply points; `ir`
+  passes at 1.81%.
+- Hold at every corner and mode, routing, DRC, LVS, equivalence, the RTL
+  proof, gate-level simulation, power and every other check but the two
+  below.
 
 ### Open
 
-- Timing after detailed route: setup -35.5 ps and hold -12.4 ps, and 27 pins over the slew limit. No repair runs
-  after detailed route yet. The next step is a scripted ECO stage on the routed database.
-- The pass-through registers in the west and east strips are clocked 40 to 97 ps after the mean, so the port skew
-  check fails. Moving their leaf buffers up the tree made them later (trial cts-f in
-  `runs/backend_second_pass.rst`). Clock pin slew reaches 94 ps on 98 pins.
-- The clock gates are clocked about 180 ps ahead of their registers, so the fetcher's and the slot table's gate
-  enables are the tightest paths.
-- Static IR drop is 3.94% on VDD and 3.30% on VSS against 3%, with the block fed only at the crossings of its M8 and
-  M9 straps. The worst point is an SRAM clock buffer in a pin channel.
-- 56,474 placed cells against the 49,000 estimate (slot table and schedule buffer). `LANES` = 3 was not built.
-- Two surviving mutants without a port-level test (`doc/testbench.rst`).
-- The SRAM views are typical only and the SRAMs have no layout, so every figure through them is an estimate, and
-  DRC and LVS take them as their LEF pins.
-- The DRC deck ran on 61 of the die's 304 windows, as the sign-off command samples them.
-- Backend-3 ran the committed stage scripts one at a time in its own folder, with the thread counts that make uses.
-  One `make signoff` from a clean checkout has not yet been run end to end.
+- Setup misses by 7.7 ps at SS on two endpoints: the bank address
+  stage's collision register and the L0 clock gate's enable. Global-route
+  repair stopped at -14.9 ps and the routed ECO (Vt swaps only) at -7.7 ps.
+  The fix is a pipeline change in the RTL, which needs a new RTL freeze.
+- 54 scan_en pins over the slew limit at SS (87 at FF). The split clock
+  gates added 1,018 SE pins to the scan_en tree, which is buffered on
+  global-route parasitics without margin. The fix is slew margin in the
+  global-route stage's repair.
+- The routed ECO changes Vt flavours only. Buffers added after detailed
+  route made the router crash or strip wires (runs eco-e and closing-b's
+  first sign-off), so buffer insertion stays with global route.
+- The surviving mutant `u_slot_table.accept_due` changes no port in any
+  legal AXI4 sequence (`doc/testbench.rst`).
+- The SRAM views are typical only and the SRAMs have no layout, so every
+  figure through them is an estimate, and DRC and LVS take them as their
+  LEF pins. The DRC deck runs on the windows that the sign-off samples.
+- The style suggestions for `rtl/`, `flow/` and `constraints/` from the last
+  reading were not applied, because a change there would need the closing
+  run again.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `doc/` | plan (specification with floorplan and clocking), interface specification, integration notes, design review, slot protocol note, testbench note |
+| `doc/` | plan (floorplan and clocking), interface, integration notes, design review, slot protocol note, testbench note |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the SRAM simulation models |
 | `tb/` | self-checking top-level testbench and the four-state start-up bench |
 | `model/` | Python reference model, map compiler, case generator and their tests; Murphi models |
-| `tests/cases/` | bench cases written by `model/gen_cases.py` |
-| `constraints/` | SDC for the modes `func` and `shift`, and the flow's own SDC |
-| `flow/`, `mk/` | OpenROAD and Yosys stages under make, OpenDB scripts for floorplan, pins and scan |
-| `scripts/` | the project's own checks of targets that `signoff` does not measure |
+| `tests/cases/` | bench cases written by `model/gen_cases.py` (three lanes in `tests/cases/lanes3`) |
+| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
+| `flow/`, `mk/` | OpenROAD and Yosys stages under make, OpenDB scripts for floorplan, pins, clock gates, scan and the clock tree, and the hand-off views |
+| `scripts/` | the project's checks of targets that `signoff` does not measure, the clock report and the supply-point generator |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 
@@ -92,17 +122,19 @@ only its verdict SIGNOFF PASS counts as signed off), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, rumur, Python 3 with numpy
 and pytest, and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. `.ci/run` installs the packages that CI uses (pytest, numpy,
-make); `make model` also needs Debian's rumur.
+make, rsync); `make model` also needs Debian's rumur.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it, about 23 minutes): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
+| `make ci` | the test command (`.ci/run` calls it, 16 minutes at commit 1e1ae15): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
-| `make scan cts groute route finish` | the back end: scan chains, clock tree, global route with repair, detailed route (12 threads, about 25 GB), fill and GDS |
-| `make model` | the Murphi models (outside CI, about six minutes) |
-| `make cases` | regenerates `tests/cases/` |
-| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's own checks on the final database (several hours; backend-3 used `NUM_THREADS=6`) |
+| `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (about 2 hours at 8, 6 and 12 threads for closing-b, detailed route 41 minutes) |
+| `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; 13 minutes at `-j2` on backend-3's database) |
+| `make model` | the Murphi models at three and four lanes (outside CI, about ten minutes) |
+| `make cases` | regenerates `tests/cases/` for both lane counts |
 | `make xcheck` | the four-state start-up simulation alone |
-| `make scan-shift` | the scan shift simulation through every chain of the final netlist (about 3 minutes) |
+| `make scan-shift` | the scan shift simulation through every chain of the final netlist |
+| `make clock-report` | register clock arrival by group, SRAM clocks and clock gates on the final database |
