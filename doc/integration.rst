@@ -7,26 +7,37 @@ serving six cameras. The ports and their behaviour are given in
 plan".
 
 The views are built from a routed database by ``make handoff``. The
-figures below come from run backend-3 (the routed database in
-``build/pnr_e``). The static drop and the slack are taken from its sign-off
-run, and the rest from its views, built with::
+figures below come from the closing run, closing-b, whose final database
+(commit c3438a8) lies in ``build/pampero_ldc``. The static drop, the clock
+skew and slew and the slack are taken from its sign-off run, and the rest
+from the views built from that database with::
 
-   make -j2 handoff FLOW_OUT=build/pnr_e HANDOFF_OUT=build/handoff_e HANDOFF_RUN=backend-3 HANDOFF_THREADS=2
+   make -j2 handoff HANDOFF_RUN=closing-b HANDOFF_THREADS=2
 
-The views will be rebuilt on the closing run. Each build writes
-``summary.txt`` into its view folder, with the clock, pin, supply, scan,
-check and build-time figures of these notes. The tables below can then be
-replaced from it and the run name changed.
+Each build writes ``summary.txt`` into its view folder (by default
+``build/handoff``), with the clock, pin, supply, scan, check and build-time
+figures of these notes.
+
+Lanes and the map compiler
+--------------------------
+
+The block is built with ``LANES`` = 3, as in run closing-b, so it
+interpolates three output pixels per cycle. A map stream is
+valid only for the lane count that it was compiled for, because the map
+compiler checks the bank claims of the issue groups of that lane count
+("Bank claims" in the interface). No port or register shows the lane
+count. The top must therefore run its map compiler for three lanes, and a
+stream compiled for four lanes must not be fed to this block.
 
 Outline and pins
 ----------------
 
-At backend-3 the outline is a rectangle of 151.794 x 181.44 um with its
+At closing-b the outline is a rectangle of 150.012 x 179.28 um with its
 origin at the lower-left corner, and the core lies 2.16 um inside it on
 each side. The outline follows the RTL that a run is built from, and
 ``summary.txt`` gives it for each build. Signal pins are 0.2 um deep at
 the outline and are placed as follows (x or y of the pin centre, run
-backend-3).
+closing-b).
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +53,7 @@ backend-3).
        ``m_axi_arready``, ``m_axi_araddr`` (40), ``m_axi_arlen`` (8),
        ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rlast``,
        ``m_axi_rresp`` (2), ``m_axi_rdata`` (128)
-     - x 2.364 to 149.484, ``clk`` at 75.900
+     - x 2.364 to 147.708, ``clk`` at 74.988
    * - south
      - M5
      - ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_awaddr`` (40),
@@ -50,7 +61,7 @@ backend-3).
        ``m_axi_wlast``, ``m_axi_wdata`` (128), ``m_axi_bvalid``,
        ``m_axi_bready``, ``m_axi_bresp`` (2), ``scan_en``, ``scan_in`` (16),
        ``scan_out`` (16)
-     - x 2.748 to 149.340
+     - x 2.556 to 147.612
    * - west
      - M6
      - ``pt_in`` (384)
@@ -74,8 +85,10 @@ the same height. The bus from the ISP front end to the temporal noise
 reducer can then cross the block in a straight channel. The bits rise from
 south to north in index order:
 
-- Bits 0 to 191 lie at y = 34.256 to 67.216 um, over the south bank row.
-- Bits 192 to 383 lie at y = 96.848 to 130.256 um, over the north bank row.
+- Bits 0 to 191 lie at y = 34.256 to 67.216 um, over the south bank row
+  (run closing-b).
+- Bits 192 to 383 lie at y = 96.848 to 130.256 um, over the north bank row
+  (run closing-b).
 
 The gap between the two halves is the centre band, which the bus does not
 cross. Inside the block the bus runs on M6. It has two register stages,
@@ -83,9 +96,9 @@ the first in the west strip and the second in the east strip, with no reset
 and no enable, and data keeps passing during reset. The top must count
 those two cycles in the alignment of the noise reducer.
 
-Note that at backend-3 the pass-through registers are clocked 40 to 97 ps
-after the mean register arrival at the slow corner, and the sign-off
-``clocks`` check fails on their port skew. The timing model carries their
+At closing-b all 1,443 port registers, the pass-through stages among them,
+are clocked within 35.9 ps of the mean register arrival at each corner,
+inside the sign-off limit of 44.45 ps. The timing model carries their
 figures as they are.
 
 Clock
@@ -101,7 +114,7 @@ insertion delay below.
 
 The table gives the insertion delay from an ideal edge at the ``clk`` pin to
 the rising edge at the flops of the block, derated 5% early and late (run
-backend-3, ps).
+closing-b, ps).
 
 .. list-table::
    :header-rows: 1
@@ -113,37 +126,42 @@ backend-3, ps).
      - mean late
      - latest
    * - slow
-     - 199.2
-     - 261.2
-     - 285.8
-     - 310.4
-     - 411.9
+     - 184.8
+     - 217.9
+     - 239.1
+     - 260.3
+     - 312.3
    * - typical
-     - 158.3
-     - 204.5
-     - 223.0
-     - 241.5
-     - 337.5
+     - 142.8
+     - 171.5
+     - 187.8
+     - 204.1
+     - 252.8
    * - fast
-     - 133.5
-     - 174.0
-     - 189.2
-     - 204.5
-     - 297.7
+     - 117.7
+     - 146.5
+     - 159.9
+     - 173.2
+     - 220.3
 
 The SRAM clock pins are left out of these figures, because the SRAMs are
-clocked ahead of the flops on purpose. The ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the timing model give the earliest and
-latest figures without the derate (209.7 and 392.3 ps at the slow corner).
-Their midpoint lies 15 ps above the mean at the slow corner. A tree builder
-that balances to the midpoint of these arcs must be given the mean instead.
+clocked ahead of the flops on purpose. The ``max_clock_tree_path`` arc of
+the timing model gives the latest figure without the derate (297.4 ps at
+the slow corner of closing-b). The ``min_clock_tree_path`` arc, 156.4 ps
+at the slow corner, lies below the earliest flop arrival without the
+derate (194.5 ps), and we have not traced the pin that sets it. The
+midpoint of the two arcs lies 12.2 ps below the mean at the slow corner. A
+tree builder that balances to the midpoint of these arcs must be given the
+mean instead.
 
 The project SDCs drive ``clk`` with a BUFx4, as the required port environment
-does, and the mean then moves to 339.2 ps at the slow corner,
-255.6 ps at the typical one and 210.8 ps at the fast one. The stand-alone
-SDCs count their budgets from these figures, as sign-off does. A top that
-balances to the block must use the figures of its actual driver and slew at
-the pin.
+does, and the mean then moves to 297.0 ps at the slow corner, 222.1 ps at
+the typical one and 182.0 ps at the fast one (run closing-b). The
+stand-alone SDCs count their budgets from these figures, as sign-off does.
+A top that balances to the block must use the figures of its actual driver
+and slew at the pin. With the BUFx4, the sign-off of closing-b found a
+clock slew of at most 59.2 ps at the flops at the typical corner, within
+the limit of 60 ps.
 
 Reset
 -----
@@ -174,8 +192,9 @@ Power
 -----
 
 VDD and VSS are block pins on the M8 and M9 mesh of the block. At
-backend-3 the straps were 1.6 um wide on a 21.6 um pitch, the M9 straps from
-y = 2.151 to 179.289 um and the M8 straps from x = 2.16 to 149.634 um.
+closing-b the straps are 1.6 um wide. The M9 straps run from y = 2.151 to
+177.129 um on a 10.72 um pitch, and the M8 straps from x = 2.16 to
+147.852 um on a 10.56 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -184,27 +203,27 @@ y = 2.151 to 179.289 um and the M8 straps from x = 2.16 to 149.634 um.
      - M9 straps, centre x (um)
      - M8 straps, centre y (um)
    * - VDD
-     - 7, at 6.56 + 21.6 i
-     - 8, at 6.56 + 21.6 j (top one 157.76)
+     - 14, at 5.56 + 10.72 i (last one 144.92)
+     - 17, at 5.56 + 10.56 j (top one 174.52)
    * - VSS
-     - 7, at 4.16 + 21.6 i
-     - 9, at 4.16 + 21.6 j (top one 176.96)
+     - 14, at 3.16 + 10.72 i (last one 142.52)
+     - 17, at 3.16 + 10.56 j (top one 172.12)
 
 The static drop is computed with each supply fed only at the crossings of
 its M9 and M8 straps (the ``[power]`` sources of the sign-off
-configuration), and not along the whole strap. At backend-3 these were 56
-points for VDD and 63 for VSS. The top must land its vias on the M9 straps
-at all of these points, and hold each of them within the top share of the
-drop. The sign-off configuration as it stands lists points about 10.8 um
-apart, for a grid newer than that of backend-3. The straps and points of
-the closing run will therefore differ. ``summary.txt`` lists the straps of the
-views it belongs to and the number of points in the configuration.
+configuration), and not along the whole strap. At closing-b these are 238
+points for each rail, one at each crossing of its 14 M9 and 17 M8 straps.
+The top must land its vias on the M9 straps at all of these points, and
+hold each of them within the top share of the drop. ``summary.txt`` lists
+the straps of the views it belongs to and the number of points in the
+configuration.
 
 The static drop limit of 3% per rail is the budget of this level, block and
-top together. The share of the block is the figure measured on the
-closing run, and the top has the rest. At backend-3 the block alone dropped
-3.94% on VDD and 3.30% on VSS, both at an SRAM clock buffer in a south-row
-channel, which leaves nothing for the top yet.
+top together. At closing-b the block alone drops 1.81% (12.7 mV) on VDD and
+1.65% (11.6 mV) on VSS, both worst at the macro of the odd line buffer
+(``u_output_buffer.u_odd_ram``). The block's share of the budget is
+therefore 1.81%, the figure of its worse rail, and the top has the
+remaining 1.19% on each rail.
 
 Halo and keep-outs
 ------------------
@@ -218,20 +237,21 @@ Halo and keep-outs
 - We ask for no halo. No shape of the block lies outside its outline, and
   its cells stay in the core, 2.16 um inside it. The top may keep a halo
   for pin access, above all on the west and east edges, where 384 M6 pins
-  each stand as close as 0.128 um.
+  each stand as close as 0.128 um (run closing-b).
 
 The OpenROAD abstract obstructs M8 and M9 over the straps too, and the build
-cuts the obstructions of those two layers around the supply pins. The LEF check
-fails on the abstract as OpenROAD writes it ("OBS on M8 covers supply
-pins"), and on one written without ``-bloat_occupied_layers``, where it
-finds M7 obstructed over only 33.3% of the outline (run backend-3).
+cuts the obstructions of those two layers around the supply pins. The LEF
+check fails on an abstract whose M8 or M9 obstructions cover the supply
+pins, and on one in which a layer from M1 to M7 is not obstructed over the
+whole outline. At closing-b it passed, with M1 to M9 and the Vt implant
+layers obstructed.
 
 Scan
 ----
 
 ``scan_en`` is 0 in functional operation. In scan shift (5 ns) it is 1 and
 opens all clock gates. The block has 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``, traced in the final database (run backend-3):
+``scan_out[i]``, traced in the final database (run closing-b):
 
 .. list-table::
    :header-rows: 1
@@ -239,36 +259,35 @@ opens all clock gates. The block has 16 chains, from ``scan_in[i]`` to
    * - chains
      - length
      - inversion from ``scan_in`` to ``scan_out``
-   * - 0 to 12
-     - 668
-     - none
-   * - 13 to 15
-     - 667
+   * - 0 to 8
+     - 659
      - inverted
+   * - 9 to 15
+     - 658
+     - none
 
 SDFHx1 has only an inverted output. Each stage inverts, and a chain of odd
 length inverts as a whole. The scan files are:
 
 - ``pampero_ldc.scan.csv``, with the pins, length, inversion and end flops
   of each chain
-- ``pampero_ldc.scan_order.csv``, with the order of all 10,685 flops
+- ``pampero_ldc.scan_order.csv``, with the order of all 10,537 flops
 - ``pampero_ldc.scan_modes.csv``, with the value of ``scan_en`` in each
   mode
 
 The build traces each chain through its buffers and fails if the order
-differs from the one recorded at scan insertion. With
-two flops of chain 4 swapped in a copy of that record, it stopped with
+differs from the one recorded at scan insertion, with a message such as
 "chain 4 in the database differs from scan_chains.json".
 
 Views
 -----
 
 ``make handoff`` builds the views into ``$(HANDOFF_OUT)`` (default
-``build/handoff``) from the database in ``$(FLOW_OUT)``, and fails if a step
-fails or a view is missing. Given a rule file that does not exist for the
-slow corner, it stopped at the first session of that corner and left no
-slow model behind. Corners are slow (SS), typical (TT) and fast (FF). Build
-times are those of run backend-3 at ``-j2`` with two threads a session.
+``build/handoff``) from the database in ``$(FLOW_OUT)`` (by default
+``build/pampero_ldc``), and fails if a step fails or a view is missing. A
+failed step removes the views that it writes. Corners are slow (SS),
+typical (TT) and fast (FF). Build times are those of run closing-b at
+``-j2`` with two threads a session.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +303,7 @@ times are those of run backend-3 at ``-j2`` with two threads a session.
    * - ``pampero_ldc.lef``
      - abstract: outline, pins, obstructions
      - none
-     - 17
+     - 18
    * - ``pampero_ldc.v``, ``pampero_ldc.pg.v``
      - final netlist with scan, without and with supply pins
      - none
@@ -292,7 +311,7 @@ times are those of run backend-3 at ``-j2`` with two threads a session.
    * - ``pampero_ldc_CORNER.lib``
      - timing model, late clock to output
      - each
-     - 362 to 367
+     - 238 to 344
    * - ``pampero_ldc_CORNER_early.lib``
      - timing model, early clock to output
      - each
@@ -304,22 +323,22 @@ times are those of run backend-3 at ``-j2`` with two threads a session.
    * - ``pampero_ldc.MODE.CORNER.sdc``
      - stand-alone constraints of ``func`` and ``shift``
      - each
-     - under 1
+     - 1 at most
    * - ``pampero_ldc.model.sdc``
      - the constraints the models were written with
      - none
-     - under 1
+     - 1
    * - ``pampero_ldc.scan*.csv``
      - scan chains and modes
      - none
      - 4
 
 The models of a corner take one OpenROAD session for extraction and the
-raw model (126 to 130 s) and one for the port timing of the block (232 to
-241 s), and the model check another 61 to 72 s. ``make -j2 handoff`` took 13 min
-17 s in all for run backend-3, with two corners at a time. Its steps add
-up to about 22 minutes, so a run without ``-j`` should take about that
-long. We have not timed one.
+raw model (83 to 121 s) and one for the port timing of the block (155 to
+223 s), and the model check another 40 to 50 s. ``make -j2 handoff`` took
+10 min 28 s in all for run closing-b, with two corners at a time. Its steps
+add up to about 18 minutes (1,089 s), so a run without ``-j`` should take
+about that long. We have not timed one.
 
 Parasitics
 ~~~~~~~~~~
@@ -345,9 +364,10 @@ counted into every arc of the model.
 
 We found that ``write_timing_model`` drops the derates, the clock
 uncertainty and the clock gates' enable checks, and that it gives each
-output one delay, the late one. At the slow corner of backend-3 its setup
-figures came out 10 to 35 ps too small and its hold figures 13 to 36 ps
-too small, and its clock to output 0.5 to 3.8 ps below that of the block.
+output one delay, the late one. At the slow corner of closing-b its setup
+figures came out 12 to 29 ps too small and its hold figures 13 to 25 ps
+too small, and its clock to output 0.5 to 5.0 ps below that of the block
+(at the first load).
 The timing of the block is therefore written into the model afterwards:
 
 - Setup and hold of each input, timed on the block with zero input delay,
@@ -361,10 +381,10 @@ The timing of the block is therefore written into the model afterwards:
   (``read_liberty -corner slow -max pampero_ldc_slow.lib`` and
   ``-min pampero_ldc_slow_early.lib``).
 
-The early clock to output lies 19 to 33 ps below the late one at the slow
-corner, beyond the derates (run backend-3, at the first load). A top that
+The early clock to output lies 15 to 33 ps below the late one at the slow
+corner, beyond the derates (run closing-b, at the first load). A top that
 read the late figure for hold would be optimistic by that much. The area of
-the model is that of the outline, 27,541.5 um2.
+the model is that of the outline, 26,894.2 um2.
 
 ``scripts/check_timing_model.py`` compares the pair of models of each
 corner with the timing of the block at that corner. It first reads both models in
@@ -373,22 +393,23 @@ with the same SDC and SPEF, zero port delays and the model's first load
 (1.44 fF) on the outputs, using ``report_checks`` on each edge of 8 inputs
 and 7 outputs, and reads setup from the late model, hold from the early one
 and clock to output from both after the derates of the top. The tolerance
-is 2 ps. Each build runs it, and at backend-3 the largest difference was
-0.2 ps at the slow corner and under 0.05 ps at the others. Run with the fast
-models against the slow corner, the check fails as expected::
+is 2 ps. Each build runs it, and at closing-b the largest difference was
+0.3 ps at the slow corner and under 0.05 ps at the others. Run with the fast
+models of closing-b against its slow corner, the check fails as expected::
 
-   python3 scripts/check_timing_model.py --flow-out build/pnr_e --corner slow \
-     --model build/handoff_e/pampero_ldc_fast.lib --early-model build/handoff_e/pampero_ldc_fast_early.lib \
-     --spef build/handoff_e/pampero_ldc_slow.spef --sdc build/handoff_e/pampero_ldc.model.sdc
+   python3 scripts/check_timing_model.py --flow-out build/pampero_ldc --corner slow \
+     --model build/handoff/pampero_ldc_fast.lib --early-model build/handoff/pampero_ldc_fast_early.lib \
+     --spef build/handoff/pampero_ldc_slow.spef --sdc build/handoff/pampero_ldc.model.sdc
 
-All 60 figures were then off, for example::
+All figures but one were then off, for example::
 
    port               figure                     model     block    diff   (slow corner, ps)
-   map_valid          setup rise                   4.1      75.8   -71.7  over tolerance
-   map_valid          hold rise                  149.2     152.7    -3.5  over tolerance
-   map_ready          clock to out max rise      311.4     475.3  -163.9  over tolerance
-   map_ready          clock to out min rise      264.7     402.6  -137.9  over tolerance
-   MODEL CHECK FAIL: 60 of 60 figures missing or off by more than 2.0 ps
+   map_valid          setup rise                   7.6      83.9   -76.3  over tolerance
+   map_valid          hold rise                   95.7     113.9   -18.2  over tolerance
+   map_valid          hold fall                   91.4      91.0     0.5
+   map_ready          clock to out max rise      261.3     426.1  -164.8  over tolerance
+   map_ready          clock to out min rise      225.7     367.4  -141.7  over tolerance
+   MODEL CHECK FAIL: 59 of 60 figures missing or off by more than 2.0 ps
 
 Stand-alone SDCs
 ~~~~~~~~~~~~~~~~
@@ -401,15 +422,12 @@ mean late one to the ``-max`` input delays, and both are taken off the
 output delays in the same way, because OpenSTA reads the arrival of the
 reference pin late for ``-max`` and early for ``-min``. The clock is set
 propagated. The rest is the project SDC as it stands, port budgets, drivers
-and loads included. In a comparison made once, outside the build, at the
-slow corner of backend-3 with its SPEF, the stand-alone ``func`` SDC gave
-the setup and hold slack of 17 ports (inputs and outputs of all interfaces)
-within 0.73 ps of the project SDC. The difference is the offset of the
-project reference flop from the mean.
+and loads included. The stand-alone slack therefore differs from that of
+the project SDC by the offset of the project reference flop from the mean.
 
 In shift, OpenSTA gives no clock to the flops behind a clock gate whose
-test enable is held at 1, so only 1,199 flops count towards the shift
-mean, as in the project SDC.
+test enable is held at 1, so only 1,203 flops count towards the shift
+mean at closing-b, as in the project SDC.
 
 What rests on typical-only SRAM models
 --------------------------------------
@@ -443,7 +461,10 @@ What was not checked
   layout, and the scan chains are traced in the database but not shifted by
   ``make handoff`` (``make scan-shift`` shifts them).
 - The abstract carries no antenna figures.
-- The block itself is not signed off at backend-3. Setup misses by 35.5 ps
-  at the slow corner and hold by 12.4 ps at the fast one, and the port
-  skew, clock slew, slew and static drop checks fail. The views show the block as
+- The stand-alone SDCs have not been compared with the project SDC on the
+  database of closing-b.
+- The block itself is not signed off at closing-b. Setup misses by 7.7 ps
+  on 2 endpoints at the slow corner, and 54 ``scan_en`` pins at clock gate
+  SE inputs are over the slew limit there. Hold is met, and the port skew,
+  clock slew and static drop checks pass. The views show the block as
   routed.

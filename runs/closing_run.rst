@@ -130,9 +130,25 @@ On placement parasitics after the tree (``scripts/clock_report.tcl``)::
      pass-through stage 2        384    288.4   289.4   290.1 ps  from mean  -11.2   -9.4 ps
      SRAM clock pins              36    223.9   242.1   267.4 ps  from mean  -75.6  -32.1 ps (slow)
 
-The sign-off on the routed database measured a mean arrival of 297 ps at
-SS, 222 ps at TT and 182 ps at FF, a skew of 84 ps, port registers within
-35.9 ps of the mean and a clock pin slew of 59.2 ps at TT.
+On the final database's own extraction (``make clock-report``)::
+
+   clock slow: 10537 registers, arrival 260.4 to 344.6 ps, mean 297.0 ps, global skew 84.2 ps
+     gated core registers       8733    260.4   298.8   344.6 ps  from mean  -36.6  +47.6 ps
+     other port registers        660    264.9   305.7   332.7 ps  from mean  -32.1  +35.7 ps
+     pass-through stage 1        384    277.4   278.8   280.1 ps  from mean  -19.6  -16.9 ps
+     pass-through stage 2        384    271.5   273.3   274.9 ps  from mean  -25.5  -22.1 ps
+   clock fast: 10537 registers, arrival 149.7 to 225.4 ps, mean 182.0 ps, global skew 75.7 ps
+     SRAM clock pins              36    219.3   241.1   266.4 ps  from mean  -77.7  -30.7 ps (slow)
+   clock gates: 1018, 1 to 16 registers each (mean 9.0)
+     gate to register distance: mean 6.1 um, largest 30.1 um
+     gate lead at slow: 20.8 to 59.8 ps, mean 41.4 ps
+
+The routed tree is 30 ps wider than its placement estimate, and the strips,
+matched on M5 wire estimates, came 17 to 26 ps early. The sign-off measured
+a mean arrival of 297 ps at SS, 222 ps at TT and 182 ps at FF, a skew of
+84 ps, port registers within 35.9 ps of the mean and a clock pin slew of
+59.2 ps at TT. The last ``make signoff`` call (ECO to the clock report)
+took 23 minutes.
 
 ECO
 ---
