@@ -84,6 +84,11 @@ rows still stood, and the rows are now removed::
      - 2 h 47 min, 671,287 um
      - 41 min, 577,759 um
 
+``signoff run --release`` on the same database, with the pending rows of
+``clocks`` and ``ir`` removed, gave::
+
+   SIGNOFF FAIL pampero_ldc (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Worst paths
 -----------
 

@@ -64,6 +64,16 @@ core 145.692 x 174.96 um.
 | control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-b |
 | scan shift through every chain | 16 chains shift | 16 chains of up to 659 flops shift 723 bits each, inversion as recorded | `make scan-shift` on closing-b's final netlist |
 
+### Release
+
+Release 1.0 is tagged `v1.0` in this repository. Its RTL, constraints and
+flow scripts are those of commit c3438a8, on which the last `make signoff`
+call of closing-b ran; the later commits change documents, run records and
+the pending list only. `signoff run --release` on closing-b's final database
+gave SIGNOFF FAIL with 26 checks passed and `slack` and `electrical` failed (the release bars allow nothing open). The release is therefore not signed off, and the hand-off
+views (`make handoff`, 10.5 minutes at `-j2` on that database) carry the two
+open items, which `doc/integration.rst` lists.
+
 ### Closed
 
 - Three lanes: RTL, reference model, map compiler, cases and bench take
@@ -128,7 +138,7 @@ make, rsync); `make model` also needs Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it, 16 minutes at commit 1e1ae15): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
+| `make ci` | the test command (`.ci/run` calls it, 16 minutes at commit f6f316e in a fresh clone): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
 | `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (about 2 hours at 8, 6 and 12 threads for closing-b, detailed route 41 minutes) |
