@@ -111,7 +111,17 @@ The two setup misses are the bank address stage's collision register, fed
 by the lane comparisons of L0's quad coordinates, and the L0 clock gate's
 enable from the fetcher's entry queue. Global-route repair stopped at
 -14.9 ps on them, and the ECO's Vt swaps took the routed -40.4 ps to -7.7 ps
-and then found no more. They need a pipeline change in the RTL.
+and then found no more. The first loses 110 ps to clock skew. Its launch
+register sits behind a split gate and sees the edge at 367 ps, while the
+collision register has no gate and hangs on the ungated registers' subtree
+at 258 ps::
+
+   0.3659 ^ u_map_fetcher.u_l0_gate.u_icg_part8/GCLK (ICGx3_ASAP7_75t_R)
+   1.1469 ^ u_read_path.u_bank_address.collision_reg/CLK (SDFHx1_ASAP7_75t_L)   (0.889 later)
+
+The matching puts the mean of that subtree on the mean of all registers,
+but not each ungated register next to the gated ones that feed it. That,
+or a pipeline stage in the RTL, is the next fix.
 
 Global route and grid cost
 --------------------------

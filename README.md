@@ -93,7 +93,9 @@ open items, which `doc/integration.rst` lists.
 - Setup misses by 7.7 ps at SS on two endpoints: the bank address
   stage's collision register and the L0 clock gate's enable. Global-route
   repair stopped at -14.9 ps and the routed ECO (Vt swaps only) at -7.7 ps.
-  The fix is a pipeline change in the RTL, which needs a new RTL freeze.
+  The first path loses 110 ps to skew between a gated launch register and
+  an ungated capture register, so the next fix is in the clock tree (or a
+  pipeline stage in the RTL, which needs a new freeze).
 - 54 scan_en pins over the slew limit at SS (87 at FF). The split clock
   gates added 1,018 SE pins to the scan_en tree, which is buffered on
   global-route parasitics without margin. The fix is slew margin in the
