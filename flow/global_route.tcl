@@ -76,9 +76,10 @@ report_corners "global route"
 # Hold was repaired on placement estimates, and the routed wires move it by up to 40 ps at the fast
 # corner. The repair runs again on the global route's parasitics, and the changed nets are routed again.
 # Hold keeps 10 ps of margin, since the extracted wires took up to 17 ps more in backend-3 and the
-# stage after detailed route can only swap Vt flavours.
-repair_design
-repair_timing -setup -repair_tns 20
+# stage after detailed route can only swap Vt flavours. Slew keeps 20% and setup 10 ps for the same
+# reason: closing-b left 54 scan_en pins over the slew limit and -40 ps of setup after routing.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -190,3 +190,36 @@ Not run or not checked
   are black boxes in DRC and LVS.
 - Every figure through the SRAMs rests on their typical-only views.
 - The four-lane build was not taken through the back end again.
+
+Trial grt-margin
+----------------
+
+After the closing run, closing-b's post-tree database was taken through
+global route again with 20% of slew margin and 10 ps of setup margin in the
+repair, then detailed route (45 minutes, 0 violations), the ECO and fill,
+and ``signoff run --only slack,electrical,clocks,routing,ir``. It is a
+trial, not a clean run, and its flow change is committed after release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing-b
+     - grt-margin
+   * - setup at global route, after repair
+     - -14.9 ps
+     - +8.3 ps
+   * - setup after routing, before the ECO
+     - -40.4 ps
+     - -15.6 ps
+   * - setup at sign-off
+     - -7.7 ps on 2 endpoints
+     - -2.1 ps on 1 endpoint (the L0 gate enable)
+   * - pins over the slew limit
+     - 54 at SS, 87 at FF
+     - none at SS and TT, 9 at FF (worst 324 ps)
+   * - clocks, ir, routing
+     - pass
+     - pass
+
+The next closing run starts from this change.

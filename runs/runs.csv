@@ -27,3 +27,4 @@ closing-a,1e1ae15,5_1_grt,-71.4,-336.5,n/a,0,not routed,n/a,58806 after the tree
 closing-b,138c47f then 7d03fef (tree) then c3438a8 (ECO),5_1_grt,-14.9,-18.5,8.9,0,not routed,n/a,57663 after the tree,clean clone; usage 28.3%; 1819 hold buffers at global route
 closing-b,7d03fef,5_2_route,n/a,n/a,n/a,0,0 router violations,n/a,n/a,41 min at 12 threads; 577759 um; 720852 vias
 closing-b,c3438a8,6_final sign-off,-7.7,-12.0,0.06,0,0 (drc on the sampled windows),8853,59523,SIGNOFF FAIL: 23 pass; slack (2 endpoints) and electrical (54 scan_en pins at SS) open; ir 1.81%; port skew 35.9 ps; clock slew 59.2 ps
+grt-margin,a7bb796 with slew margin 20% and setup margin 10 ps at global route (committed after),6_final partial sign-off,-2.1,-2.1,0.1,0,0 router violations,n/a,n/a,closing-b's tree database; routed -15.6 ps before the ECO; slack (1 endpoint) and electrical (9 pins at FF only; worst 324 ps) open; clocks ir routing pass

@@ -100,6 +100,10 @@ open items, which `doc/integration.rst` lists.
   gates added 1,018 SE pins to the scan_en tree, which is buffered on
   global-route parasitics without margin. The fix is slew margin in the
   global-route stage's repair.
+- A trial after the release (grt-margin in `runs/closing_run.rst`) repaired
+  at global route with 20% slew and 10 ps setup margin and left setup at
+  -2.1 ps on one endpoint and 9 pins over the slew limit at FF only. That
+  change is committed after release 1.0 and has not had a clean run yet.
 - The routed ECO changes Vt flavours only. Buffers added after detailed
   route made the router crash or strip wires (runs eco-e and closing-b's
   first sign-off), so buffer insertion stays with global route.
