@@ -63,7 +63,7 @@ Running
 The testbench is built by Verilator 5 with ``--binary --timing`` and runs
 from the repository root::
 
-   verilator --binary --timing -j 2 --top-module pampero_ldc_tb \
+   verilator --binary --timing -Wno-fatal -j 2 --top-module pampero_ldc_tb \
      -Mdir build/bench/obj -o sim tb/*.sv rtl/*.sv rtl/models/*.sv \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    build/bench/obj/sim +test=workload +period_ns=0.889
@@ -75,7 +75,7 @@ give the testbench ``-GLANES=4``. The testbench then reads its cases from
 
    cp -r rtl build/bench/rtl4
    sed -i 's/^  parameter int LANES = 3$/  parameter int LANES = 4/' build/bench/rtl4/pampero_ldc.sv
-   verilator --binary --timing -j 2 --top-module pampero_ldc_tb -GLANES=4 \
+   verilator --binary --timing -Wno-fatal -j 2 --top-module pampero_ldc_tb -GLANES=4 \
      -Mdir build/bench/obj4 -o sim tb/*.sv build/bench/rtl4/*.sv rtl/models/*.sv \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    build/bench/obj4/sim +test=workload +period_ns=0.889

@@ -163,6 +163,7 @@ module ldc_map_fetcher #(
   logic        malformed;
   logic        pixel_ready;
   logic        issue;
+  logic        l0_load;           // issue without the slot table's blocked test, for the L0 gate
   logic        advance;
   logic        take;              // the pixel beat at the head leaves the input buffer
   logic        beat_line_end;     // ... and it is the last beat of its line
@@ -196,7 +197,8 @@ module ldc_map_fetcher #(
   assign act_stripe = head_valid & issuing_q & beat_stripe & ~stripe_open_q & ~mult_busy & queue_empty;
   assign pixel_ready = head_valid & issuing_q & beat_pixel & stripe_open_q;
   assign malformed = head_valid & issuing_q & ~beat_dest & ~(beat_stripe & ~stripe_open_q) & ~pixel_ready;
-  assign issue = group_ready & ~mult_busy & schedule_clear & output_clear & ~line_hold & ~blocked;
+  assign l0_load = group_ready & ~mult_busy & schedule_clear & output_clear & ~line_hold;
+  assign issue = l0_load & ~blocked;
   assign advance = issue & group_last;
   assign first_beat = issue & group_first;
   assign beat_line_end = take & last_q;
@@ -778,11 +780,14 @@ module ldc_map_fetcher #(
   assign blocked = |lane_blocked;
 
   // L0 REGISTERS
+  // The L0 registers are read only in the cycle after an issue (l0_valid), so their gate opens on
+  // l0_load, which holds whenever issue does and leaves out the slot-table lookup: blocked was the
+  // deepest cone into the gate's enable, whose check falls at the gate's early clock.
   logic l0_clock;
 
   ldc_clock_gate u_l0_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (l0_load),
     .test_enable (scan_en),
     .gated_clk   (l0_clock)
   );
