@@ -71,7 +71,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # the global-route stage. Setup takes the Vt moves of the resizer, and a resize that it also makes is
 # taken back. For hold, a cell on a failing hold path at the fast or typical corner goes to the next
 # slower Vt (SL, L, R), from the capture end back to the launching register, as long as neither the
-# worst nor the total negative setup slack at the slow corner gets worse.
+# worst nor the total negative setup slack at the slow corner gets worse and no pin more breaks the
+# slew limit at any corner, as a slower buffer on a wide net such as the scan enable's tree (which has
+# hold paths in the flow's constraints) could make it do.
 proc flavour {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base vt]} {
     return ""
@@ -140,8 +142,10 @@ proc hold_swaps {corner margin} {
     set inst [[ord::get_db_block] findInst $name]
     set before [setup_worst]
     set before_total [setup_total]
+    set before_slew [sta::max_slew_violation_count]
     $inst swapMaster [[ord::get_db] findMaster $new]
-    if {[setup_worst] < min(0.0, $before) || [setup_total] < $before_total - 0.01} {
+    if {[setup_worst] < min(0.0, $before) || [setup_total] < $before_total - 0.01 ||
+        [sta::max_slew_violation_count] > $before_slew} {
       $inst swapMaster [[ord::get_db] findMaster $old]
     } else {
       incr swaps

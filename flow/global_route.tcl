@@ -76,10 +76,12 @@ report_corners "global route"
 # Hold was repaired on placement estimates, and the routed wires move it by up to 40 ps at the fast
 # corner. The repair runs again on the global route's parasitics, and the changed nets are routed again.
 # Hold keeps 10 ps of margin, since the extracted wires took up to 17 ps more in backend-3 and the
-# stage after detailed route can only swap Vt flavours. Slew keeps 20% and setup 10 ps for the same
-# reason: closing-b left 54 scan_en pins over the slew limit and -40 ps of setup after routing.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 20
+# stage after detailed route can only swap Vt flavours. Slew and setup keep margins for the same
+# reason, sized by what detailed routing took in trial grt-margin: with 20% of slew margin the
+# worst scan_en pin came out at 324 ps against 256 repaired (27% more), and with 10 ps of setup
+# margin the worst endpoint went from +8.3 ps at global route to -15.6 ps routed (24 ps less).
+repair_design -slew_margin 30 -cap_margin 10
+repair_timing -setup -setup_margin 25 -repair_tns 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
