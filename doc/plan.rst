@@ -203,6 +203,15 @@ bits [4:0] are reserved.
   line address and line-ahead guess for the slot table move at the issue of
   a group with the line-end flag. That group also carries ``l0_last`` and
   counts into ``lines_read``.
+- The L0 registers are read only in the cycle after an issue, when
+  ``l0_valid`` is set, so their clock gate opens on ``l0_load``: the issue
+  rule without the blocked test. The slot-table lookup, the deepest cone of
+  the issue rule, then stays out of the gate's enable, whose check falls at
+  the gate's early clock. That enable was the last setup miss of trial
+  grt-margin (-2.1 ps at SS after the routed ECO), and the change came
+  after the three-lane freeze (commit c18f723, the new RTL freeze). In the
+  cycles in which a group waits on blocked slots, the L0 registers load it
+  again with ``l0_valid`` low.
 - The line position is kept twice. Beat counts (beat in line, lines left in
   the stripe and the pass) move when a beat enters the queue and decide
   which beats are malformed or dropped. Group counts (word, position in the
