@@ -261,6 +261,11 @@ module ldc_tile_loader (
   logic        sched_clock;
   logic        receive_clock;
   logic        arvalid_q;
+  logic [8:0]  sched_low_sum;
+  logic [13:0] page_low_next_q;    // halves of the 4 KB page of sched_addr_q plus one,
+  logic [13:0] page_high_next_q;   // a cycle behind it
+  logic        page_low_full_q;
+  logic [27:0] sched_page_next;
 
   assign boundary_beats = 9'd256 - {1'b0, sched_addr_q[7:0]};
   assign room_beats = 5'((6'd32 - held_entries) >> 1);
@@ -326,9 +331,26 @@ module ldc_tile_loader (
       sched_addr_q <= pass_sched_base;
       beats_left_q <= 16'(({1'b0, pass_sched_len} + 17'd1) >> 1);
     end else begin
-      sched_addr_q <= sched_addr_q + {31'd0, burst_beats_q};
+      sched_addr_q <= {sched_low_sum[8] ? sched_page_next : sched_addr_q[35:8], sched_low_sum[7:0]};
       beats_left_q <= beats_left_q - {11'd0, burst_beats_q};
     end
+  end
+
+  // The address moves by the burst within its 4 KB page, and into the next page when the low byte
+  // wraps. The next page number is prepared from the address in registers, as two 14-bit
+  // increments and the carry between them, so that the 28-bit increment is off the path from the
+  // burst size: the 36-bit adder missed by 6.2 ps at global route in run closing-c, and one 28-bit
+  // increment in a register had 51 ps of slack at placement against 76 for the adder. A burst is
+  // placed at the earliest two cycles after the address changes (sched_busy_q follows a placed
+  // burst, burst_ready_q is low after pass_open and after reset), so the registers are current
+  // whenever they are used; the assertion below checks that in every bench run.
+  assign sched_low_sum = {1'b0, sched_addr_q[7:0]} + {4'd0, burst_beats_q};
+  assign sched_page_next = {page_low_full_q ? page_high_next_q : sched_addr_q[35:22], page_low_next_q};
+
+  always_ff @(posedge clk) begin
+    page_low_next_q <= sched_addr_q[21:8] + 14'd1;
+    page_high_next_q <= sched_addr_q[35:22] + 14'd1;
+    page_low_full_q <= &sched_addr_q[21:8];
   end
 
   // READ ADDRESS
@@ -572,5 +594,12 @@ module ldc_tile_loader (
 
   // IDLE
   assign loader_idle = (outstanding_q == 3'd0) & (pending == 32'd0) & (released_q | (accept_left_q == 16'd0));
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n && place_sched) begin
+      assert (sched_page_next == sched_addr_q[35:8] + 28'd1) else $error("schedule page registers stale at a placed burst");
+    end
+  end
 
 endmodule
