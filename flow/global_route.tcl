@@ -80,6 +80,12 @@ report_corners "global route"
 # reason, sized by what detailed routing took in trial grt-margin: with 20% of slew margin the
 # worst scan_en pin came out at 324 ps against 256 repaired (27% more), and with 10 ps of setup
 # margin the worst endpoint went from +8.3 ps at global route to -15.6 ps routed (24 ps less).
+# Nets keep at most 40 loads here. In run closing-c one scan_en net of 101 loads in a 9 x 12 um
+# patch of the schedule buffer reached 386 ps at its far pins once routed, behind a driver at 87 ps,
+# where the global route's parasitics gave 150 ps: a high-fanout net in dense flops takes more
+# resistance from the detailed router than the estimate holds, and the margin on slew does not cover
+# it. Only the scan_en tree has data nets over 48 loads at this stage.
+set_max_fanout 40 [current_design]
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 25 -repair_tns 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
