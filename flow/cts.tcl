@@ -95,9 +95,13 @@ puts "[dict size $free_registers] registers without a clock gate stay on the clo
 
 # CLOCK TREE
 # Only the port's net gets a tree. The split clock gates drive their registers directly, and the
-# builder then balances the gates' clock pins against the free registers.
+# builder then balances the gates' clock pins against the free registers. The free registers lie
+# scattered, and the builder's own choice of 50 um clusters gave a leaf whose wire took 137 ps at FF
+# and 148 at SS, so its port register (m_axi_rready) came 58 ps after the mean at FF and its hold
+# from rst_n could not be repaired without breaking setup (run closing-d's first tree). Clusters of
+# at most 35 um brought the port registers to within 12.8 ps of the mean at FF (trial cts35).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets -clk_nets clk
+  -sink_clustering_enable -sink_clustering_max_diameter 35 -dont_use_dummy_load -repair_clock_nets -clk_nets clk
 
 # MACROS ON THE REGISTER TREE
 # Each SRAM is clocked ahead of the registers around it. Its clock pins get a buffer of their own,

@@ -213,6 +213,83 @@ proc slew_swaps {} {
   return $swaps
 }
 
+# CLOCK PIN SLEW
+# The sign-off holds register clock pins to 60 ps of slew at the typical corner. A clock gate or a
+# clock buffer whose loads are over 58 ps there goes to the next faster Vt, which drives harder, if
+# setup at the slow corner and hold at the fast and typical corners get no worse. In run closing-c
+# four flops behind one ICGx5 in the schedule buffer, spread over 24 x 16 um, came to 63 ps.
+set clock_slew_limit 58.0
+set clock_pins [all_registers -clock_pins]
+
+proc typical_slew {pin} {
+  set scene [sta::find_scene typical]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set slew [$vertex slew_scenes_string $transition $scene max 0 3]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_slew_misses {} {
+  global clock_pins clock_slew_limit
+  set drivers [dict create]
+  foreach pin $clock_pins {
+    if {[typical_slew $pin] <= $clock_slew_limit} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      error "no driver for the clock pin [get_full_name $pin]"
+    }
+    dict incr drivers [[$driver getInst] getName]
+  }
+  return $drivers
+}
+
+proc hold_worst {} {
+  set worst 1e30
+  foreach corner {fast typical} {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+  }
+  return $worst
+}
+
+proc clock_slew_swaps {} {
+  set swaps 0
+  dict for {name pins} [clock_slew_misses] {
+    set inst [[ord::get_db_block] findInst $name]
+    set old [[$inst getMaster] getName]
+    set new [faster $old]
+    if {$new eq ""} {
+      puts "clock slew: $name ($old, $pins pins over) has no faster Vt"
+      continue
+    }
+    set master [[ord::get_db] findMaster $new]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+      puts "clock slew: $name ($old) has no $new of its width"
+      continue
+    }
+    set before [setup_worst]
+    set before_total [setup_total]
+    set before_hold [hold_worst]
+    $inst swapMaster $master
+    if {[setup_worst] < min(0.0, $before) || [setup_total] < $before_total - 0.01 ||
+        [hold_worst] < min(0.0, $before_hold)} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      puts "clock slew: $name to $new taken back (setup [setup_worst], hold [hold_worst] ps)"
+    } else {
+      puts "clock slew: $name $old to $new ($pins pins over $::clock_slew_limit ps at TT)"
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -241,17 +318,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   set slew_swapped [slew_swaps]
+  incr slew_swapped [clock_slew_swaps]
   set hold_swapped 0
   foreach corner {fast typical} {
     incr hold_swapped [hold_swaps $corner 2.0]
   }
-  puts "eco round $round: $swapped setup swaps to a faster Vt ($reverted resizes taken back), $slew_swapped slew swaps to a faster Vt, $hold_swapped hold swaps to a slower Vt"
+  puts "eco round $round: $swapped setup swaps to a faster Vt ($reverted resizes taken back), $slew_swapped slew swaps (data and clock) to a faster Vt, $hold_swapped hold swaps to a slower Vt"
   report_corners "eco round $round"
   if {$swapped + $slew_swapped + $hold_swapped == 0} {
     break
   }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set misses [clock_slew_misses]
+set count 0
+dict for {name pins} $misses {
+  incr count $pins
+}
+puts "eco: $count clock pins over $clock_slew_limit ps at TT, behind [dict size $misses] drivers"
 
 # ROUTED COPY
 proc wire_count {block} {
