@@ -287,7 +287,13 @@ mean rather than to a minimum latency. It has four parts, all in
 - Core tree. The builder (``clock_tree_synthesis`` on the port's net only)
   takes the gates' clock pins and the registers without a gate as sinks,
   with a BUFx16f root and BUFx12f below, and balances the gated registers
-  against the ungated ones through the gate delay. Wires are estimated at
+  against the ungated ones through the gate delay. Clusters of ungated
+  registers span at most 35 um: the ungated registers lie scattered, and
+  with the builder's own choice of 50 um one leaf wire took 137 ps at FF
+  and 148 ps at SS, which put the port register ``m_axi_rready`` 58 ps
+  after the mean at FF, where its hold from ``rst_n`` could not be
+  repaired without breaking setup (run closing-d's first tree; trial cts35
+  brought the port registers to within 12.8 ps at FF). Wires are estimated at
   the M5 resistance (19 ohm/um), because the platform default for clock
   wires (51 ohm/um) put the tree 40 ps later than the routed one.
 - Pass-through strips. The 384 registers of each stage are placed in a
@@ -325,7 +331,12 @@ The builder gives its root nets a non-default rule (CTS_NDR_0 and
 CTS_NDR_1, on 8 nets in run closing-b). The rest of the tree, the strip
 trunks included, routes with the signal rules on M2 to M7. A gate drives at
 most 16 register clock pins within 40 um of half perimeter, to keep the
-clock pin slew under the 60 ps that the specification allows at TT.
+clock pin slew under the 60 ps that the specification allows at TT. After
+detailed route the ECO stage measures every register clock pin at TT, and
+a gate or clock buffer with a load over 58 ps goes to the next faster Vt if
+setup and hold get no worse: in run closing-c one ICGx5 with 15 flops over
+24 x 16 um of the schedule buffer gave 63 ps, and its SLVT copy none over
+58 ps (trial eco-clk).
 
 The insertion delay follows from the levels. At the slow corner the port's
 input takes 60 to 70 ps (the SDC drives it with a BUFx4), each buffer level

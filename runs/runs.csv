@@ -28,3 +28,9 @@ closing-b,138c47f then 7d03fef (tree) then c3438a8 (ECO),5_1_grt,-14.9,-18.5,8.9
 closing-b,7d03fef,5_2_route,n/a,n/a,n/a,0,0 router violations,n/a,n/a,41 min at 12 threads; 577759 um; 720852 vias
 closing-b,c3438a8,6_final sign-off,-7.7,-12.0,0.06,0,0 (drc on the sampled windows),8853,59523,SIGNOFF FAIL: 23 pass; slack (2 endpoints) and electrical (54 scan_en pins at SS) open; ir 1.81%; port skew 35.9 ps; clock slew 59.2 ps
 grt-margin,a7bb796 with slew margin 20% and setup margin 10 ps at global route (committed after),6_final partial sign-off,-2.1,-2.1,0.1,0,0 router violations,n/a,n/a,closing-b's tree database; routed -15.6 ps before the ECO; slack (1 endpoint) and electrical (9 pins at FF only; worst 324 ps) open; clocks ir routing pass
+closing-c,82222e5,5_1_grt,-6.2,-6.2,5.8,0,not routed,n/a,n/a,clean clone; margins 30% slew and 25 ps setup; worst sched_addr_q[35] (ripple adder; fixed in RTL at d30c0e8); usage 28.66%
+closing-c,82222e5,5_2_route,-10.5,-10.5,-2.3,0,0 router violations,n/a,n/a,50 min at 12 threads (46 min 28 s in the router's count); 584827 um; 729216 vias
+closing-c,82222e5,6_final sign-off,5.9,0,1.8,0,0 (drc on the sampled windows),8947,60594,SIGNOFF FAIL: 24 pass; slack met (pending row stale); clocks (clock pin slew 63.0 ps at TT on 4 pins); electrical (one 101-load scan_en net: 50 pins at FF worst 383 ps); ir 1.81%; port skew 28.3 ps
+closing-d first tree,c972126,4_cts,0.1,0,-42.8,n/a,not routed,n/a,n/a,stopped in global route: m_axi_rready_reg 58 ps after the mean at FF behind a 50 um register cluster (leaf wire 137 ps at FF); hold from rst_n unrepairable without breaking setup
+cts35,c972126 with register clusters of at most 35 um (committed at 50474cd),4_cts,0.2,0,4.9,n/a,not routed,n/a,n/a,closing-d's scan database; port registers -12.2 to +12.8 ps from the mean at FF (was +41.7); global skew 83.8 ps SS and 61.0 FF on placement parasitics
+eco-clk,50474cd ECO on closing-c's routed database,5_3_eco,0.7,0,1.8,n/a,n/a,n/a,n/a,clock pin slew step: one ICGx5 R to L to SL; 0 clock pins over 58 ps at TT; sign-off not run
