@@ -87,6 +87,10 @@ report_corners "global route"
 # it. Only the scan_en tree has data nets over 48 loads at this stage.
 set_max_fanout 40 [current_design]
 repair_design -slew_margin 30 -cap_margin 10
+# The first pass splits the wide nets with small buffers (BUFx2 for 40 loads over 30 x 22 um in run
+# closing-d, 471 ps at global route and 3,440 pins over the limit after routing) and does not
+# return to the nets that those buffers drive. The second pass repairs them.
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 25 -repair_tns 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
@@ -96,6 +100,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_corners "global route repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "global route repaired: [sta::max_slew_violation_count] pins over the slew limit"
 
 write_db $out/5_1_grt.odb
 set fields {fanout capacitance slew}
