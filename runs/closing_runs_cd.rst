@@ -100,3 +100,87 @@ routed database, in a folder of its own, 6 threads::
    eco: 0 clock pins over 58.0 ps at TT, behind 0 drivers
 
 The sign-off was not run on that database.
+
+Run closing-d
+-------------
+
+Commit d30c0e8 (RTL freeze: the schedule address steps within its 4 KB
+page) with the global-route fanout limit of c972126. ``make route`` at
+8/8/12 threads from a clean clone.
+
+The first tree (the builder's own 50 um register clusters) left hold at
+-42.8 ps at FF on ``rst_n`` into ``u_tile_loader.m_axi_rready_reg``, which
+the repair could not mend. That port register came 58 ps after the mean at
+FF behind a leaf whose wire took 137 ps at FF and 148 ps at SS. The run
+was stopped in global route, the clusters were limited to 35 um (trial
+cts35, commit 50474cd, with the ECO's clock pin slew step), and the clone
+was brought to 50474cd. ``make route`` then rebuilt the tree, global route
+and detailed route: tree 8 min, global route 29 min, detailed route 41 min
+(38 min 27 s in the router's count, 0 violations, 593,670 um, 743,713
+vias).
+
+::
+
+   placed slow: setup WNS 0.1 TNS 0.0, hold WNS 12.6 TNS 0.0 ps
+   placed fast: setup WNS 150.8 TNS 0.0, hold WNS 5.0 TNS 0.0 ps
+   global route slow: setup WNS -95.3 TNS -5932.1, hold WNS -17.6 TNS -97.4 ps
+   global route repaired slow: setup WNS -0.9 TNS -0.9, hold WNS 17.3 TNS 0.0 ps
+   global route repaired fast: setup WNS 194.3 TNS 0.0, hold WNS 2.1 TNS 0.0 ps
+   routed slow: setup WNS -12.6 TNS -32.3, hold WNS 13.8 TNS 0.0 ps
+   routed fast: setup WNS 158.1 TNS 0.0, hold WNS -0.4 TNS -0.4 ps
+   eco round 3 slow: setup WNS 4.2 TNS 0.0, hold WNS 13.8 TNS 0.0 ps
+   eco round 3 fast: setup WNS 167.8 TNS 0.0, hold WNS 0.4 TNS 0.0 ps
+   eco: 0 clock pins over 58.0 ps at TT, behind 0 drivers
+   eco: 115 cells swapped on the routed copy, routed nets 63389 before and 63389 after
+
+The ECO took four clock gates to a faster Vt for clock pin slew. The worst
+setup endpoints at global route were the loader's read address register
+(``m_axi_araddr``) from the tile queue's read index, whose launch register
+is clocked 89 ps after the capture register.
+
+The fanout limit went wrong: the repair split the wide nets with BUFx2
+fanout buffers (40 loads over 30 x 22 um) and did not return to them.
+Global route ended with 8,667 pins over the slew limit (counted afterwards
+on its database), detailed route with 3,440 (worst 449 ps), and the ECO's
+faster Vt took them to 344 (worst 405 ps, scan_en loads in the read
+crossbar). One more ``repair_design`` pass on the global-route database
+(trial grt-pass2, 3 threads) took the count from 8,667 to 0, and still 0
+after the incremental route. That pass is in the stage since commit
+c65c70d, and run closing-e starts from closing-d's tree with it.
+
+closing-d's database went on through fill and GDS and the whole sign-off
+as it was (``make signoff NUM_THREADS=6 BACKEND_THREADS=6 ROUTE_THREADS=6
+SIGNOFF_ARGS=--record``, 25 min at ``-j 6``, beside run closing-e)::
+
+   SIGNOFF FAIL pampero_ldc (not signed off): 25 passed; failed: slack; open: electrical
+
+- ``slack`` failed only because its pending row still stood: setup
+  +7.3 ps at SS, hold +0.4 ps at FF, both modes.
+- ``clocks`` passed: clock pin slew 56.7 ps at TT, port registers within
+  33.9 ps of the mean; mean arrival 297.2 ps at SS, 226.0 at TT, 189.6 at
+  FF; global skew 102.6 ps.
+- ``electrical``: 344 pins over the slew limit at SS and 18 at TT (worst
+  406 ps), the fanout buffers' nets above.
+
+Worst paths, slack in ns::
+
+   func  SS setup   0.0073 u_tile_loader.queue_read_q[2]_reg -> u_tile_loader.m_axi_araddr[14]_reg
+   func  SS hold    0.0138 u_tile_loader.g_queue[3].entry_q[1]_reg -> u_tile_loader.g_queue[6].entry_q[1]_reg
+   func  TT setup   0.1254 rst_n -> u_output_buffer.m_axi_awvalid_reg
+   func  TT hold    0.0079 u_tile_loader.u_slot_table.lower[4]_reg -> u_tile_loader.u_slot_table.blocked_lower[0]_reg
+   func  FF setup   0.1775 rst_n -> u_output_buffer.m_axi_awvalid_reg
+   func  FF hold    0.0004 u_tile_loader.u_slot_table.lower_right[48]_reg -> u_tile_loader.u_slot_table.blocked_lower_right[9]_reg
+   shift SS setup   2.4825 m_axi_arready -> u_tile_loader.u_slot_table.g_slot[0].u_start_gate.u_icg_part3
+   shift SS hold    0.0138 u_tile_loader.g_queue[3].entry_q[1]_reg -> u_tile_loader.g_queue[6].entry_q[1]_reg
+   shift TT setup   2.6285 m_axi_awready -> u_output_buffer.u_even_ram.u_macro
+   shift TT hold    0.0079 u_tile_loader.u_slot_table.lower[4]_reg -> u_tile_loader.u_slot_table.blocked_lower[0]_reg
+   shift FF setup   2.6952 m_axi_awready -> u_output_buffer.u_even_ram.u_macro
+   shift FF hold    0.0004 u_tile_loader.u_slot_table.lower_right[48]_reg -> u_tile_loader.u_slot_table.blocked_lower_right[9]_reg
+
+Other figures: static IR drop VDD 1.99% (13.9 mV), VSS 2.04% (14.3 mV);
+power 192.2 mW on the workload (165.4 mW in the SRAM views); 53,850 cells
+synthesized, 61,823 in the final database, utilization 55.5%; SLVT share
+5.5%; flops behind clock gates 88.3%; 16 scan chains of up to 661 flops
+shift; no control output unknown after reset; coverage 99.75% of lines and
+98.56% of branches; mutants 96.7% (the survivor ``accept_due``), control
+mutants 100%; workload 2,956 pixels per kcycle (985.3 per lane).

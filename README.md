@@ -18,92 +18,95 @@ write), with the pass-through strips along the west and east edges.
 
 ## Status
 
-The design is **not signed off**. The closing run closing-b took the
-three-lane design from a clean clone to GDS and through the whole sign-off
-(`make signoff`, both modes, every check) and ended in SIGNOFF FAIL with 23
-checks passed. Two stay open in `signoff/pending` with their figures and
-causes: `slack` (setup -7.7 ps at SS on 2 of 23,621 endpoints) and
-`electrical` (54 scan_en pins over the 320 ps slew limit at SS). The checks
-`ir` and `clocks` failed in that run only because their pending rows still
-stood. Both are met (static drop 1.81%, port registers within 35.9 ps of
-the mean, clock pin slew 59.2 ps) and their rows are removed. The project's
-own scripts passed on the final database. `signoff run --release` was run on
-the same database (see Release).
+The design is **not signed off**. Run closing-d took the three-lane design
+from a clean clone to GDS and through the whole sign-off (`make signoff`,
+both modes, every check) and ended in SIGNOFF FAIL with 25 checks passed.
+Setup and hold are met in both modes at every corner (+7.3 ps at SS, +0.4
+ps at FF); `slack` failed in that run only because its pending row still
+stood, and the row is removed. `clocks` and `ir` pass. One check stays
+open in `signoff/pending`: `electrical`, 344 pins over the 320 ps slew
+limit at SS, all on nets of the fanout buffers that the global-route
+repair inserted; the stage has since been given a second repair pass
+(commit c65c70d) and run closing-e is taking that database through the
+rest of the flow. The project's own scripts passed on closing-d's final
+database.
 
-The figures below come from run closing-b on the commits given in
-`runs/closing_run.rst` (routed database from c3438a8; the RTL is that of
-commit ee7aa81, the RTL freeze at three lanes) unless the run column says
-otherwise. Runs are listed in `runs/runs.csv`, with records in `runs/*.rst`.
-The outline is frozen with the RTL: die 150.012 x 179.28 um (26,894 um2),
-core 145.692 x 174.96 um.
+The figures below come from run closing-d (`runs/closing_runs_cd.rst`):
+RTL, constraints and the flow up to the tree of commit d30c0e8, the tree,
+routes and ECO of commit 50474cd. The RTL freeze is commit d30c0e8, after
+two changes to the three-lane RTL of ee7aa81 that closing timing asked for
+(the L0 clock gate's enable, c18f723, and the schedule address by 4 KB
+page, d30c0e8), each with the bench at both lane counts. Runs are listed
+in `runs/runs.csv`, with records in `runs/*.rst`. The outline is frozen
+with the RTL: die 150.012 x 179.28 um (26,894 um2), core 145.692 x 174.96
+um.
 
 | target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-b sign-off bench; CI at 1e1ae15 |
-| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand) | closing-b sign-off |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-b sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-b sign-off |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-b |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-d sign-off bench |
+| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-d sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-d sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-d sign-off |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-d |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
-| utilization at the start | 48% | 48.0% | closing-b, `scripts/check_floorplan.py` |
-| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-b |
-| die area | at most 27,542 um2 | 26,894 um2 | closing-b sign-off (goals) |
-| SLVT share of cells | at most 32% | 5.1% of 59,523 cells | closing-b, `scripts/check_targets.py` |
-| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-b, `scripts/check_targets.py` |
-| pin edges, pt bit heights, channels, layers | as planned | all met | closing-b, `scripts/check_floorplan.py` |
-| cells | about 49,000 | 53,695 synthesized, 54,238 placed, 59,523 in the final database | closing-b |
-| setup, extracted, 5% OCV, both modes | no negative slack | -7.7 ps at SS in func on 2 endpoints (TNS -12 ps); shift +2.50 ns | closing-b sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack | +0.06 ps at FF, +8.4 ps at TT, +9.5 ps at SS | closing-b sign-off |
-| port registers' clock | within 44.45 ps of the mean arrival | 35.9 ps | closing-b sign-off |
-| clock pin slew at TT | at most 60 ps | 59.2 ps | closing-b sign-off |
-| clock insertion and skew | figures | mean register arrival 297 ps at SS, 222 at TT, 182 at FF; skew 84 ps | closing-b sign-off |
-| slew | Liberty's and the SDC's | 54 pins over 320 ps at SS (worst 356 ps), 64 at TT, 87 at FF, all scan_en at clock gate SE pins | closing-b sign-off |
-| static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.65% (11.6 mV) | closing-b sign-off |
-| routing, DRC, LVS | clean | 0 router violations (577,759 um, 720,852 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-b sign-off |
-| power on the workload | figure | 191.9 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-b sign-off |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-b |
-| scan shift through every chain | 16 chains shift | 16 chains of up to 659 flops shift 723 bits each, inversion as recorded | `make scan-shift` on closing-b's final netlist |
+| utilization at the start | 48% | 48.1% | closing-d, `scripts/check_floorplan.py` |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-d |
+| die area | at most 27,542 um2 | 26,894 um2 | closing-d sign-off (goals) |
+| SLVT share of cells | at most 32% | 5.5% of 61,823 cells | closing-d, `scripts/check_targets.py` |
+| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-d, `scripts/check_targets.py` |
+| pin edges, pt bit heights, channels, layers | as planned | all met | closing-d, `scripts/check_floorplan.py` |
+| cells | about 49,000 | 53,850 synthesized, 61,823 in the final database | closing-d |
+| setup, extracted, 5% OCV, both modes | no negative slack | +7.3 ps at SS in func; shift +2.48 ns | closing-d sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack | +0.4 ps at FF, +7.9 ps at TT, +13.8 ps at SS | closing-d sign-off |
+| port registers' clock | within 44.45 ps of the mean arrival | 33.9 ps | closing-d sign-off |
+| clock pin slew at TT | at most 60 ps | 56.7 ps | closing-d sign-off |
+| clock insertion and skew | figures | mean register arrival 297 ps at SS, 226 at TT, 190 at FF; skew 103 ps | closing-d sign-off |
+| slew | Liberty's and the SDC's | 344 pins over 320 ps at SS (worst 406 ps), 18 at TT, none at FF | closing-d sign-off |
+| static IR drop | 3% per rail | VDD 1.99% (13.9 mV), VSS 2.04% (14.3 mV) | closing-d sign-off |
+| routing, DRC, LVS | clean | 0 router violations (593,670 um, 743,713 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-d sign-off |
+| power on the workload | figure | 192.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-d sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-d |
+| scan shift through every chain | 16 chains shift | 16 chains of up to 661 flops shift 725 bits each, inversion as recorded | `make scan-shift` on closing-d's final netlist |
 
 ### Release
 
 Release 1.0 is tagged `v1.0` in this repository. Its RTL, constraints and
 flow scripts are those of commit c3438a8, on which the last `make signoff`
-call of closing-b ran; the later commits change documents, run records and
-the pending list only. `signoff run --release` on closing-b's final database
-gave SIGNOFF FAIL with 26 checks passed and `slack` and `electrical` failed (the release bars allow nothing open). The release is therefore not signed off, and the hand-off
-views (`make handoff`, 10.5 minutes at `-j2` on that database) carry the two
-open items, which `doc/integration.rst` lists.
+call of closing-b ran. `signoff run --release` on closing-b's final
+database gave SIGNOFF FAIL with 26 checks passed and `slack` and
+`electrical` failed, so release 1.0 is not signed off, and its hand-off
+views carry those two items, as `doc/integration.rst` lists. The RTL has
+changed since (see above), so release 1.0's views do not match the
+current design.
 
 ### Closed
 
 - Three lanes: RTL, reference model, map compiler, cases and bench take
   both lane counts, and the review of the change (R3-1 to R3-8 in
   `doc/design_review.rst`) is answered with tests.
+- Setup and hold at every corner in both modes (closing-c and closing-d):
+  the L0 clock gate opens on the issue rule without the slot table's
+  lookup, the schedule address steps within its 4 KB page from registered
+  increments (an assertion checks the registers at every placed burst),
+  and global route repairs with 30% of slew and 25 ps of setup margin.
 - Clock tree: clock gates split by location, strip trees for the
-  pass-through registers, subtree and branch matching (`doc/plan.rst`,
-  Clock tree). The sign-off's `clocks` check passes.
+  pass-through registers, subtree and branch matching, register clusters
+  of at most 35 um, and an ECO step that takes a clock gate or clock
+  buffer to a faster Vt where its clock pins pass 58 ps at TT
+  (`doc/plan.rst`, Clock tree). `clocks` passes.
 - Power grid: 10.8 um M8 and M9 mesh and generated supply points; `ir`
-  passes at 1.81%.
-- Hold at every corner and mode, routing, DRC, LVS, equivalence, the RTL
-  proof, gate-level simulation, power and every other check but the two
-  below.
+  passes at 2.04%.
+- Routing, DRC, LVS, equivalence, the RTL proof, gate-level simulation,
+  power and every other check but `electrical`.
 
 ### Open
 
-- Setup misses by 7.7 ps at SS on two endpoints: the bank address
-  stage's collision register and the L0 clock gate's enable. Global-route
-  repair stopped at -14.9 ps and the routed ECO (Vt swaps only) at -7.7 ps.
-  The first path loses 110 ps to skew between a gated launch register and
-  an ungated capture register, so the next fix is in the clock tree (or a
-  pipeline stage in the RTL, which needs a new freeze).
-- 54 scan_en pins over the slew limit at SS (87 at FF). The split clock
-  gates added 1,018 SE pins to the scan_en tree, which is buffered on
-  global-route parasitics without margin. The fix is slew margin in the
-  global-route stage's repair.
-- A trial after the release (grt-margin in `runs/closing_run.rst`) repaired
-  at global route with 20% slew and 10 ps setup margin and left setup at
-  -2.1 ps on one endpoint and 9 pins over the slew limit at FF only. That
-  change is committed after release 1.0 and has not had a clean run yet.
+- `electrical`: 344 pins over the slew limit at SS in closing-d. The fanout
+  limit of 40 that the global-route stage set for the wide scan_en nets
+  (one net of 101 loads broke the limit in closing-c) made the repair
+  insert BUFx2 fanout buffers whose nets it did not revisit. A second
+  repair pass (commit c65c70d) took the count on closing-d's global-route
+  database from 8,667 to 0 (trial grt-pass2); run closing-e routes it.
 - The routed ECO changes Vt flavours only. Buffers added after detailed
   route made the router crash or strip wires (runs eco-e and closing-b's
   first sign-off), so buffer insertion stays with global route.
@@ -112,9 +115,11 @@ open items, which `doc/integration.rst` lists.
 - The SRAM views are typical only and the SRAMs have no layout, so every
   figure through them is an estimate, and DRC and LVS take them as their
   LEF pins. The DRC deck runs on the windows that the sign-off samples.
-- The style suggestions for `rtl/`, `flow/` and `constraints/` from the last
-  reading were not applied, because a change there would need the closing
-  run again.
+- The style suggestions for `rtl/`, `flow/` and `constraints/` from an
+  earlier reading were not kept and were not applied; a new reading is
+  open.
+- The hand-off views have not been built from closing-d's database, and
+  `doc/integration.rst` still carries closing-b's figures.
 
 ## Layout of the repository
 
