@@ -34,3 +34,7 @@ closing-c,82222e5,6_final sign-off,5.9,0,1.8,0,0 (drc on the sampled windows),89
 closing-d first tree,c972126,4_cts,0.1,0,-42.8,n/a,not routed,n/a,n/a,stopped in global route: m_axi_rready_reg 58 ps after the mean at FF behind a 50 um register cluster (leaf wire 137 ps at FF); hold from rst_n unrepairable without breaking setup
 cts35,c972126 with register clusters of at most 35 um (committed at 50474cd),4_cts,0.2,0,4.9,n/a,not routed,n/a,n/a,closing-d's scan database; port registers -12.2 to +12.8 ps from the mean at FF (was +41.7); global skew 83.8 ps SS and 61.0 FF on placement parasitics
 eco-clk,50474cd ECO on closing-c's routed database,5_3_eco,0.7,0,1.8,n/a,n/a,n/a,n/a,clock pin slew step: one ICGx5 R to L to SL; 0 clock pins over 58 ps at TT; sign-off not run
+closing-d,50474cd (RTL d30c0e8),5_1_grt,-0.9,-0.9,2.1,0,not routed,n/a,n/a,clean clone; tree rebuilt with 35 um register clusters; fanout limit 40 left 8667 pins over the slew limit (counted in trial grt-pass2)
+closing-d,50474cd (RTL d30c0e8),5_2_route,-12.6,-32.3,-0.4,0,0 router violations,n/a,n/a,41 min at 12 threads; 593670 um; 743713 vias; 3440 pins over the slew limit before the ECO
+closing-d,50474cd (RTL d30c0e8),6_final sign-off,7.3,0,0.4,0,0 (drc on the sampled windows),9020,61823,SIGNOFF FAIL: 25 pass; slack met (pending row stale); clocks pass (56.7 ps; port skew 33.9 ps); electrical open (344 pins at SS; worst 406 ps); ir 2.04%
+grt-pass2,closing-d's global-route database with one more repair_design pass (committed at c65c70d),5_1_grt,n/a,n/a,n/a,0,not routed,n/a,n/a,3 threads; pins over the slew limit 8667 -> 0 and 0 after the incremental route
