@@ -99,6 +99,31 @@ global_route -end_incremental -congestion_report_file $out/reports/route_congest
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners "global route repaired"
+
+# Legalizing the repair's cells and routing them moves timing again: in run closing-e the repair
+# reached +19 ps of setup and +10 ps of hold with 1,483 hold buffers, and after legalization and
+# the incremental route setup was -10.9 ps and hold -16.3 ps at FF. Up to two more rounds repair on
+# the new parasitics with smaller margins, which move fewer cells.
+proc timing_met {} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 0.0 || [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0.0} {
+      return 0
+    }
+  }
+  return 1
+}
+for {set round 2} {$round <= 3 && ![timing_met]} {incr round} {
+  repair_design -slew_margin 30 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -repair_tns 20
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_corners "global route repair round $round"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "global route repaired: [sta::max_slew_violation_count] pins over the slew limit"
 
