@@ -184,3 +184,26 @@ synthesized, 61,823 in the final database, utilization 55.5%; SLVT share
 shift; no control output unknown after reset; coverage 99.75% of lines and
 98.56% of branches; mutants 96.7% (the survivor ``accept_due``), control
 mutants 100%; workload 2,956 pixels per kcycle (985.3 per lane).
+
+Run closing-e
+-------------
+
+A clean clone at commit c65c70d whose build folder took closing-d's
+databases up to the tree (content equal, so make rebuilt only global and
+detailed route), ``make route`` at 8/8/12 threads. The second repair pass
+left no pin over the slew limit, but the repairs then moved timing::
+
+   global route slow: setup WNS -95.3 TNS -5932.1, hold WNS -17.6 TNS -97.4 ps
+   repair_design, second pass: 287 resized, 711 buffers (+1.5% area)
+   repair_timing -setup: WNS +19.3 ps (margin 25 ps)
+   repair_timing -hold: 1,483 hold buffers, WNS +10.0 ps at FF (margin 10 ps)
+   global route repaired slow: setup WNS -10.9 TNS -58.5, hold WNS 1.6 TNS 0.0 ps
+   global route repaired fast: setup WNS 188.8 TNS 0.0, hold WNS -16.3 TNS -418.1 ps
+   global route repaired: 0 pins over the slew limit
+
+In closing-d the hold repair had stopped after 31 buffers, because setup
+stood at -1.7 ps; here setup had room, and legalizing 2,200 new cells and
+routing them again cost 30 ps of setup and 26 ps of hold. The stage now
+repairs again, up to two more rounds with smaller margins, on the
+parasitics after legalization and the incremental route (commit d6b1b5d,
+run closing-f). Closing-e's detailed route went on beside it.

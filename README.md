@@ -9,9 +9,9 @@ an AXI4 write master. A 384-bit pass-through bus crosses the block in two
 register stages. The block is flat on ASAP7, with sixteen fakeregfile_128x64
 cache banks and two fakeregfile_64x64 line buffers.
 
-<img src="runs/pampero_ldc_floorplan.png" width="360" alt="placed floorplan of run closing-b: two rows of eight cache banks, the two line buffers at the south edge, cells grey">
+<img src="runs/pampero_ldc_floorplan.png" width="360" alt="placed floorplan of run closing-d: two rows of eight cache banks, the two line buffers at the south edge, cells grey">
 
-The picture is the placed database of run closing-b: the north band
+The picture is the placed database of run closing-d: the north band
 (fetcher and loader), the north bank row, the centre band (crossbar), the
 south bank row and the south band (interpolators, line buffers and AXI4
 write), with the pass-through strips along the west and east edges.
