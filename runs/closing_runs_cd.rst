@@ -207,3 +207,31 @@ routing them again cost 30 ps of setup and 26 ps of hold. The stage now
 repairs again, up to two more rounds with smaller margins, on the
 parasitics after legalization and the incremental route (commit d6b1b5d,
 run closing-f). Closing-e's detailed route went on beside it.
+
+Closing-e's detailed route (32 min 15 s in the router's count, 0
+violations, 594,277 um, 748,215 vias) and ECO, at 12 threads::
+
+   routed slow: setup WNS -18.7 TNS -116.6, hold WNS 2.6 TNS 0.0 ps
+   routed fast: setup WNS 177.3 TNS 0.0, hold WNS -11.9 TNS -181.5 ps
+   eco round 1: 16 setup swaps to a faster Vt (4 resizes taken back), 5 slew swaps (data and clock) to a faster Vt, 31 hold swaps to a slower Vt
+   eco round 3 slow: setup WNS -11.3 TNS -26.6, hold WNS 13.3 TNS 0.0 ps
+   eco round 3 fast: setup WNS 177.3 TNS 0.0, hold WNS -3.0 TNS -3.9 ps
+   eco: 2 clock pins over 58.0 ps at TT, behind 1 drivers
+
+Its sign-off was not run: the ECO's own timing already missed.
+
+Run closing-f
+-------------
+
+A clean clone at commit d6b1b5d with closing-d's databases up to the tree,
+as for closing-e. Global route at 3 threads (beside closing-e's detailed
+route), detailed route at 12::
+
+   global route repaired slow: setup WNS -10.9 TNS -58.5, hold WNS 1.6 TNS 0.0 ps
+   global route repaired fast: setup WNS 188.8 TNS 0.0, hold WNS -16.3 TNS -418.1 ps
+   global route repair round 2 slow: setup WNS 12.4 TNS 0.0, hold WNS 12.9 TNS 0.0 ps
+   global route repair round 2 fast: setup WNS 219.9 TNS 0.0, hold WNS 5.0 TNS 0.0 ps
+   global route repaired: 0 pins over the slew limit
+
+The second round needed 10 buffers for slew, 209 resizes for setup and 95
+hold buffers, and one round was enough.

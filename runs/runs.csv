@@ -39,3 +39,5 @@ closing-d,50474cd (RTL d30c0e8),5_2_route,-12.6,-32.3,-0.4,0,0 router violations
 closing-d,50474cd (RTL d30c0e8),6_final sign-off,7.3,0,0.4,0,0 (drc on the sampled windows),9020,61823,SIGNOFF FAIL: 25 pass; slack met (pending row stale); clocks pass (56.7 ps; port skew 33.9 ps); electrical open (344 pins at SS; worst 406 ps); ir 2.04%
 grt-pass2,closing-d's global-route database with one more repair_design pass (committed at c65c70d),5_1_grt,n/a,n/a,n/a,0,not routed,n/a,n/a,3 threads; pins over the slew limit 8667 -> 0 and 0 after the incremental route
 closing-e,c65c70d (closing-d's databases to the tree),5_1_grt,-10.9,-58.5,-16.3,0,not routed,n/a,n/a,second repair_design pass: 0 pins over the slew limit; 1483 hold buffers; legalization and incremental route moved setup +19.3 -> -10.9 and hold +10.0 -> -16.3 ps
+closing-e,c65c70d (closing-d's databases to the tree),5_3_eco,-11.3,-26.6,-3.0,0,0 router violations,n/a,n/a,routed -18.7 ps setup and -11.9 ps hold at FF; 32 min detailed route; 594277 um; 748215 vias; 2 clock pins over 58 ps at TT; sign-off not run
+closing-f,d6b1b5d (closing-d's databases to the tree),5_1_grt,12.4,0,5.0,0,not routed,n/a,n/a,global route at 3 threads; repair round 2 after legalization; 0 pins over the slew limit
