@@ -26,10 +26,13 @@ ps at FF); `slack` failed in that run only because its pending row still
 stood, and the row is removed. `clocks` and `ir` pass. One check stays
 open in `signoff/pending`: `electrical`, 344 pins over the 320 ps slew
 limit at SS, all on nets of the fanout buffers that the global-route
-repair inserted; the stage has since been given a second repair pass
-(commit c65c70d) and run closing-e is taking that database through the
-rest of the flow. The project's own scripts passed on closing-d's final
-database.
+repair inserted. The stage has since been given a second repair_design
+pass (commit c65c70d): run closing-e then had no slew miss but missed
+setup by 11.3 ps and hold by 3.0 ps after its ECO, because legalizing the
+repair's 2,200 new cells moved timing. With repair rounds after
+legalization (commit d6b1b5d), run closing-f left global route at +12.4 ps
+of setup, +5.0 ps of hold and no slew miss, and is being routed. The
+project's own scripts passed on closing-d's final database.
 
 The figures below come from run closing-d (`runs/closing_runs_cd.rst`):
 RTL, constraints and the flow up to the tree of commit d30c0e8, the tree,
@@ -106,7 +109,8 @@ current design.
   (one net of 101 loads broke the limit in closing-c) made the repair
   insert BUFx2 fanout buffers whose nets it did not revisit. A second
   repair pass (commit c65c70d) took the count on closing-d's global-route
-  database from 8,667 to 0 (trial grt-pass2); run closing-e routes it.
+  database from 8,667 to 0 (trial grt-pass2); closing-e and closing-f (in
+  `runs/closing_runs_cd.rst`) follow it.
 - The routed ECO changes Vt flavours only. Buffers added after detailed
   route made the router crash or strip wires (runs eco-e and closing-b's
   first sign-off), so buffer insertion stays with global route.
