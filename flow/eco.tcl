@@ -290,6 +290,61 @@ proc clock_slew_swaps {} {
   return $swaps
 }
 
+# SETUP SWAPS ALONG THE PATH
+# The resizer's repair stops where its move on the worst path is a resize, which is taken back here
+# (closing-f: -2.4 ps left with five LVT cells on the path). A cell on a failing setup path at the
+# slow corner then goes to the next faster Vt, from the endpoint back to the launching register, if
+# the total negative setup slack gets better and neither hold nor slew gets worse.
+proc setup_swaps {} {
+  set swaps 0
+  set tried [dict create]
+  for {set pass 0} {$pass < 300} {incr pass} {
+    set candidate ""
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+                        -slack_max 0] {
+      foreach pin [lrange [[$path_end path] pins] 1 end] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          break
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(S?DFF|SDF|ICG)} $master]} {
+          break
+        }
+        set new [faster $master]
+        if {$new ne "" && ![dict exists $tried [$inst getName]]} {
+          set target [[ord::get_db] findMaster $new]
+          if {$target ne "NULL" && [$target getWidth] == [[$inst getMaster] getWidth]} {
+            set candidate [list [$inst getName] $master $new]
+            break
+          }
+        }
+      }
+      if {$candidate ne ""} {
+        break
+      }
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    lassign $candidate name old new
+    dict set tried $name 1
+    set inst [[ord::get_db_block] findInst $name]
+    set before_total [setup_total]
+    set before_worst [setup_worst]
+    set before_hold [hold_worst]
+    set before_slew [sta::max_slew_violation_count]
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    if {[setup_total] <= $before_total && [setup_worst] <= $before_worst ||
+        [hold_worst] < min(0.0, $before_hold) || [sta::max_slew_violation_count] > $before_slew} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+    } else {
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -317,6 +372,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr swapped
     }
   }
+  incr swapped [setup_swaps]
   set slew_swapped [slew_swaps]
   incr slew_swapped [clock_slew_swaps]
   set hold_swapped 0
