@@ -41,3 +41,6 @@ grt-pass2,closing-d's global-route database with one more repair_design pass (co
 closing-e,c65c70d (closing-d's databases to the tree),5_1_grt,-10.9,-58.5,-16.3,0,not routed,n/a,n/a,second repair_design pass: 0 pins over the slew limit; 1483 hold buffers; legalization and incremental route moved setup +19.3 -> -10.9 and hold +10.0 -> -16.3 ps
 closing-e,c65c70d (closing-d's databases to the tree),5_3_eco,-11.3,-26.6,-3.0,0,0 router violations,n/a,n/a,routed -18.7 ps setup and -11.9 ps hold at FF; 32 min detailed route; 594277 um; 748215 vias; 2 clock pins over 58 ps at TT; sign-off not run
 closing-f,d6b1b5d (closing-d's databases to the tree),5_1_grt,12.4,0,5.0,0,not routed,n/a,n/a,global route at 3 threads; repair round 2 after legalization; 0 pins over the slew limit
+closing-f,d6b1b5d (closing-d's databases to the tree),5_3_eco,-2.4,-4.4,1.1,0,0 router violations,n/a,n/a,routed -22.2 ps; 34 min detailed route at 12 threads; 594465 um; 748944 vias; no slew or clock slew miss; the resizer stopped on a resize
+eco-setup,673b129 ECO on closing-f's routed database (3 threads),5_3_eco,1.4,0,1.1,n/a,n/a,n/a,n/a,setup Vt swaps along failing paths; the same figures at 12 threads in closing-f
+closing-f,673b129 (ECO; earlier stages as above),6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; ir 2.01%; port skew 36.3 ps; clock slew 57.6 ps; skew 115.3 ps; handoff views built and checked

@@ -11,106 +11,108 @@ cache banks and two fakeregfile_64x64 line buffers.
 
 <img src="runs/pampero_ldc_floorplan.png" width="360" alt="placed floorplan of run closing-d: two rows of eight cache banks, the two line buffers at the south edge, cells grey">
 
-The picture is the placed database of run closing-d: the north band
+The picture is the placed database of run closing-d, which closing-f shares: the north band
 (fetcher and loader), the north bank row, the centre band (crossbar), the
 south bank row and the south band (interpolators, line buffers and AXI4
 write), with the pass-through strips along the west and east edges.
 
 ## Status
 
-The design is **not signed off**. Run closing-d took the three-lane design
-from a clean clone to GDS and through the whole sign-off (`make signoff`,
-both modes, every check) and ended in SIGNOFF FAIL with 25 checks passed.
-Setup and hold are met in both modes at every corner (+7.3 ps at SS, +0.4
-ps at FF); `slack` failed in that run only because its pending row still
-stood, and the row is removed. `clocks` and `ir` pass. One check stays
-open in `signoff/pending`: `electrical`, 344 pins over the 320 ps slew
-limit at SS, all on nets of the fanout buffers that the global-route
-repair inserted. The stage has since been given a second repair_design
-pass (commit c65c70d): run closing-e then had no slew miss but missed
-setup by 11.3 ps and hold by 3.0 ps after its ECO, because legalizing the
-repair's 2,200 new cells moved timing. With repair rounds after
-legalization (commit d6b1b5d), run closing-f left global route at +12.4 ps
-of setup, +5.0 ps of hold and no slew miss, and is being routed. The
-project's own scripts passed on closing-d's final database.
+The design is **signed off**: run closing-f ended in
+`SIGNOFF PASS pampero_ldc: 27 passed` (both modes, every check; `lock`,
+`frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` are not
+applicable), with `signoff/pending` empty. Setup is met by 1.4 ps at SS and
+hold by 1.1 ps at FF. The project's own scripts passed on its final
+database (floorplan, targets, start-up), and `make handoff` built every
+view from it with the LEF check and the model checks passing.
 
-The figures below come from run closing-d (`runs/closing_runs_cd.rst`):
-RTL, constraints and the flow up to the tree of commit d30c0e8, the tree,
-routes and ECO of commit 50474cd. The RTL freeze is commit d30c0e8, after
-two changes to the three-lane RTL of ee7aa81 that closing timing asked for
-(the L0 clock gate's enable, c18f723, and the schedule address by 4 KB
-page, d30c0e8), each with the bench at both lane counts. Runs are listed
-in `runs/runs.csv`, with records in `runs/*.rst`. The outline is frozen
-with the RTL: die 150.012 x 179.28 um (26,894 um2), core 145.692 x 174.96
-um.
+How it ran (`runs/closing_runs_cd.rst`): closing-f is a clean clone at
+commit d6b1b5d whose build folder took run closing-d's databases up to the
+clock tree, which closing-d built from its own clean clone (synthesis to
+scan at d30c0e8, the tree at 50474cd). Content stamps matched, so make
+rebuilt only global route (3 threads), detailed route (12) and, after the
+ECO fix of commit 673b129, the ECO, fill and GDS and the sign-off
+(`make signoff NUM_THREADS=8 BACKEND_THREADS=12 ROUTE_THREADS=12
+SIGNOFF_ARGS=--record`, 16 minutes at `-j 12`). No single `make signoff`
+from an empty build folder has been run at the final commit.
+
+The figures below come from run closing-f. The RTL freeze is commit
+d30c0e8, after two changes to the three-lane RTL of ee7aa81 that closing
+timing asked for (the L0 clock gate's enable, c18f723, and the schedule
+address by 4 KB page, d30c0e8), each with the bench at both lane counts.
+Runs are listed in `runs/runs.csv`, with records in `runs/*.rst`. The
+outline is frozen with the RTL: die 150.012 x 179.28 um (26,894 um2), core
+145.692 x 174.96 um.
 
 | target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-d sign-off bench |
-| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-d sign-off |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-d sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-d sign-off |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-d |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-f sign-off bench |
+| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-f sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-f sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-f sign-off |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-f |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
-| utilization at the start | 48% | 48.1% | closing-d, `scripts/check_floorplan.py` |
-| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-d |
-| die area | at most 27,542 um2 | 26,894 um2 | closing-d sign-off (goals) |
-| SLVT share of cells | at most 32% | 5.5% of 61,823 cells | closing-d, `scripts/check_targets.py` |
-| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-d, `scripts/check_targets.py` |
-| pin edges, pt bit heights, channels, layers | as planned | all met | closing-d, `scripts/check_floorplan.py` |
-| cells | about 49,000 | 53,850 synthesized, 61,823 in the final database | closing-d |
-| setup, extracted, 5% OCV, both modes | no negative slack | +7.3 ps at SS in func; shift +2.48 ns | closing-d sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack | +0.4 ps at FF, +7.9 ps at TT, +13.8 ps at SS | closing-d sign-off |
-| port registers' clock | within 44.45 ps of the mean arrival | 33.9 ps | closing-d sign-off |
-| clock pin slew at TT | at most 60 ps | 56.7 ps | closing-d sign-off |
-| clock insertion and skew | figures | mean register arrival 297 ps at SS, 226 at TT, 190 at FF; skew 103 ps | closing-d sign-off |
-| slew | Liberty's and the SDC's | 344 pins over 320 ps at SS (worst 406 ps), 18 at TT, none at FF | closing-d sign-off |
-| static IR drop | 3% per rail | VDD 1.99% (13.9 mV), VSS 2.04% (14.3 mV) | closing-d sign-off |
-| routing, DRC, LVS | clean | 0 router violations (593,670 um, 743,713 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-d sign-off |
-| power on the workload | figure | 192.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-d sign-off |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-d |
-| scan shift through every chain | 16 chains shift | 16 chains of up to 661 flops shift 725 bits each, inversion as recorded | `make scan-shift` on closing-d's final netlist |
+| utilization at the start | 48% | 48.1% | closing-f, `scripts/check_floorplan.py` |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-f |
+| die area | at most 27,542 um2 | 26,894 um2 | closing-f sign-off (goals) |
+| SLVT share of cells | at most 32% | 5.4% of 62,747 cells | closing-f, `scripts/check_targets.py` |
+| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-f, `scripts/check_targets.py` |
+| pin edges, pt bit heights, channels, layers | as planned | all met | closing-f, `scripts/check_floorplan.py` |
+| cells | about 49,000 | 53,850 synthesized, 62,747 in the final database | closing-f |
+| setup, extracted, 5% OCV, both modes | no negative slack | +1.4 ps at SS in func; shift +2.48 ns | closing-f sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack | +1.1 ps at FF, +9.1 ps at TT, +14.3 ps at SS | closing-f sign-off |
+| port registers' clock | within 44.45 ps of the mean arrival | 36.3 ps | closing-f sign-off |
+| clock pin slew at TT | at most 60 ps | 57.6 ps | closing-f sign-off |
+| clock insertion and skew | figures | mean register arrival 309 ps at SS, 232 at TT, 192 at FF; skew 115 ps | closing-f sign-off |
+| slew | Liberty's and the SDC's | no pin over the limit | closing-f sign-off |
+| static IR drop | 3% per rail | VDD 1.96% (13.7 mV), VSS 2.01% (14.1 mV) | closing-f sign-off |
+| routing, DRC, LVS | clean | 0 router violations (594,465 um, 748,944 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-f sign-off |
+| power on the workload | figure | 192.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-f sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-f |
+| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps) | `make -j2 handoff` on closing-f, `runs/handoff_summary_closing-f.txt` |
 
 ### Release
 
 Release 1.0 is tagged `v1.0` in this repository. Its RTL, constraints and
 flow scripts are those of commit c3438a8, on which the last `make signoff`
 call of closing-b ran. `signoff run --release` on closing-b's final
-database gave SIGNOFF FAIL with 26 checks passed and `slack` and
-`electrical` failed, so release 1.0 is not signed off, and its hand-off
-views carry those two items, as `doc/integration.rst` lists. The RTL has
-changed since (see above), so release 1.0's views do not match the
-current design.
+database gave SIGNOFF FAIL (`slack` and `electrical`), so release 1.0 is
+not signed off. The RTL has changed since, so release 1.0's views do not
+match the current design. No release has been tagged from closing-f, and
+`signoff run --release` has not been run on its database.
 
 ### Closed
 
 - Three lanes: RTL, reference model, map compiler, cases and bench take
   both lane counts, and the review of the change (R3-1 to R3-8 in
   `doc/design_review.rst`) is answered with tests.
-- Setup and hold at every corner in both modes (closing-c and closing-d):
-  the L0 clock gate opens on the issue rule without the slot table's
-  lookup, the schedule address steps within its 4 KB page from registered
-  increments (an assertion checks the registers at every placed burst),
-  and global route repairs with 30% of slew and 25 ps of setup margin.
+- Setup and hold at every corner in both modes: the L0 clock gate opens on
+  the issue rule without the slot table's lookup, the schedule address
+  steps within its 4 KB page from registered increments (an assertion
+  checks the registers at every placed burst), global route repairs with
+  30% of slew and 25 ps of setup margin and repairs again after
+  legalization, and the ECO swaps Vt along failing paths.
+- Slew: a fanout limit of 40 at global route with a second repair pass
+  for the fanout buffers' nets; no pin over the limit.
 - Clock tree: clock gates split by location, strip trees for the
   pass-through registers, subtree and branch matching, register clusters
   of at most 35 um, and an ECO step that takes a clock gate or clock
   buffer to a faster Vt where its clock pins pass 58 ps at TT
-  (`doc/plan.rst`, Clock tree). `clocks` passes.
-- Power grid: 10.8 um M8 and M9 mesh and generated supply points; `ir`
-  passes at 2.04%.
-- Routing, DRC, LVS, equivalence, the RTL proof, gate-level simulation,
-  power and every other check but `electrical`.
+  (`doc/plan.rst`, Clock tree).
+- Power grid: 10.8 um M8 and M9 mesh and generated supply points; static
+  drop 2.01% on the worse rail.
+- Routing, DRC, LVS, equivalence, the RTL proof, gate-level simulation and
+  power.
 
 ### Open
 
-- `electrical`: 344 pins over the slew limit at SS in closing-d. The fanout
-  limit of 40 that the global-route stage set for the wide scan_en nets
-  (one net of 101 loads broke the limit in closing-c) made the repair
-  insert BUFx2 fanout buffers whose nets it did not revisit. A second
-  repair pass (commit c65c70d) took the count on closing-d's global-route
-  database from 8,667 to 0 (trial grt-pass2); closing-e and closing-f (in
-  `runs/closing_runs_cd.rst`) follow it.
+- Closing-f reached sign-off through make calls that rebuilt only the
+  changed stages (above); a single `make signoff` from an empty build
+  folder at the final commit has not been run.
+- Setup (+1.4 ps) and hold (+1.1 ps) are met with little margin, and the
+  global skew is 115 ps at SS: paths from gated launch registers into
+  registers on other subtrees lose up to 89 ps to skew (closing-d,
+  closing-f), which the tree's balancing does not address.
 - The routed ECO changes Vt flavours only. Buffers added after detailed
   route made the router crash or strip wires (runs eco-e and closing-b's
   first sign-off), so buffer insertion stays with global route.
@@ -119,11 +121,15 @@ current design.
 - The SRAM views are typical only and the SRAMs have no layout, so every
   figure through them is an estimate, and DRC and LVS take them as their
   LEF pins. The DRC deck runs on the windows that the sign-off samples.
+- `doc/integration.rst` carries closing-b's figures in its text; the views
+  of closing-f and their summary (`runs/handoff_summary_closing-f.txt`) are
+  the current ones.
 - The style suggestions for `rtl/`, `flow/` and `constraints/` from an
   earlier reading were not kept and were not applied; a new reading is
   open.
-- The hand-off views have not been built from closing-d's database, and
-  `doc/integration.rst` still carries closing-b's figures.
+- `runs/signoff.csv` holds closing-b's recorded figures; the `--record`
+  option was given to closing-f's sign-off, which reported `record` as not
+  applicable.
 
 ## Layout of the repository
 
@@ -153,11 +159,11 @@ make, rsync); `make model` also needs Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it, 16 minutes at commit f6f316e in a fresh clone): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
+| `make ci` | the test command (`.ci/run` calls it, 20 minutes at commit ec3ff06 in a fresh clone with an empty HOME, beside a routing run): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
 | `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (about 2 hours at 8, 6 and 12 threads for closing-b, detailed route 41 minutes) |
-| `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; 13 minutes at `-j2` on backend-3's database) |
+| `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2` on closing-f's database) |
 | `make model` | the Murphi models at three and four lanes (outside CI, about ten minutes) |
 | `make cases` | regenerates `tests/cases/` for both lane counts |
 | `make xcheck` | the four-state start-up simulation alone |
