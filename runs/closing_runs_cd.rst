@@ -319,3 +319,8 @@ The clock report on the final database (``make clock-report``, part of ``make si
    clock gates: 961, 1 to 16 registers each (mean 9.0)
      gate to register distance: mean 6.6 um, largest 30.2 um
      gate lead at slow: 21.3 to 61.3 ps, mean 42.5 ps
+
+``signoff run signoff/pampero_ldc.toml -D flow_out=build/pampero_ldc -j 10
+--release`` on the same database, beside the clock report::
+
+   SIGNOFF PASS pampero_ldc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -44,3 +44,4 @@ closing-f,d6b1b5d (closing-d's databases to the tree),5_1_grt,12.4,0,5.0,0,not r
 closing-f,d6b1b5d (closing-d's databases to the tree),5_3_eco,-2.4,-4.4,1.1,0,0 router violations,n/a,n/a,routed -22.2 ps; 34 min detailed route at 12 threads; 594465 um; 748944 vias; no slew or clock slew miss; the resizer stopped on a resize
 eco-setup,673b129 ECO on closing-f's routed database (3 threads),5_3_eco,1.4,0,1.1,n/a,n/a,n/a,n/a,setup Vt swaps along failing paths; the same figures at 12 threads in closing-f
 closing-f,673b129 (ECO; earlier stages as above),6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; ir 2.01%; port skew 36.3 ps; clock slew 57.6 ps; skew 115.3 ps; handoff views built and checked
+closing-f release,673b129,6_final signoff --release,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 28 passed (record passes); 16 min at -j 10; tagged v1.1

@@ -78,8 +78,16 @@ flow scripts are those of commit c3438a8, on which the last `make signoff`
 call of closing-b ran. `signoff run --release` on closing-b's final
 database gave SIGNOFF FAIL (`slack` and `electrical`), so release 1.0 is
 not signed off. The RTL has changed since, so release 1.0's views do not
-match the current design. No release has been tagged from closing-f, and
-`signoff run --release` has not been run on its database.
+match the current design.
+
+Release 1.1 is tagged `v1.1`. Its RTL, constraints and flow scripts are
+those of commit 673b129, on which closing-f's last `make signoff` call
+ran; the later commits change documents and run records only.
+`signoff run --release` (`-j 10`, 16 minutes) on closing-f's final
+database gave `SIGNOFF PASS pampero_ldc: 28 passed` (`record` passes
+there; `lock`, `frozen`, `antenna`, `rebuilt`, `levels` and `faults` are
+not applicable). Its hand-off views are those of `make handoff` on the
+same database (`runs/handoff_summary_closing-f.txt`).
 
 ### Closed
 
@@ -127,9 +135,8 @@ match the current design. No release has been tagged from closing-f, and
 - The style suggestions for `rtl/`, `flow/` and `constraints/` from an
   earlier reading were not kept and were not applied; a new reading is
   open.
-- `runs/signoff.csv` holds closing-b's recorded figures; the `--record`
-  option was given to closing-f's sign-off, which reported `record` as not
-  applicable.
+- `runs/signoff.csv` holds closing-b's recorded figures and has not been
+  rewritten from closing-f's release run.
 
 ## Layout of the repository
 
