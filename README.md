@@ -129,9 +129,10 @@ same database (`runs/handoff_summary_closing-f.txt`).
 - The SRAM views are typical only and the SRAMs have no layout, so every
   figure through them is an estimate, and DRC and LVS take them as their
   LEF pins. The DRC deck runs on the windows that the sign-off samples.
-- `doc/integration.rst` carries closing-b's figures in its text; the views
-  of closing-f and their summary (`runs/handoff_summary_closing-f.txt`) are
-  the current ones.
+- `doc/integration.rst` names closing-f's clock arrival, port skew, clock
+  slew and static drop, but its other figures are still closing-b's; the
+  views of closing-f and their summary (`runs/handoff_summary_closing-f.txt`)
+  are the current ones.
 - The style suggestions for `rtl/`, `flow/` and `constraints/` from an
   earlier reading were not kept and were not applied; a new reading is
   open.
@@ -169,7 +170,7 @@ make, rsync); `make model` also needs Debian's rumur.
 | `make ci` | the test command (`.ci/run` calls it, 20 minutes at commit ec3ff06 in a fresh clone with an empty HOME, beside a routing run): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
-| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (about 2 hours at 8, 6 and 12 threads for closing-b, detailed route 41 minutes) |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (detailed route 34 minutes at 12 threads and the sign-off 16 minutes at `-j 12` in closing-f) |
 | `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2` on closing-f's database) |
 | `make model` | the Murphi models at three and four lanes (outside CI, about ten minutes) |
 | `make cases` | regenerates `tests/cases/` for both lane counts |
