@@ -12,7 +12,7 @@ GRT_ADJUST_M2 ?= 0.30
 # Project checks after the signoff command
 SIGNOFF_SCRIPTS ?= scripts/check_floorplan.py scripts/check_targets.py
 
-.PHONY: scan cts groute route eco finish gds signoff clock-report
+.PHONY: scan cts groute route eco finish gds signoff clock-report congestion-map
 
 scan: $(FLOW_OUT)/3_scan.odb
 cts: $(FLOW_OUT)/4_cts.odb
@@ -44,7 +44,7 @@ $(FLOW_OUT)/5_2_route.odb: $(call content,droute,flow/detail_route.tcl) $(FLOW_O
 	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_2_route.log; exit 1; }
 	grep -E "^detailed route" $(FLOW_OUT)/logs/5_2_route.log
 
-# Repair on routed parasitics, rerouting changed nets only
+# Vt swaps on routed parasitics, with no change to the wires
 ECO_ROUNDS ?= 8
 $(FLOW_OUT)/5_3_eco.odb: $(call content,eco,flow/eco.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/5_2_route.odb
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
@@ -76,3 +76,11 @@ clock-report: $(FLOW_OUT)/6_final.odb
 	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_OUT)/logs/clock_report.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/logs/clock_report.log; exit 1; }
 	grep -E "^(clock|  )" $(FLOW_OUT)/logs/clock_report.log
+
+# Congestion map of the global route
+congestion-map: $(FLOW_OUT)/5_1_grt.odb
+	FLOW_OUT=$(FLOW_OUT) CONGESTION_OUT=$(FLOW_OUT)/reports/congestion NUM_THREADS=$(BACKEND_THREADS) \
+	  GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit scripts/congestion_map.tcl > $(FLOW_OUT)/logs/congestion_map.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/congestion_map.log; exit 1; }
+	$(PYTHON) scripts/congestion_image.py $(FLOW_OUT)/reports/congestion $(FLOW_OUT)/reports/congestion.png
