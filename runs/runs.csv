@@ -45,3 +45,6 @@ closing-f,d6b1b5d (closing-d's databases to the tree),5_3_eco,-2.4,-4.4,1.1,0,0 
 eco-setup,673b129 ECO on closing-f's routed database (3 threads),5_3_eco,1.4,0,1.1,n/a,n/a,n/a,n/a,setup Vt swaps along failing paths; the same figures at 12 threads in closing-f
 closing-f,673b129 (ECO; earlier stages as above),6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; ir 2.01%; port skew 36.3 ps; clock slew 57.6 ps; skew 115.3 ps; handoff views built and checked
 closing-f release,673b129,6_final signoff --release,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 28 passed (record passes); 16 min at -j 10; tagged v1.1
+closing-g,15c7957 (RTL and flow of 673b129; empty build folder),5_1_grt,12.4,0,5.0,0,not routed,n/a,n/a,one make signoff from an empty build folder at 8/8/12 threads; global route 31 min; figures equal to closing-f's
+closing-g,15c7957,5_3_eco,1.4,0,1.1,0,0 router violations,n/a,n/a,routed -22.2 ps; detailed route 35 min in the router's count; 594465 um; 748944 vias; final DEF equal to closing-f's
+closing-g,15c7957,6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; project checks pass; 1 h 54 min to the end of the checks; runs/signoff.csv rewritten

@@ -11,65 +11,66 @@ cache banks and two fakeregfile_64x64 line buffers.
 
 <img src="runs/pampero_ldc_floorplan.png" width="360" alt="placed floorplan of run closing-d: two rows of eight cache banks, the two line buffers at the south edge, cells grey">
 
-The picture is the placed database of run closing-d, which closing-f shares: the north band
+The picture is the placed database of run closing-d, which closing-f shares
+and from which closing-g's differs in one cell's orientation: the north band
 (fetcher and loader), the north bank row, the centre band (crossbar), the
 south bank row and the south band (interpolators, line buffers and AXI4
 write), with the pass-through strips along the west and east edges.
 
 ## Status
 
-The design is **signed off**: run closing-f ended in
-`SIGNOFF PASS pampero_ldc: 27 passed` (both modes, every check; `lock`,
-`frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` are not
-applicable), with `signoff/pending` empty. Setup is met by 1.4 ps at SS and
-hold by 1.1 ps at FF. The project's own scripts passed on its final
-database (floorplan, targets, start-up), and `make handoff` built every
-view from it with the LEF check and the model checks passing.
+The design is **signed off**. Run closing-g, one `make signoff` from an
+empty build folder at commit 15c7957 (`make signoff NUM_THREADS=8
+BACKEND_THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record`, 1 h 54 min),
+rebuilt every stage to GDS and ended in `SIGNOFF PASS pampero_ldc: 27
+passed` (both modes, every check; `lock`, `frozen`, `antenna`, `rebuilt`,
+`levels`, `faults` and `record` are not applicable), with
+`signoff/pending` empty. The project's own scripts passed on its final
+database (floorplan, targets, start-up, scan shift, clock report). Setup
+is met by 1.4 ps at SS and hold by 1.1 ps at FF.
 
-How it ran (`runs/closing_runs_cd.rst`): closing-f is a clean clone at
-commit d6b1b5d whose build folder took run closing-d's databases up to the
-clock tree, which closing-d built from its own clean clone (synthesis to
-scan at d30c0e8, the tree at 50474cd). Content stamps matched, so make
-rebuilt only global route (3 threads), detailed route (12) and, after the
-ECO fix of commit 673b129, the ECO, fill and GDS and the sign-off
-(`make signoff NUM_THREADS=8 BACKEND_THREADS=12 ROUTE_THREADS=12
-SIGNOFF_ARGS=--record`, 16 minutes at `-j 12`). No single `make signoff`
-from an empty build folder has been run at the final commit.
+The RTL, constraints and flow of commit 15c7957 are those of 673b129, on
+which run closing-f reached the same verdict through make calls that
+rebuilt the changed stages only. Closing-g's final DEF is byte for byte
+closing-f's (record "Closing run closing-g"), so the figures below, which come
+from closing-g, are also closing-f's, and the release 1.1 views built on
+closing-f's database match the design. Later commits add the congestion
+map (two scripts and a make target), correct a make comment and add
+records and documents. They change no stage's input.
 
-The figures below come from run closing-f. The RTL freeze is commit
-d30c0e8, after two changes to the three-lane RTL of ee7aa81 that closing
-timing asked for (the L0 clock gate's enable, c18f723, and the schedule
-address by 4 KB page, d30c0e8), each with the bench at both lane counts.
-Runs are listed in `runs/runs.csv`, with records in `runs/*.rst`. The
-outline is frozen with the RTL: die 150.012 x 179.28 um (26,894 um2), core
-145.692 x 174.96 um.
+The RTL freeze is commit d30c0e8, after two changes to the three-lane RTL
+of ee7aa81 that closing timing asked for (the L0 clock gate's enable,
+c18f723, and the schedule address by 4 KB page, d30c0e8), each with the
+bench at both lane counts. Runs are listed in `runs/runs.csv`, with
+records in `runs/*.rst`. The outline is frozen with the RTL: die 150.012 x
+179.28 um (26,894 um2), core 145.692 x 174.96 um.
 
 | target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-f sign-off bench |
-| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-f sign-off |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-f sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-f sign-off |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-f |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-g sign-off bench |
+| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-g sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-g sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-g sign-off |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-g |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
-| utilization at the start | 48% | 48.1% | closing-f, `scripts/check_floorplan.py` |
-| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-f |
-| die area | at most 27,542 um2 | 26,894 um2 | closing-f sign-off (goals) |
-| SLVT share of cells | at most 32% | 5.4% of 62,747 cells | closing-f, `scripts/check_targets.py` |
-| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-f, `scripts/check_targets.py` |
-| pin edges, pt bit heights, channels, layers | as planned | all met | closing-f, `scripts/check_floorplan.py` |
-| cells | about 49,000 | 53,850 synthesized, 62,747 in the final database | closing-f |
-| setup, extracted, 5% OCV, both modes | no negative slack | +1.4 ps at SS in func; shift +2.48 ns | closing-f sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack | +1.1 ps at FF, +9.1 ps at TT, +14.3 ps at SS | closing-f sign-off |
-| port registers' clock | within 44.45 ps of the mean arrival | 36.3 ps | closing-f sign-off |
-| clock pin slew at TT | at most 60 ps | 57.6 ps | closing-f sign-off |
-| clock insertion and skew | figures | mean register arrival 309 ps at SS, 232 at TT, 192 at FF; skew 115 ps | closing-f sign-off |
-| slew | Liberty's and the SDC's | no pin over the limit | closing-f sign-off |
-| static IR drop | 3% per rail | VDD 1.96% (13.7 mV), VSS 2.01% (14.1 mV) | closing-f sign-off |
-| routing, DRC, LVS | clean | 0 router violations (594,465 um, 748,944 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-f sign-off |
-| power on the workload | figure | 192.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-f sign-off |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-f |
-| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps) | `make -j2 handoff` on closing-f, `runs/handoff_summary_closing-f.txt` |
+| utilization at the start | 48% | 48.1% | closing-g, `scripts/check_floorplan.py` |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-g |
+| die area | at most 27,542 um2 | 26,894 um2 | closing-g sign-off (goals) |
+| SLVT share of cells | at most 32% | 5.4% of 62,747 cells | closing-g, `scripts/check_targets.py` |
+| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-g, `scripts/check_targets.py` |
+| pin edges, pt bit heights, channels, layers | as planned | all met | closing-g, `scripts/check_floorplan.py` |
+| cells | about 49,000 | 53,850 synthesized, 62,747 in the final database | closing-g |
+| setup, extracted, 5% OCV, both modes | no negative slack | +1.4 ps at SS in func; shift +2.48 ns | closing-g sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack | +1.1 ps at FF, +9.1 ps at TT, +14.3 ps at SS | closing-g sign-off |
+| port registers' clock | within 44.45 ps of the mean arrival | 36.3 ps | closing-g sign-off |
+| clock pin slew at TT | at most 60 ps | 57.6 ps | closing-g sign-off |
+| clock insertion and skew | figures | mean register arrival 309 ps at SS, 232 at TT, 192 at FF; skew 115 ps | closing-g sign-off |
+| slew | Liberty's and the SDC's | no pin over the limit | closing-g sign-off |
+| static IR drop | 3% per rail | VDD 1.96% (13.7 mV), VSS 2.01% (14.1 mV) | closing-g sign-off |
+| routing, DRC, LVS | clean | 0 router violations (594,465 um, 748,944 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-g sign-off |
+| power on the workload | figure | 192.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-g sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-g |
+| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps) | `make -j2 handoff` on closing-g, `runs/handoff_summary_closing-g.txt` |
 
 ### Release
 
@@ -91,9 +92,13 @@ same database (`runs/handoff_summary_closing-f.txt`).
 
 ### Closed
 
+- The whole run: one `make signoff` from an empty build folder (run
+  closing-g) gives SIGNOFF PASS, and the project's scripts pass on its
+  final database. Its time per stage, worst paths, drop per rail, clock
+  figures and congestion map are in the record "Closing run closing-g".
 - Three lanes: RTL, reference model, map compiler, cases and bench take
   both lane counts, and the review of the change (R3-1 to R3-8 in
-  `doc/design_review.rst`) is answered with tests.
+  "Design review") is answered with tests.
 - Setup and hold at every corner in both modes: the L0 clock gate opens on
   the issue rule without the slot table's lookup, the schedule address
   steps within its 4 KB page from registered increments (an assertion
@@ -106,7 +111,7 @@ same database (`runs/handoff_summary_closing-f.txt`).
   pass-through registers, subtree and branch matching, register clusters
   of at most 35 um, and an ECO step that takes a clock gate or clock
   buffer to a faster Vt where its clock pins pass 58 ps at TT
-  (`doc/plan.rst`, Clock tree).
+  ("Pampero-LDC plan", Clock tree).
 - Power grid: 10.8 um M8 and M9 mesh and generated supply points; static
   drop 2.01% on the worse rail.
 - Routing, DRC, LVS, equivalence, the RTL proof, gate-level simulation and
@@ -114,30 +119,33 @@ same database (`runs/handoff_summary_closing-f.txt`).
 
 ### Open
 
-- Closing-f reached sign-off through make calls that rebuilt only the
-  changed stages (above); a single `make signoff` from an empty build
-  folder at the final commit has not been run.
 - Setup (+1.4 ps) and hold (+1.1 ps) are met with little margin, and the
-  global skew is 115 ps at SS: paths from gated launch registers into
-  registers on other subtrees lose up to 89 ps to skew (closing-d,
-  closing-f), which the tree's balancing does not address.
+  global skew is 115 ps at SS on the routed database, against 55 ps on
+  placement parasitics after the tree of run closing-b ("Pampero-LDC
+  plan", Clock tree). Paths from gated launch registers into registers on
+  other subtrees lose up to 89 ps to skew (closing-d), and the worst setup
+  path of closing-g loses 64.5 ps (launch behind the schedule buffer's
+  head gate at 338.8 ps, capture on the ungated register tree at 274.3
+  ps). The tree's balancing does not address it.
 - The routed ECO changes Vt flavours only. Buffers added after detailed
   route made the router crash or strip wires (runs eco-e and closing-b's
   first sign-off), so buffer insertion stays with global route.
 - The surviving mutant `u_slot_table.accept_due` changes no port in any
-  legal AXI4 sequence (`doc/testbench.rst`).
+  legal AXI4 sequence ("Pampero-LDC testbench", Surviving mutants).
 - The SRAM views are typical only and the SRAMs have no layout, so every
   figure through them is an estimate, and DRC and LVS take them as their
   LEF pins. The DRC deck runs on the windows that the sign-off samples.
-- `doc/integration.rst` names closing-f's clock arrival, port skew, clock
-  slew and static drop, but its other figures are still closing-b's; the
-  views of closing-f and their summary (`runs/handoff_summary_closing-f.txt`)
-  are the current ones.
-- The style suggestions for `rtl/`, `flow/` and `constraints/` from an
-  earlier reading were not kept and were not applied; a new reading is
-  open.
-- `runs/signoff.csv` holds closing-b's recorded figures and has not been
-  rewritten from closing-f's release run.
+- A style reading of `rtl/`, `flow/`, `constraints/`, `scripts/` and `mk/`
+  at commit 15c7957 found comment points, chiefly run history in the
+  flow's comments and RTL first lines that list a unit's contents, and
+  four groups of abbreviated or unevenly spelled signal names (`addr`,
+  `ptr`, `mult`, `level_1a`). They were not
+  applied, because they change the inputs of the signed-off stages and
+  need a new `make signoff`.
+- The congestion map's figures per layer count the capacity that the
+  global router leaves beside the supply straps, so the M7 gcells at the
+  straps read full while M7 carries 3% of its resource. Its figures are a
+  picture of the global route, not a check.
 
 ## Layout of the repository
 
@@ -170,7 +178,8 @@ make, rsync); `make model` also needs Debian's rumur.
 | `make ci` | the test command (`.ci/run` calls it, 20 minutes at commit ec3ff06 in a fresh clone with an empty HOME, beside a routing run): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
-| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (detailed route 34 minutes at 12 threads and the sign-off 16 minutes at `-j 12` in closing-f) |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (1 h 54 min from an empty build folder at 8, 8 and 12 threads in closing-g, of which detailed route 38 minutes and the sign-off with the checks 25) |
+| `make congestion-map` | the global route's usage per gcell, from the guides of `5_1_grt.odb`, drawn into `build/pampero_ldc/reports/congestion.png` (`runs/pampero_ldc_congestion.png` is closing-g's) |
 | `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2` on closing-f's database) |
 | `make model` | the Murphi models at three and four lanes (outside CI, about ten minutes) |
 | `make cases` | regenerates `tests/cases/` for both lane counts |
