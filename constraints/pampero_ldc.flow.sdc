@@ -17,6 +17,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
 # PORT BUDGETS
+# Outside figures of the Pampero-LDC plan, Port budgets (ps)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

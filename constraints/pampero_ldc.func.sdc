@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Functional operation keeps scan_en low, so every clock gate follows its own enable and every
-# flop takes its functional input.
+# Functional mode holds scan_en low, so the clock gates follow their enables and the flops take
+# their functional inputs.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -22,6 +22,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
 # PORT BUDGETS
+# Outside figures of the Pampero-LDC plan, Port budgets (ps)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

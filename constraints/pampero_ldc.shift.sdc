@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Scan shift holds scan_en high, so every clock gate is open and every scan flop takes its scan input.
+# Scan shift holds scan_en high, so the clock gates are open and the scan flops take their scan inputs.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -32,7 +32,8 @@ if {[regexp {WARNING STA-} $sdc_log]} {
 }
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
-# The platform's clock wire (51 ohm/um) is far above M5's 19, where the trunks run.
+# Clock wires are estimated on M5, where the trunks run, because the platform clock wire resistance
+# (51 ohm/um) is far above that of M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
 # SCAN NETS
@@ -43,7 +44,7 @@ detailed_placement
 
 # MACRO CLOCK PINS
 # The SRAM clock pins leave the net while the tree is built, so that the builder does not give them a
-# macro tree of their own, clocked well ahead of the registers.
+# separate macro tree, clocked well ahead of the registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
@@ -61,8 +62,8 @@ dict for {macro iterms} $macro_clocks {
 puts "took [llength [dict keys $macro_clocks]] macros off the clock net"
 
 # PASS-THROUGH REGISTERS OFF THE NET
-# The two stages stand in strips along the west and east edges, far from the tree's branch points,
-# and came out up to 125 ps late when the builder clocked them. They get branches of their own below.
+# The two pass-through stages are taken off the net and get separate branches below, because they
+# stand in strips along the west and east edges, far from the branch points of the tree.
 set strip_pins [dict create west {} east {}]
 foreach iterm [$clock_net getITerms] {
   set name [[$iterm getInst] getName]
@@ -83,7 +84,7 @@ dict for {side iterms} $strip_pins {
 }
 
 # FREE REGISTERS
-# The registers left on the port's net, without a clock gate, form their own subtree below.
+# Registers that stay on the port net without a clock gate form a separate subtree below.
 set free_registers [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -94,26 +95,20 @@ foreach iterm [$clock_net getITerms] {
 puts "[dict size $free_registers] registers without a clock gate stay on the clock net"
 
 # CLOCK TREE
-# Only the port's net gets a tree. The split clock gates drive their registers directly, and the
-# builder then balances the gates' clock pins against the free registers. The free registers lie
-# scattered, and the builder's own choice of 50 um clusters gave a leaf whose wire took 137 ps at FF
-# and 148 at SS, so its port register (m_axi_rready) came 58 ps after the mean at FF and its hold
-# from rst_n could not be repaired without breaking setup (run closing-d's first tree). Clusters of
-# at most 35 um brought the port registers to within 12.8 ps of the mean at FF (trial cts35).
+# Only the clock port net gets a tree. The split clock gates drive their registers directly, and the
+# builder balances the gate clock pins against the free registers. Sink clusters are limited to
+# 35 um, because the scattered free registers otherwise form a leaf too slow for hold repair at the
+# port registers (Pampero-LDC plan, Clock tree).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_max_diameter 35 -dont_use_dummy_load -repair_clock_nets -clk_nets clk
 
 # MACROS ON THE REGISTER TREE
-# Each SRAM is clocked ahead of the registers around it. Its clock pins get a buffer of their own,
-# driven from a net above the nearest leaf of the core tree that feeds clock gates. The leaves of the
-# free registers' subtree are left out, because its upper nets run from the block's centre, and a
-# bank hung there came 235 ps late at global route (closing-a). The registers sit one gate delay
-# below such a leaf, so a bank takes the net two levels above it and reads out early for the R
-# stage, with its 50 ps of input hold mostly covered by the registers' later clock. A line buffer
-# takes the net one level above, because its read enable comes from the AXI4 ready inputs and needs
-# the later clock. The buffer stands just outside the macro row at the end of the pin channel nearest
-# the clock pin, because in the channel it sat on short rails that the supply straps do not cross, and
-# it was the worst point of both rails' static drop.
+# Each SRAM gets a clock buffer fed from above the nearest leaf of the core tree that drives clock
+# gates. Leaves of the free registers are not used, because their upper nets start at the block
+# centre. A bank takes the net two levels above the leaf, so that it reads out early for the R stage.
+# A line buffer takes the net one level above, because its read enable comes from the AXI4 ready
+# inputs. The buffer is placed just outside the macro row at the end of the pin channel, because
+# inside the channel it would sit on short rails that the supply straps do not cross.
 set leaf_buffers {}
 set pending [list $clock_net]
 while {[llength $pending]} {
@@ -198,11 +193,11 @@ puts "joined $count macros to the register tree"
 detailed_placement
 
 # PASS-THROUGH BRANCHES
-# Each strip gets a small balanced tree of its own: leaf buffers for 16 registers in order of height,
-# then buffers for 4 leaves, 3 of those and 2, so the strip root stands at the strip's middle. A trunk
-# of buffers about 30 um apart joins it to the output of the tree's root buffer, first along the
-# north band and then down the strip. Its length is then matched to the registers' mean arrival at
-# the slow corner by adding buffers at its start.
+# Each strip gets a small balanced tree: leaf buffers for 16 registers in order of height, then
+# buffers for 4 leaves, 3 of those and 2, so the strip root is placed at the middle of the strip. A
+# trunk of buffers about 30 um apart joins it to the clock port net beside the root buffer of the
+# tree, first along the north band and then down the strip. Its length is then matched to the mean
+# register arrival at the slow corner by adding buffers at its start.
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set trunk_step 30.0
@@ -256,7 +251,7 @@ proc strip_level {side level iterms size} {
   return $inputs
 }
 
-# The trunks start at the clock port's net, beside the tree's root buffer.
+# The trunks start at the clock port net, beside the root buffer of the tree.
 set root_buffer ""
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -307,10 +302,9 @@ dict for {side iterms} $strip_pins {
 }
 
 # CORE SUBTREES
-# The builder left whole branches of the core tree up to 75 ps late, the north-east quarter above all.
-# The largest subtree of 100 registers or more whose mean lies over 25 ps after the mean of all registers
-# is fed from the net above its parent, which saves the parent's delay, and the largest one over 25 ps
-# before it gets a BUFx4f at its head. This repeats up to four times.
+# Up to four times, the largest subtree of 100 registers or more whose mean arrival is over 25 ps
+# after the mean of all registers is fed from the net above its parent. The largest one over 25 ps
+# before the mean gets a BUFx4f at its head.
 proc subtree_arrivals {} {
   global clock_net
   estimate_parasitics -placement
@@ -411,6 +405,8 @@ proc balance_subtrees {} {
 }
 
 sta::network_changed
+# With this flag set, at_mean_arrival refers the port delays to the register nearest the mean clock
+# arrival.
 set ::clock_tree_built 1
 read_sdc constraints/pampero_ldc.flow.sdc
 balance_subtrees
@@ -528,8 +524,9 @@ for {set pass 0} {$pass < 10} {incr pass} {
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
-# Port budgets now count from the mean register arrival. The tree builder rewires the clock port behind
-# the timer's back, and set_load on the ports then crashes, so the timer rebuilds its graph first.
+# Port budgets now count from the mean register arrival. The timer graph is rebuilt before the SDC is
+# read again, because the tree builder rewires the clock port without notifying the timer, and
+# set_load on the ports then crashes.
 sta::network_changed
 set ::clock_tree_built 1
 tee -variable sdc_log -quiet {read_sdc constraints/pampero_ldc.flow.sdc}
@@ -538,7 +535,6 @@ if {[regexp {WARNING STA-} $sdc_log]} {
   error "the flow SDC has warnings on the built tree"
 }
 estimate_parasitics -placement
-
 
 proc report_corners {title} {
   foreach corner {slow fast} {

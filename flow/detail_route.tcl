@@ -5,7 +5,7 @@ file mkdir $out/reports
 read_db $out/5_1_grt.odb
 
 # DETAILED ROUTE
-# ROUTE_ITERATIONS bounds a trial route; the router's own limit is 64.
+# ROUTE_ITERATIONS can bound a trial route below the router limit of 64.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set command [list detailed_route -output_drc $out/reports/route_drc.rpt \
                -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]

@@ -65,15 +65,11 @@ report_corners "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # FLAVOUR SWAPS
-# Every repair here swaps a cell for the same cell in another Vt, which keeps its footprint and pins,
-# so no wire changes. Buffers inserted on the routed database made the detailed router report guides
-# that missed the pins of untouched nets and crash (trial eco-e), so buffers and slew repair stay with
-# the global-route stage. Setup takes the Vt moves of the resizer, and a resize that it also makes is
-# taken back. For hold, a cell on a failing hold path at the fast or typical corner goes to the next
-# slower Vt (SL, L, R), from the capture end back to the launching register, as long as neither the
-# worst nor the total negative setup slack at the slow corner gets worse and no pin more breaks the
-# slew limit at any corner, as a slower buffer on a wide net such as the scan enable's tree (which has
-# hold paths in the flow's constraints) could make it do.
+# Every repair here swaps a cell for the same cell in another Vt, so footprint, pins and wires stay
+# as routed. Buffering and slew repair stay in the global route stage, because buffers inserted on
+# the routed database crash the detailed router. For hold, a cell on a failing hold path at the fast
+# or typical corner goes to the next slower Vt, from the capture end back to the launching register.
+# A hold swap is taken back when it worsens setup at the slow corner or the slew limit at any corner.
 proc flavour {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base vt]} {
     return ""
@@ -155,11 +151,9 @@ proc hold_swaps {corner margin} {
 }
 
 # ROUTER CALLBACKS
-# The database brings the global router's callbacks, and a swap with the router idle crashes in them.
-# In incremental mode the router takes the nets of swapped cells as dirty and strips their wires
-# (297 open nets in closing-b's first sign-off). The swaps here are therefore made on this session's
-# database only for timing, which reads the extracted parasitics, and the final masters are then
-# set on a second copy of the routed database that no router watches.
+# The swaps are made on this session's database for timing only, and the final masters are set on
+# a second copy of the routed database. A swap with the global router idle crashes in its callbacks,
+# and in incremental mode the router strips the wires of swapped cells.
 global_route -start_incremental
 set original [dict create]
 foreach inst [$block getInsts] {
@@ -214,10 +208,9 @@ proc slew_swaps {} {
 }
 
 # CLOCK PIN SLEW
-# The sign-off holds register clock pins to 60 ps of slew at the typical corner. A clock gate or a
-# clock buffer whose loads are over 58 ps there goes to the next faster Vt, which drives harder, if
-# setup at the slow corner and hold at the fast and typical corners get no worse. In run closing-c
-# four flops behind one ICGx5 in the schedule buffer, spread over 24 x 16 um, came to 63 ps.
+# The sign-off holds register clock pins to 60 ps of slew at the typical corner. A clock gate or
+# clock buffer whose loads exceed 58 ps there, 2 ps under the limit, goes to the next faster Vt if
+# setup at the slow corner and hold at the fast and typical corners get no worse.
 set clock_slew_limit 58.0
 set clock_pins [all_registers -clock_pins]
 
@@ -291,10 +284,10 @@ proc clock_slew_swaps {} {
 }
 
 # SETUP SWAPS ALONG THE PATH
-# The resizer's repair stops where its move on the worst path is a resize, which is taken back here
-# (closing-f: -2.4 ps left with five LVT cells on the path). A cell on a failing setup path at the
-# slow corner then goes to the next faster Vt, from the endpoint back to the launching register, if
-# the total negative setup slack gets better and neither hold nor slew gets worse.
+# The resizer's repair stops where its move on the worst path is a resize, which is taken back here.
+# A cell on a failing setup path at the slow corner then goes to the next faster Vt, from the
+# endpoint back to the launching register, if the worst or the total negative setup slack gets better
+# and neither hold nor slew gets worse.
 proc setup_swaps {} {
   set swaps 0
   set tried [dict create]
@@ -403,6 +396,7 @@ proc wire_count {block} {
   }
   return $count
 }
+
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $out/5_2_route.odb
 set routed_block [[$routed getChip] getBlock]

@@ -5,8 +5,8 @@ set_thread_count $::env(NUM_THREADS)
 read_db $out/5_3_eco.odb
 
 # FILLER
-# Plain fillers only: decap cells dropped in after routing can break spacing to the wires. Each Vt
-# needs its own, since the placer fills a gap with the implant of its neighbours.
+# Only plain fillers are placed, because decap cells added after routing can break spacing to the
+# wires. Fillers of each Vt are listed, since the placer fills a gap with the implant of its neighbours.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -43,9 +43,8 @@ def area_um2(master):
 
 
 # OUTLINE
-# The core was sized from the synthesized cells and the macros at the starting utilization, with
-# height over width 1.2, rounded to whole sites and an even number of rows. At the three-lane RTL
-# freeze, 7262.5 um2 of cells and 4962.5 um2 of macros gave 145.692 x 174.960 um, which is now fixed.
+# The core is fixed at 145.692 x 174.960 um (Pampero-LDC plan, Floorplan). The netlist must fill it
+# within 2 percentage points of the starting utilization.
 utilization = 0.48
 margin = 2.16
 core_width = 145.692
@@ -110,8 +109,8 @@ band_height = {band: free_height * area * band_weight[band] / total_band_area fo
 band_height["north"] = max(band_height["north"], 0.1 * free_height)
 band_height["south"] = max(band_height["south"], line_height + 4.0)
 band_height["centre"] = free_height - band_height["north"] - band_height["south"]
-# The centre band's wiring is set by the sixteen bank words, which do not shrink with the lane count,
-# so it keeps at least the 29 um that routed without overflow at four lanes (run backend-3).
+# The centre band keeps at least 29 um, because its wiring is set by the sixteen bank words, which do
+# not shrink with the lane count (Pampero-LDC plan, Floorplan).
 if band_height["centre"] < 29.0:
     band_height["north"] -= 29.0 - band_height["centre"]
     band_height["centre"] = 29.0

@@ -1,13 +1,12 @@
 # CLOCK GATE SPLIT
 # Synthesis gives one gate to each enable, and some drive 180 registers across the bands. Each gate
-# is copied once for every placed cluster of at most 16 registers and 40 um of half
-# perimeter, found by cutting the registers at the median of their longer side until every part fits.
-# A copy stands at the centre of its cluster and drives it directly, one level above the registers,
-# so that it sees the edge only its own delay ahead of them.
+# is copied for every placed cluster of at most 16 registers and 40 um of half perimeter, and a copy
+# placed at the cluster centre drives it directly.
 set gate_cluster 16
 set gate_span 40.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
 # Copies are sized by their load, so that a gate's delay varies less with its cluster's size.
 proc gate_master {registers} {
   if {$registers <= 4} {

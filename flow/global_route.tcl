@@ -46,10 +46,9 @@ proc report_corners {title} {
 }
 
 # GLOBAL ROUTE
-# Signals and the clock stay on M2 to M7, with M1 for pin access only. M8 and M9 carry the supply mesh.
-# The reserve keeps the global router's demand to what the detailed router can finish. M2 holds the
-# cells' pin access, so it keeps the most. With 16 um pin channels, 20% and 30% on M2 converge
-# without overflow, while 30% and 50% still had overflow after 18 extra iterations.
+# Signals and the clock use M2 to M7, with M1 for pin access only and M8 and M9 for the supply mesh.
+# The reserve keeps global demand to what the detailed router can finish, and M2 keeps the most
+# because it holds the pin access of the cells.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUST)
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
@@ -73,23 +72,17 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # REPAIR ON ROUTED PARASITICS
-# Hold was repaired on placement estimates, and the routed wires move it by up to 40 ps at the fast
-# corner. The repair runs again on the global route's parasitics, and the changed nets are routed again.
-# Hold keeps 10 ps of margin, since the extracted wires took up to 17 ps more in backend-3 and the
-# stage after detailed route can only swap Vt flavours. Slew and setup keep margins for the same
-# reason, sized by what detailed routing took in trial grt-margin: with 20% of slew margin the
-# worst scan_en pin came out at 324 ps against 256 repaired (27% more), and with 10 ps of setup
-# margin the worst endpoint went from +8.3 ps at global route to -15.6 ps routed (24 ps less).
-# Nets keep at most 40 loads here. In run closing-c one scan_en net of 101 loads in a 9 x 12 um
-# patch of the schedule buffer reached 386 ps at its far pins once routed, behind a driver at 87 ps,
-# where the global route's parasitics gave 150 ps: a high-fanout net in dense flops takes more
-# resistance from the detailed router than the estimate holds, and the margin on slew does not cover
-# it. Only the scan_en tree has data nets over 48 loads at this stage.
+# Hold, slew and setup are repaired again with margins, and the changed nets are routed again. The
+# margins are kept because detailed routing still moves timing and the ECO stage can only swap Vt
+# flavours. The slew and setup margins are sized from what detailed routing took in Closing run,
+# Trial grt-margin.
+# Fanout is held to 40, because a wide scan_en net in dense flops takes far more resistance from the
+# detailed router than the estimate shows (Closing runs closing-c and closing-d, Why the scan_en net
+# broke the limit).
 set_max_fanout 40 [current_design]
 repair_design -slew_margin 30 -cap_margin 10
-# The first pass splits the wide nets with small buffers (BUFx2 for 40 loads over 30 x 22 um in run
-# closing-d, 471 ps at global route and 3,440 pins over the limit after routing) and does not
-# return to the nets that those buffers drive. The second pass repairs them.
+# A second pass repairs the nets of the buffers that the first pass inserts, because the first pass
+# does not return to them.
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 25 -repair_tns 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
@@ -100,10 +93,9 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_corners "global route repaired"
 
-# Legalizing the repair's cells and routing them moves timing again: in run closing-e the repair
-# reached +19 ps of setup and +10 ps of hold with 1,483 hold buffers, and after legalization and
-# the incremental route setup was -10.9 ps and hold -16.3 ps at FF. Up to two more rounds repair on
-# the new parasitics with smaller margins, which move fewer cells.
+# FURTHER REPAIR ROUNDS
+# Up to two more rounds repair on the new parasitics with smaller margins, which move fewer cells,
+# because legalizing and routing the repair cells moves timing again.
 proc timing_met {} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]

@@ -3,6 +3,7 @@ import pya
 
 PLATFORM = os.environ["FLOW_HOME"] + "/platforms/asap7"
 
+# LAYOUT
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [f"{PLATFORM}/lef/{name}" for name in
@@ -22,7 +23,7 @@ view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.set_config("min-inst-label-size", "100000")
 
-# Cells and macros drawn as boxes, signal pins and the M8 and M9 supply mesh
+# CELL AND MACRO BOXES
 layout = view.cellview(0).layout()
 top = layout.top_cell()
 cell_layer = layout.layer(pya.LayerInfo(1000, 0, "CELLS"))
@@ -35,6 +36,7 @@ for inst in top.each_inst():
     elif "_ASAP7_75t_" in inst.cell.name and not inst.cell.name.startswith(("TAPCELL", "FILLER")) and not show_wires:
         top.shapes(cell_layer).insert(inst.bbox())
 
+# LAYER COLOURS
 colours = {"OUTLINE": 0x000000, "CELLS": 0xb4b4b4, "MACROS": 0xc04040, "M5.PIN": 0x2060ff, "M6.PIN": 0x2060ff,
            "M8": 0xd8c8e8, "M9": 0xc0a8e0}
 if show_wires:

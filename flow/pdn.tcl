@@ -13,6 +13,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set mesh_width 1.6
 set mesh_spacing 0.8
 set mesh_margin 1.0
+
 proc mesh_pitch {length} {
   global mesh_width mesh_spacing mesh_margin
   set span [expr {$length - 2 * $mesh_margin - 2 * $mesh_width - $mesh_spacing}]

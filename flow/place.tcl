@@ -78,7 +78,7 @@ if {$unconnected > 0} {
 write_db $out/3_place.odb
 write_def $out/3_place.def
 
-# TIMING AT THE SLOW CORNER
+# TIMING REPORTS
 estimate_parasitics -placement
 fail_on_unconstrained
 report_checks -path_delay max -group_path_count 20 -corner slow -fields {fanout capacitance slew} -digits 1 \

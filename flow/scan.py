@@ -99,8 +99,7 @@ for flop in flops:
 # Flops are cut into sixteen strips of equal count from west to east. A chain climbs the west half of its
 # strip and comes back down the east half, so both its ends lie near the south edge, next to the scan pins.
 # Flops behind one clock gate stay together along that path, since every step between two gates
-# would need hold buffers in shift. After the split a gate drives one cluster of at most 16 flops, so
-# keeping them together costs no long hop.
+# would need hold buffers in shift.
 def along(strip):
     middle = sorted(centre(inst)[0] for inst in strip)[len(strip) // 2]
     top = max(centre(inst)[1] for inst in strip)

@@ -42,8 +42,8 @@ read_slang --keep-hierarchy --ignore-assertions {*}$overrides {*}$::env(RTL_FILE
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-# Carry chains are mapped as Kogge-Stone prefix trees. With the default ripple map the loader's 36-bit
-# schedule address adder took 700 ps of SLVT gates and missed by 71 ps at global route (closing-a).
+# Carry chains are mapped as Kogge-Stone prefix trees, because the default ripple map is too slow for
+# the 36-bit schedule address adder of the loader.
 synth -top $top -noabc -run :fine
 opt -fast -full
 memory_map
@@ -70,7 +70,7 @@ opt -undriven
 
 # LOGIC MAPPING
 # ABC maps to LVT and SLVT only. RVT serves the clock gates, which the RTL instantiates. The delay
-# target is the logic budget of one pipeline stage, the period less uncertainty, flop overhead and derate.
+# target (650 ps) is the logic budget of one stage (Pampero-LDC plan, Stage budget).
 set abc_libs {}
 foreach lib $cell_libs {
   if {![string match *_RVT_* $lib]} {
@@ -87,8 +87,8 @@ puts $file "set_driving_cell BUFx4_ASAP7_75t_L"
 puts $file "set_load 3.898"
 close $file
 
-# ABC relaxes every path of a netlist to its slowest one, so the units are mapped one by one. Mapped
-# flat, the deepest control path set the target for the interpolators too and cost them 170 ps.
+# ABC relaxes every path of a netlist to its slowest one, so the units are mapped one by one to keep
+# the control paths from setting the target of the interpolators.
 abc {*}$abc_libs {*}$abc_dont_use -constr $constr -D 650
 opt_clean -purge
 

@@ -1,9 +1,10 @@
+# SLOT PROTOCOL MODELS
 MODEL_DIR     := build/model
 MODEL_SOURCES := model/slot_messages.m model/slot_pipeline.m
 MODEL_LIMIT   := 300
 MODEL_THREADS := 4
 
-# model.lanesN.mutM
+# Run names (model.lanesN.mutM)
 MODEL_RUNS := slot_messages.lanes4.mut0 slot_messages.lanes3.mut0 \
               slot_pipeline.lanes4.mut0 slot_pipeline.lanes3.mut0
 

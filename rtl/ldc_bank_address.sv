@@ -1,4 +1,4 @@
-// Cache address stage: bank claims by lowest lane, read addresses and collision detection.
+// Cache address stage that assigns banks to lanes, lowest lane first, and flags bank collisions.
 module ldc_bank_address #(
   parameter int LANES = 4
 ) (

@@ -1,4 +1,4 @@
-// Pixel cache bank: one 128 x 64 register-file macro.
+// Pixel cache bank on one 128 x 64 register-file macro.
 module ldc_bank_ram (
   input  logic        clk,
   input  logic        read_enable,

@@ -1,4 +1,4 @@
-// Output buffer store for even or odd line words: one 64 x 64 register-file macro.
+// Even or odd word store of the output buffer, on one 64 x 64 register-file macro.
 module ldc_line_ram (
   input  logic        clk,
   input  logic        read_enable,

@@ -1,4 +1,4 @@
-// Map fetcher: input buffer, configuration, line counting, issue groups and the lane registers.
+// Map fetcher that decodes the map stream and issues pixel groups to the lanes.
 module ldc_map_fetcher #(
   parameter int LANES = 4
 ) (
@@ -165,9 +165,9 @@ module ldc_map_fetcher #(
   logic        issue;
   logic        l0_load;           // issue without the slot table's blocked test, for the L0 gate
   logic        advance;
-  logic        take;              // the pixel beat at the head leaves the input buffer
-  logic        beat_line_end;     // ... and it is the last beat of its line
-  logic        pass_end;          // ... of the last line of the pass
+  logic        take;              // head pixel beat leaves the input buffer
+  logic        beat_line_end;     // last beat of a line taken
+  logic        pass_end;          // last beat of the pass taken
   logic        first_beat;
   logic        blocked;
   logic        output_clear;
@@ -175,7 +175,7 @@ module ldc_map_fetcher #(
   logic        last_q;
   logic [5:0]  word_q;
 
-  // Group at the lane inputs: the head beat at four lanes, the first queue entries at three
+  // Group at the lane inputs (head beat at four lanes, first queue entries at three)
   logic                   group_ready;
   logic                   group_last;
   logic                   group_first;
@@ -188,7 +188,6 @@ module ldc_map_fetcher #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]             group_end_word;   // last output word that the group writes
   logic                   queue_empty;
-
 
   assign mult_busy = mult_count_q != 3'd0;
   assign act_pass = head_valid & ~issuing_q & beat_pass & ~busy_q;
@@ -271,12 +270,10 @@ module ldc_map_fetcher #(
 
   // LINE ADDRESS
   // Line j of a stripe starts at 16 (dst_base + dst_stride (y0 + j) + x0 div 8) + 2 (x0 mod 8).
-  // dst_stride y0 is formed in four 16x4 steps after the STRIPE beat, most significant digit
-  // first, in carry-save form. dst_base and x0 div 8 enter with the last digit. The two
-  // halves are then added in two cycles of 18 bits, the upper half by carry select. The first
-  // pixel beat of a stripe therefore waits six cycles. Each further line adds the stride to
-  // the lower half and takes the upper half or its increment, which is formed a cycle earlier.
-  // The base never changes in two cycles running, so that increment is always up to date.
+  // The product is formed in four 16 x 4 carry-save steps and added in two 18-bit halves, so
+  // the first pixel beat of a stripe waits six cycles. Each further line adds the stride to the
+  // lower half and takes the upper half or its increment, formed a cycle earlier. The base
+  // never changes in two cycles running, so that increment is always current.
   function automatic logic [1:0][35:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
     logic [1:0][35:0] result;
     result[0] = a ^ b ^ c;
@@ -543,12 +540,10 @@ module ldc_map_fetcher #(
   assign output_clear = (buffer_distance < 3'd2) | ((buffer_distance == 3'd2) & (drain_word_q > {1'b0, group_end_word}));
 
   // LINE CHANGE
-  // The loader builds the blocked vectors one cycle ahead for line_q, or for line_next_q when
-  // the next group is the last of its line (line_ahead, formed from registers only). When
-  // that guess turns out wrong, the vectors differ from the exact ones only in slots pending
-  // with after_lines equal to the later line, and the group waits a cycle if there are any.
-  // After a wrong guess the next cycle does not guess, so a stalled last group is checked
-  // exactly every other cycle.
+  // The loader builds the blocked vectors a cycle ahead, for line_next_q when the next group
+  // is the last of its line (line_ahead, from registers only) and for line_q otherwise. A wrong
+  // guess can only miss slots pending for the later line, and the group waits a cycle if there
+  // are any. The cycle after a wrong guess does not guess.
   logic ahead_q;
   logic advanced_q;
   logic ahead_missed_q;
@@ -704,9 +699,9 @@ module ldc_map_fetcher #(
     assign pass_end = beat_line_end & (taken_next_q == pass_lines_q);
 
     // GROUP POSITION
-    // Group g starts at pixel 3 g: word 3 g div 4, position 3 g mod 4. A full group that
-    // starts at position 2 or 3 ends in the next word (far_q), and the last group of a line
-    // ends in its last word.
+    // Group g starts at position 3 g mod 4 of word 3 g div 4. A full group that starts at
+    // position 2 or 3 ends in the next word (far_q), and the last group of a line ends in its
+    // last word.
     logic [5:0] word_group_q;
     logic [1:0] offset_q;
     logic [5:0] far_q;
@@ -780,9 +775,10 @@ module ldc_map_fetcher #(
   assign blocked = |lane_blocked;
 
   // L0 REGISTERS
-  // The L0 registers are read only in the cycle after an issue (l0_valid), so their gate opens on
-  // l0_load, which holds whenever issue does and leaves out the slot-table lookup: blocked was the
-  // deepest cone into the gate's enable, whose check falls at the gate's early clock.
+  // The L0 gate opens on l0_load, which holds whenever issue does but leaves out the slot-table
+  // lookup. That lookup is the deepest cone into the gate enable, which is checked at the early
+  // gate clock. The L0 registers are read only in the cycle after an issue (l0_valid), so the
+  // extra loads are harmless.
   logic l0_clock;
 
   ldc_clock_gate u_l0_gate (

@@ -1,4 +1,4 @@
-// Output line buffer, line descriptor queue and AXI4 write master.
+// Output line buffer and AXI4 write master.
 module ldc_output_buffer #(
   parameter int LANES = 4
 ) (
@@ -164,10 +164,9 @@ module ldc_output_buffer #(
     m_axi_awlen <= next_awlen;
   end
 
-  // The valid flops take the reset port, so they are low from its first low edge, one cycle
-  // before the registered copy reaches the rest of the buffer. The registered copy keeps them
-  // low as well, so that a one-cycle reset pulse cannot raise them from the state that is
-  // still being reset.
+  // The valid flops also reset from the port, so they are low from its first low edge. The
+  // registered copy keeps them low as well, so that a one-cycle reset pulse cannot raise them
+  // from state that is still being reset.
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n) begin
       m_axi_awvalid <= 1'b0;

@@ -1,4 +1,4 @@
-// Pass-through bus: two register stages with no reset and no enable, running through reset.
+// Two register stages on the pass-through bus.
 module ldc_pass_through (
   input  logic         clk,
   input  logic [383:0] pt_in,
@@ -7,6 +7,7 @@ module ldc_pass_through (
 
   logic [383:0] stage1_q;
 
+  // No reset and no enable, so the bus keeps running through reset.
   always_ff @(posedge clk) begin
     stage1_q <= pt_in;
     pt_out <= stage1_q;

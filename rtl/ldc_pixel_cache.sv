@@ -1,4 +1,4 @@
-// Pixel cache: sixteen bank macros and the tile write stage of each bank row.
+// Pixel cache of sixteen bank macros with a tile write stage per bank row.
 module ldc_pixel_cache (
   input  logic              clk,
   input  logic              rst_n,
@@ -16,7 +16,7 @@ module ldc_pixel_cache (
   localparam int ROW_BANKS = 8;
 
   // Beat k carries quads (2 (k mod 4), k div 4) and its right neighbour. Bit 3 of k is
-  // bit 1 of qy and picks the bank row; bits 2 and 0 pick the bank pair within the row.
+  // bit 1 of qy and picks the bank row. Bits 2 and 0 pick the bank pair within the row.
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     logic                 row_write;
     logic                 write_clock;

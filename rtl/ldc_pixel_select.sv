@@ -25,7 +25,7 @@ module ldc_pixel_select #(
     logic [CORNERS-1:0][11:0]  corner_pixels;
 
     // ZERO-WEIGHT CORNERS
-    // Corners of zero weight may come from a bank that was not read, so they are forced to 0.
+    // Zero-weight corners are forced to 0, because their bank may not have been read.
     assign has_a = |weight_a[lane];
     assign has_b = |weight_b[lane];
     assign keep[0] = pixel[lane];

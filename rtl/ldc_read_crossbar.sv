@@ -46,7 +46,7 @@ module ldc_read_crossbar #(
       logic             quad_clock;
       logic [47:0]      pixels;
 
-      // One-hot AND-OR select: it maps to about half the cells of a binary mux tree.
+      // One-hot AND-OR select, smaller than a binary mux tree
       assign select = BANKS'(1) << quad_bank[lane][quad];
 
       always_comb begin

@@ -355,12 +355,8 @@ module ldc_read_path #(
   end
 
   // CHECKS
-  // Every beat must reach C five cycles after L0 with its own sideband, and the corners of a
-  // quad that holds a nonzero weight must be the pixels that its bank returned for the
-  // address of that lane, unless a lower lane took the bank at another word. The fetcher's
-  // quad use flags are checked against the weights as well.
-  // The registers below feed only the assertions. Synthesis must read the RTL without
-  // assertions (read_slang --ignore-assertions), otherwise they stay in the netlist.
+  // The registers below feed only the assertions, so synthesis must read the RTL with
+  // read_slang --ignore-assertions to keep them out of the netlist.
   function automatic logic [QUADS-1:0] window_use(
     input logic       pixel,
     input logic       odd_x,

@@ -1,4 +1,4 @@
-// Buffer of 32 load schedule entries, written a read beat at a time, read through a head register.
+// Load schedule buffer of 32 entries with a registered head.
 module ldc_schedule_buffer (
   input  logic        clk,
   input  logic        rst_n,

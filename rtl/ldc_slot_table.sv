@@ -106,15 +106,12 @@ module ldc_slot_table (
   assign pending = pending_q;
 
   // BLOCKED-SLOT VECTORS
-  // The issue rule needs the table as it stands in the issue cycle, but a blocked vector
-  // looked up through a neighbour field is too slow to form there. The vectors are therefore
-  // registered, and built from the next state: pending bits after this cycle's accept and
-  // done, and the line that the fetcher expects to be at next cycle (line_ahead). An entry
-  // accepted now is folded in directly so that it blocks from the next cycle on.
-  // The neighbour lookups below use the fields as they are now, one cycle old when used. A
-  // slot's fields only change at its load start, when lines_read >= after_lines, so every
-  // beat still to issue that names that slot is of a later line and already blocked by its
-  // pending bit.
+  // The vectors are registered, because a lookup through a neighbour field is too slow for the
+  // issue cycle. They are built from the next state (pending bits after this cycle's accept and
+  // done, line given by line_ahead), and an entry accepted now is folded in directly so that it
+  // blocks from the next cycle on. The neighbour fields are one cycle old when used, which is
+  // safe because a slot's fields change only at its load start, when every beat still to issue
+  // that names it is of a later line and already blocked by its pending bit.
   logic [31:0] blocking;
   logic        accept_due;
   logic        kill;

@@ -1,4 +1,4 @@
-// Tile loader: reads and checks the load schedule, keeps the slot table and fetches tiles over AXI4.
+// Tile loader that checks the load schedule and fetches tiles over AXI4.
 module ldc_tile_loader (
   input  logic             clk,
   input  logic             rst_n,                // registered copy of the reset port
@@ -239,11 +239,10 @@ module ldc_tile_loader (
   end
 
   // SCHEDULE READER
-  // A burst of up to 16 beats is asked for when the buffer has room for all of it, and at
-  // least 8 beats are wanted. It never crosses a 4 KB boundary, and only one is in flight.
-  // The burst is sized a cycle ahead for timing. The buffer only drains in between, and
-  // nothing is sized in the cycle of pass_open or while a schedule burst is in flight, so
-  // the size is never stale.
+  // A burst of up to 16 beats is requested when the buffer has room for all of it or for at
+  // least 8 beats. It never crosses a 4 KB boundary, and only one is in flight. Its size is
+  // registered a cycle ahead for timing. The size cannot go stale, because the buffer only
+  // drains in between and nothing is sized at pass_open or while a schedule burst is in flight.
   logic [35:0] sched_addr_q;
   logic [15:0] beats_left_q;
   logic [15:0] receive_left_q;
@@ -262,8 +261,9 @@ module ldc_tile_loader (
   logic        receive_clock;
   logic        arvalid_q;
   logic [8:0]  sched_low_sum;
-  logic [13:0] page_low_next_q;    // halves of the 4 KB page of sched_addr_q plus one,
-  logic [13:0] page_high_next_q;   // a cycle behind it
+  // Next 4 KB page of sched_addr_q, one cycle behind
+  logic [13:0] page_low_next_q;
+  logic [13:0] page_high_next_q;
   logic        page_low_full_q;
   logic [27:0] sched_page_next;
 
@@ -336,14 +336,11 @@ module ldc_tile_loader (
     end
   end
 
-  // The address moves by the burst within its 4 KB page, and into the next page when the low byte
-  // wraps. The next page number is prepared from the address in registers, as two 14-bit
-  // increments and the carry between them, so that the 28-bit increment is off the path from the
-  // burst size: the 36-bit adder missed by 6.2 ps at global route in run closing-c, and one 28-bit
-  // increment in a register had 51 ps of slack at placement against 76 for the adder. A burst is
-  // placed at the earliest two cycles after the address changes (sched_busy_q follows a placed
-  // burst, burst_ready_q is low after pass_open and after reset), so the registers are current
-  // whenever they are used; the assertion below checks that in every bench run.
+  // The address moves by the burst within its 4 KB page, and into the next page when the low
+  // byte wraps. The next page number is registered from the address, as two 14-bit increments
+  // and the carry between them, to keep the 28-bit increment off the path from the burst size.
+  // A burst is placed at least two cycles after the address changes, so these registers are
+  // current whenever they are used (checked by the assertion below).
   assign sched_low_sum = {1'b0, sched_addr_q[7:0]} + {4'd0, burst_beats_q};
   assign sched_page_next = {page_low_full_q ? page_high_next_q : sched_addr_q[35:22], page_low_next_q};
 

@@ -53,9 +53,9 @@ module pampero_ldc #(
   end
 
   // RESET
-  // The units reset from a registered copy of rst_n, which takes the port's input budget off
-  // the reset tree. Registers that drive ports also take rst_n itself, so that they are low
-  // from the first edge of reset as the specification requires.
+  // The units reset from a registered copy of rst_n, which takes the input budget of the port
+  // off the reset tree. Registers that drive ports also take rst_n itself, so that the ports are
+  // low from the first edge of reset (Pampero-LDC interface, Reset).
   logic reset_n_q;
 
   always_ff @(posedge clk) begin

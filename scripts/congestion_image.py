@@ -35,8 +35,7 @@ def summary(name, gcells):
             f"max {values[-1]:5.1f}%  over 80% {over[0]:4.1f}%  over 90% {over[1]:4.1f}%  over 100% {over[2]:4.2f}%")
 
 
-# USAGE
-# congestion_image.py MAP_FOLDER PNG_FILE
+# INPUTS
 maps, png_file = sys.argv[1], sys.argv[2]
 width, height = (float(value) for value in open(os.path.join(maps, "die.txt")).read().split())
 with open(os.path.join(maps, "macros.csv")) as file:

@@ -43,7 +43,7 @@ for flavour in ("L", "SL"):
                 copy.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", source.read()))
     cell_files.append(path)
 
-# BENCH
+# TESTBENCH
 # Bit j enters before edge j+1 and leaves scan_out after edge j+length, inverted once per stage, as
 # the bit xor the chain parity.
 random.seed(1)

@@ -11,11 +11,11 @@ read_sdc $out/pampero_ldc.model.sdc
 source flow/handoff/arrivals.tcl
 
 # PORT FIGURES
-# write_timing_model leaves out the derates, the clock uncertainty and the clock gates' enable checks,
-# and gives an output its late arrival only. The block is therefore timed here with zero port delays,
-# and finish_model.py writes its figures into a late and an early model. Each output is timed at every
-# load of the raw model's table, with its parasitics read again after each load. The timer crashed on
-# set_load in the session that extracts and writes the model, so this is a session of its own.
+# write_timing_model leaves out derates, clock uncertainty and the clock gate enable checks, and
+# gives outputs their late arrival only. The block is therefore timed here with zero port delays, and
+# finish_model.py writes the figures into a late and an early model. Each output is timed at every
+# load of the raw model, and its parasitics are read again after each load. This is a separate
+# session because set_load crashes the timer in the session that extracts and writes the model.
 set file [open $work/pampero_ldc_$corner.raw.lib]
 set text [read $file]
 close $file
@@ -53,7 +53,7 @@ foreach load [split $loads ,] {
 close $file
 
 # CLOCK ARRIVAL IN EACH MODE
-# For the stand-alone SDCs, each mode's own case analysis, drivers and loads in turn. set_load on the
+# For the stand-alone SDCs, the case analysis, drivers and loads of each mode in turn. set_load on the
 # clock and input ports crashes the timer once it has timed the block, so the graph is rebuilt first,
 # which drops the parasitics too.
 foreach mode $::env(MODES) {

@@ -89,7 +89,7 @@ for index, expected in enumerate(record["chains"]):
 
 
 # SCAN ENABLE BY MODE
-# From the project's mode constraints, where scan_en is held by case analysis
+# Case analysis of scan_en in each mode SDC
 modes = []
 for mode in MODES:
     with open(f"constraints/pampero_ldc.{mode}.sdc") as file:

@@ -24,7 +24,7 @@ for line in lines:
         if name.strip() in wanted:
             indices.add(index)
 
-# HEADER, NAME MAP AND PORTS, THEN THE NAMED NETS
+# NAMED NETS
 kept = []
 keep = True
 found = 0

@@ -65,7 +65,7 @@ for corner in CORNERS:
 print()
 
 # SUPPLY POINTS
-# As the static drop analysis of the sign-off configuration feeds the block
+# Sources of the sign-off static drop analysis
 with open("signoff/pampero_ldc.toml", "rb") as file:
     power = tomllib.load(file).get("power", {}).get("sources", {})
 if not power:

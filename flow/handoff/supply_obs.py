@@ -19,6 +19,7 @@ def um(value):
     return f"{value / DBU:g}"
 
 
+# SUPPLY PINS
 size = None
 pins = {layer: [] for layer in SUPPLY_LAYERS}
 pin_use = None

@@ -6,8 +6,6 @@ read_db $::env(FLOW_OUT)/6_final.odb
 source flow/handoff/libraries.tcl
 
 # PARASITICS
-# The kit has one rule set, so each corner names its own rules file, and all three name the same one
-# until a minimum and a maximum set exist.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/pampero_ldc_$corner.spef
@@ -24,8 +22,8 @@ close $file
 exec python3 flow/handoff/spef_nets.py $out/pampero_ldc_$corner.spef $out/work/outputs_$corner.spef \
   $out/work/output_nets_$corner.txt
 
-# The tree builder rewired the clock port behind the timer's back, and extraction drops the router's
-# patches. Without a new graph the clock port's timing is stale and set_load on a port crashes.
+# The timer graph is rebuilt, because the tree builder rewired the clock port and extraction drops the
+# router patches. Without it the clock port timing is stale and set_load on a port crashes.
 sta::network_changed
 read_spef $out/pampero_ldc_$corner.spef
 
@@ -37,10 +35,10 @@ if {[regexp {WARNING STA-} $sdc_log]} {
 }
 
 # INSERTION DELAY
-# The model's clock pin has an ideal edge, as the top's tree sees the block
+# The model clock pin has an ideal edge, as the tree of the top sees the block.
 source flow/handoff/arrivals.tcl
 arrivals $out/work/clock_model_$corner.txt
 
 # TIMING MODEL
-# finish_model.py puts the block's own port figures into it afterwards
+# finish_model.py writes the port figures of the block into it afterwards.
 write_timing_model -library_name pampero_ldc_$corner -cell_name pampero_ldc $out/work/pampero_ldc_$corner.raw.lib
