@@ -1,13 +1,13 @@
 Design review
 =============
 
-We reviewed the Pampero-LDC plan before design work by working concrete
-cases through it, with only the requirements and the plan at hand (rows DR-1
-to DR-14). A second reading of the plan and the requirements added R2-1 to
-R2-5, and the Murphi models of the slot protocol added MC-1 to MC-3. The
-change to three lanes was reviewed in the same way, from the requirements,
-the changed plan and "Pampero-LDC interface" only, which added R3-1 to
-R3-8.
+We reviewed the Pampero-LDC plan before design work by working concrete cases
+through it, with only the requirements and the plan at hand (rows DR-1 to
+DR-14). A second reading of the plan and the requirements added R2-1 to R2-5,
+and the Murphi models of the slot protocol ("Slot protocol models") added MC-1
+to MC-3. The change to three lanes was reviewed in the same way, from the
+requirements, the changed plan and "Pampero-LDC interface" only, which added
+R3-1 to R3-8.
 
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument. A row
@@ -25,9 +25,8 @@ whose cover has not run yet says so.
    * - DR-1
      - A half-pixel shift at stripe width 256 spans 17 tile columns, and
        line 15 reads tile rows 0 and 1 together, which needs 34 slots
-       against 32. With
-       stripes fixed at multiples of 256, columns 240 to 255 of each 256
-       could never be written.
+       against 32. With stripes fixed at multiples of 256, columns 240 to
+       255 of each 256 could never be written.
      - serious
      - Stripe origin and width are multiples of 8, the width at most 256,
        chosen by the map compiler to fit 32 slots. The write master splits a
@@ -61,9 +60,9 @@ whose cover has not run yet says so.
      - One schedule covers the pass and counts lines across stripes, so a
        stripe's first tiles load during the previous stripe's last lines.
        Slots empty only at pass start. A seam tile is read once by each
-       stripe that uses it. Section "Cache slots and the issue rule" of
-       the interface states this as the one case outside "each tile is
-       fetched once per frame".
+       stripe that uses it. "Pampero-LDC interface", section "Cache slots
+       and the issue rule", states this as the one case outside "each tile
+       is fetched once per frame".
      - reads per tile checked in each testbench run against the count of
        the model
    * - DR-5
@@ -91,8 +90,8 @@ whose cover has not run yet says so.
      - serious
      - No change in hardware. ``rst_n`` is the ARESETn of both AXI4
        interfaces, and the integration requires the interconnect port of
-       each instance to take it. Section "Reset" of the interface states
-       what a reset does to each port.
+       each instance to take it. "Pampero-LDC interface", section "Reset",
+       states what a reset does to each port.
      - run ``reset`` (memory models reset with the block, an access in the
        first cycle after reset)
    * - DR-8
@@ -275,8 +274,8 @@ whose cover has not run yet says so.
        boundary in a group of three. At width 16, group 2 holds entries 2
        and 3 of beat 1 and entry 0 of beat 2.
      - minor
-     - Section "Bank claims" of the interface lists the pairs (2, 0'),
-       (3, 0') and (3, 1').
+     - "Pampero-LDC interface", section "Bank claims", lists the pairs
+       (2, 0'), (3, 0') and (3, 1').
      - run ``collision`` (pair (3, 0')) and its ``own_collisions`` pass
        (pairs (0, 3), (3, 1'), (2, 0') and (3, 0'))
    * - R3-7
@@ -285,7 +284,8 @@ whose cover has not run yet says so.
        can collide at four, and no port shows the lane count.
      - minor
      - A stream is valid only for the lane count that it was compiled for.
-       The integration notes give the built value.
+       The built value is given in "Integration notes", section "Lanes
+       and the map compiler".
      - the testbench checks the lane count of each case against its
        ``LANES``
    * - R3-8

@@ -243,9 +243,10 @@ lower-right neighbour. The neighbour slots come from the load schedule
 
 ``I = ((64-b)((64-a) I00 + a I01) + b((64-a) I10 + a I11) + 2048) >> 12``
 
-computed in exact integer arithmetic. The result does not exceed 4095. A corner whose weight in this sum is zero (I01 and I11 when
-a = 0, I10 and I11 when b = 0) is not read and may lie in a slot that holds
-no valid tile, or outside the image.
+computed in exact integer arithmetic. The result does not exceed 4095. A
+corner whose weight in this sum is zero (I01 and I11 when a = 0, I10 and I11
+when b = 0) is not read and may lie in a slot that holds no valid tile, or
+outside the image.
 
 Configuration beat
 ~~~~~~~~~~~~~~~~~~
@@ -253,7 +254,8 @@ Configuration beat
 The 120-bit payload ``p`` of a configuration beat is formed from the low 30
 bits of its entries (``p[30i+29:30i] = entry_i[29:0]``). ``p[3:0]`` is the
 opcode. Each configuration beat identifies itself by its kind bits and
-opcode, and no payload can be taken for the start of a packet. Bits not listed are zero.
+opcode, and no payload can be taken for the start of a packet. Bits not
+listed are zero.
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +448,8 @@ neighbour slots of its current tile and those of its pending tile.
 Slots are emptied only when a pass opens. Each tile is fetched once per
 frame, except that a tile that straddles a stripe seam is read once by each
 stripe that uses it. In general no schedule for 32 slots can keep the tiles
-of a seam column from one stripe to the next. The map
-compiler produces schedules in which no read meets a write of the same word
-in one cycle.
+of a seam column from one stripe to the next. The map compiler produces
+schedules in which no read meets a write of the same word in one cycle.
 
 Bank claims
 ~~~~~~~~~~~
@@ -487,8 +488,8 @@ Output buffer and write master
 Output word k of a line (pixels 4k to 4k+3) is held in the output buffer
 until drained. At ``LANES`` = 4 a group fills one word. At ``LANES`` = 3 a
 group writes the pixels that it holds and leaves the rest of the word as it
-is, so a group can write the end of one word and the start of the next, and
-a word is complete once all four of its pixels are written. A line is
+is. A group can therefore write the end of one word and the start of the
+next, and a word is complete once all four of its pixels are written. A line is
 complete with its last group. Each line carries the destination address and
 width of its stripe (Pass structure). A line is written once it is complete,
 as one burst of ``width / 8`` beats, split in two where it would cross a
@@ -537,8 +538,8 @@ Finishing a pass
 
 ``map_done`` pulses for one cycle when all lines of the pass have been
 written, the last write response has arrived, and all schedule and tile
-bursts of the pass have returned their last beat. ``map_error`` then shows that
-pass's errors until the next PASS beat is acted upon. A PASS beat that
+bursts of the pass have returned their last beat. ``map_error`` then shows
+that pass's errors until the next PASS beat is acted upon. A PASS beat that
 arrives earlier waits in the input buffer.
 
 Reset
@@ -547,7 +548,7 @@ Reset
 ``rst_n`` is sampled on the rising edge of ``clk``. From the first edge at
 which it is low, ``map_ready``, ``map_done``, ``map_error``,
 ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
-``m_axi_bready`` are low, all control states return to idle, the input
+``m_axi_bready`` are low. All control states return to idle, the input
 buffer, the entry queue of a three-lane build and all slots are empty, and
 bursts in progress are forgotten. The groups of a line cut by reset are lost
 with it, and output buffer words that they wrote in part are rewritten in

@@ -15,12 +15,12 @@ each tile is loaded and into which slot. We adopt the scheduled cache of
 III.2). The ports, formats and rules seen from outside are given in
 "Pampero-LDC interface".
 
-``LANES`` is a parameter of the top level, 4 or 3, and moves area more than
+``LANES`` is a parameter of the top level, 4 or 3, and affects area more than
 any other choice. Both values are built, and the one whose synthesized cell
-count comes nearest the estimate of 49,000 cells is taken (see Cells). That
-is three lanes (53,510 cells against 55,613), the default since commit
-ee7aa81. ``flow/synth.tcl`` takes another value from the environment
-variable ``LANES`` for a trial synthesis.
+count comes nearest the estimate of 49,000 cells is taken (see Cells). That is
+three lanes (53,510 cells against 55,613), the default since commit ee7aa81.
+``flow/synth.tcl`` takes another value from the environment variable ``LANES``
+for a trial synthesis.
 
 Targets
 -------
@@ -62,16 +62,16 @@ All targets are at the slow corner (SS, 0.63 V, 100 C).
    * - throughput
      - at least 970 output pixels per 1000 cycles per lane on the workload
 
-The target is set on the workload, whose stripes are 128 pixels wide. At
-three lanes a line of width w takes ``ceil(w / 3)`` groups, which limits the
-rate to ``1000 w / (3 ceil(w / 3))`` pixels per 1000 cycles per lane.
-That bound is 992.2 at width 128 and 996.1 at 256, but falls below 970 at
-five widths: 969.7 at 32 and 64, 952.4 at 40 and 888.9 at 8 and 16. A
-three-lane build cannot meet the target on stripes of those widths. The
-other losses on the workload (STRIPE product, stripe changes, slot and drain
-stalls) were 1.0% at four lanes (3,961 pixels per 1000 cycles, bench run
-``workload``), within the 2.2% that width 128 leaves at three. The same run
-at three lanes gave 2,956 pixels per 1000 cycles, 985 per lane.
+The target is set on the workload, whose stripes are 128 pixels wide. At three
+lanes a line of width w takes ``ceil(w / 3)`` groups, which limits the rate to
+``1000 w / (3 ceil(w / 3))`` pixels per 1000 cycles per lane. That bound is
+992.2 at width 128 and 996.1 at 256, but falls below 970 at five widths: 969.7
+at 32 and 64, 952.4 at 40 and 888.9 at 8 and 16. A three-lane build cannot
+meet the target on stripes of those widths. The other losses on the workload
+(STRIPE product, stripe changes, slot and drain stalls) were 1.0% at four
+lanes (3,961 pixels per 1000 cycles, testbench run ``workload``), within the
+2.2% that width 128 leaves at three. The same run at three lanes gave 2,956
+pixels per 1000 cycles, 985 per lane.
 
 Units
 -----
@@ -120,13 +120,13 @@ Units
      - ``ldc_pass_through``
      - two stages on all 384 bits, no reset, no enable
 
-``ldc_read_path`` holds the bank address stage, the cache, the crossbar, the
-pixel select and the interpolators.
+``ldc_read_path`` contains the bank address stage, the cache, the crossbar,
+the pixel select and the interpolators.
 
 Read pipeline
 -------------
 
-All flow control sits in the fetcher. After the lane input the read pipeline
+All flow control is in the fetcher. After the lane input the read pipeline
 does not stall, and its latency is fixed. One issue group moves through it a
 cycle, with its line half, word, position in the word, idle lanes and
 line-end flag alongside.
@@ -187,12 +187,12 @@ bits [4:0] are reserved.
 - A beat moves into the queue when at most four entries are left after this
   cycle's group. The queue then keeps up with one group a cycle, because
   four entries arrive whenever four or fewer remain.
-- The next state of the queue is formed twice, as if the group issues and
-  as if it does not, and the issue rule only picks one at the flops. With
-  the issue rule selecting the next state directly, the queue was about
-  1,100 cells smaller, but its flops became the latest endpoints of the
+- The next state of the queue is formed twice, as if the group issues and as
+  if it does not, and the issue rule only picks one at the flops. With the
+  issue rule selecting the next state directly, the queue was about 1,100
+  cells smaller. Its flops, however, became the latest endpoints of the
   fetcher (730 ps against 674 ps in a timing of the synthesized netlist
-  without wires), with the issue rule driving 216 selects.
+  without wires), and the issue rule drove 216 selects.
 - The group is the first three entries, cut after the first line-end flag
   among the first two. It is ready when the queue holds all of its entries.
   Group size, line end and idle lanes come from queue flops and the count
@@ -204,14 +204,14 @@ bits [4:0] are reserved.
   a group with the line-end flag. That group also carries ``l0_last`` and
   counts into ``lines_read``.
 - The L0 registers are read only in the cycle after an issue, when
-  ``l0_valid`` is set, so their clock gate opens on ``l0_load``: the issue
-  rule without the blocked test. The slot-table lookup, the deepest cone of
-  the issue rule, then stays out of the gate's enable, whose check falls at
+  ``l0_valid`` is set, so their clock gate opens on ``l0_load``, which is the
+  issue rule without the blocked test. The slot-table lookup, the deepest cone
+  of the issue rule, then stays out of the gate's enable, whose check falls at
   the gate's early clock. That enable was the last setup miss of trial
-  grt-margin (-2.1 ps at SS after the routed ECO), and the change came
-  after the three-lane freeze (commit c18f723, the new RTL freeze). In the
-  cycles in which a group waits on blocked slots, the L0 registers load it
-  again with ``l0_valid`` low.
+  grt-margin (-2.1 ps at SS after the routed ECO). The change came after the
+  three-lane freeze (commit c18f723, the new RTL freeze). In the cycles in
+  which a group waits on blocked slots, the L0 registers load it again with
+  ``l0_valid`` low.
 - The line position is kept twice. Beat counts (beat in line, lines left in
   the stripe and the pass) move when a beat enters the queue and decide
   which beats are malformed or dropped. Group counts (word, position in the
@@ -239,13 +239,13 @@ because a line is drained only after its last group has been written.
 Memories
 --------
 
-Sixteen fakeregfile_128x64 banks and two fakeregfile_64x64 output buffers,
-each behind its wrapper (``ldc_bank_ram``, ``ldc_line_ram``), with both
-macro clocks on ``clk``. ``ldc_line_ram`` passes a write mask to its macro,
-which the three-lane build uses. The bank wrapper ties its mask high. The
-PDK has no usable simulation model for these macros, so we wrote one with
-the pins of the LEF, read data registered on ``rclk``, and X for a read of
-the word written in the same cycle. Their Liberty is typical only (218 ps
+The block contains sixteen fakeregfile_128x64 banks and two fakeregfile_64x64
+output buffers, each behind its wrapper (``ldc_bank_ram``, ``ldc_line_ram``),
+and both macro clocks are on ``clk``. ``ldc_line_ram`` passes a write mask to
+its macro, which the three-lane build uses. The bank wrapper ties its mask
+high. The PDK has no usable simulation model for these macros, so we wrote one
+with the pins of the LEF, read data registered on ``rclk``, and X for a read
+of the word written in the same cycle. Their Liberty is typical only (218 ps
 clock to output, 50 ps setup and hold at all corners). Sign-off derates them
 by 10%, and any figure that rests on them is an estimate.
 
@@ -253,11 +253,11 @@ Clocks, modes, scan and clock gating
 ------------------------------------
 
 There is one clock, ``core_clk`` on port ``clk``. ``shift`` times it at 5 ns
-with ``scan_en`` held at 1. A register group with an enable is clocked
-through ``ldc_clock_gate`` (ICGx1_ASAP7_75t_R in the RTL), whose test enable
-is ``scan_en``, and shift opens all gates. The SDC of the flow leaves
-``scan_en`` free to give shift paths through the gates hold repair. Only the
-sign-off modes hold it by case analysis.
+with ``scan_en`` held at 1. A register group with an enable is clocked through
+``ldc_clock_gate`` (ICGx1_ASAP7_75t_R in the RTL), whose test enable is
+``scan_en``, and shift opens all gates. The SDC of the flow leaves ``scan_en``
+free, so that shift paths through the gates get hold repair. Only the sign-off
+modes hold it by case analysis.
 
 Flip-flops are swapped to SDFH cells and stitched by location into 16
 chains of equal length by an OpenDB script, because scan_replace crashes on
@@ -272,38 +272,37 @@ Clock tree
 The clock enters at the north centre. Port registers lie at all four
 edges, and each must be clocked within 5% of the period (44.45 ps) of the
 mean register arrival at all corners. The tree is therefore built to that
-mean rather than to a minimum latency. It has four parts, all in
+mean rather than to a minimum latency. It has five parts, all in
 ``flow/gate_split.tcl`` and ``flow/cts.tcl``.
 
-- Clock gates. Synthesis gives one ICG to each enable, 238 at four lanes
-  and up to 184 registers each, and the tree builder clocked such a gate
-  76 to 126 ps ahead of its registers, and the enable path lost that
-  time. Before the chains are stitched, each gate is copied once for each
-  placed cluster of at most 16 registers and 40 um of half perimeter. The
-  copy is placed at the centre of the cluster and drives it without
-  buffers. The
-  copies are sized by load (ICGx2 up to 4 registers, ICGx3 up to 10, ICGx5
-  above), so their delay stays between 21 and 57 ps at the slow corner.
+- Clock gates. Synthesis gives one ICG to each enable (238 at four lanes, with
+  up to 184 registers each). The tree builder clocked such a gate 76 to 126 ps
+  ahead of its registers, and the enable path lost that time. Before the
+  chains are stitched, each gate is copied once for each placed cluster of at
+  most 16 registers and 40 um of half perimeter. The copy is placed at the
+  centre of the cluster and drives it without buffers. The copies are sized by
+  load (ICGx2 up to 4 registers, ICGx3 up to 10, ICGx5 above), so their delay
+  stays between 21 and 57 ps at the slow corner.
 - Core tree. The builder (``clock_tree_synthesis`` on the port's net only)
-  takes the gates' clock pins and the registers without a gate as sinks,
-  with a BUFx16f root and BUFx12f below, and balances the gated registers
-  against the ungated ones through the gate delay. Clusters of ungated
-  registers span at most 35 um: the ungated registers lie scattered, and
-  with the builder's own choice of 50 um one leaf wire took 137 ps at FF
-  and 148 ps at SS, which put the port register ``m_axi_rready`` 58 ps
-  after the mean at FF, where its hold from ``rst_n`` could not be
-  repaired without breaking setup (run closing-d's first tree; trial cts35
-  brought the port registers to within 12.8 ps at FF). Wires are estimated at
-  the M5 resistance (19 ohm/um), because the platform default for clock
-  wires (51 ohm/um) put the tree 40 ps later than the routed one.
-- Pass-through strips. The 384 registers of each stage are placed in a
-  strip 6 um wide and 100 um tall along the west or east edge, far from the
-  branch points of the core tree, and came out up to 125 ps late in run
-  backend-3. Each strip gets a separate tree. It has leaf buffers for 16
-  registers in order of height, then buffers for 4 leaves, 3 of those and
-  2, all BUFx12f. All registers then see the same four levels, and the root
-  is placed at the middle of the strip. A trunk of BUFx12f about 30 um
-  apart joins the root to the net of the port.
+  takes the gates' clock pins and the registers without a gate as sinks, with
+  a BUFx16f root and BUFx12f below, and balances the gated registers against
+  the ungated ones through the gate delay. Clusters of ungated registers span
+  at most 35 um, because the ungated registers lie scattered. With the
+  builder's own choice of 50 um, one leaf wire took 137 ps at FF and 148 ps at
+  SS (run closing-d's first tree). That put the port register ``m_axi_rready``
+  58 ps after the mean at FF, where its hold from ``rst_n`` could not be
+  repaired without breaking setup. Trial cts35 brought the port registers to
+  within 12.8 ps at FF. Wires are estimated at the M5 resistance (19 ohm/um),
+  because the platform default for clock wires (51 ohm/um) put the tree 40 ps
+  later than the routed one.
+- Pass-through strips. The 384 registers of each stage are placed in a strip 6
+  um wide and 100 um tall along the west or east edge, far from the branch
+  points of the core tree. In run backend-3 they came out up to 125 ps late.
+  Each strip gets a separate tree. It has leaf buffers for 16 registers in
+  order of height, then buffers for 4 leaves, 3 of those and 2, all BUFx12f.
+  All registers then see the same four levels, and the root is placed at the
+  middle of the strip. A trunk of BUFx12f about 30 um apart joins the root to
+  the net of the port.
 - Core subtrees. The builder left whole branches of the core tree up to
   75 ps late, the north-east quarter above all. The largest subtree of 100
   registers or more whose mean lies more than 25 ps after the mean of all
@@ -327,16 +326,15 @@ endpoints missed hold by up to 103 ps at FF. The buffer is placed just
 outside the macro row at the end of the pin channel, because inside the
 channel it was the worst point of the static drop (see Power grid).
 
-The builder gives its root nets a non-default rule (CTS_NDR_0 and
-CTS_NDR_1, on 8 nets in run closing-b). The rest of the tree, the strip
-trunks included, routes with the signal rules on M2 to M7. A gate drives at
-most 16 register clock pins within 40 um of half perimeter, to keep the
-clock pin slew under the 60 ps that the specification allows at TT. After
-detailed route the ECO stage measures every register clock pin at TT, and
-a gate or clock buffer with a load over 58 ps goes to the next faster Vt if
-setup and hold get no worse: in run closing-c one ICGx5 with 15 flops over
-24 x 16 um of the schedule buffer gave 63 ps, and its SLVT copy none over
-58 ps (trial eco-clk).
+The builder gives its root nets a non-default rule (CTS_NDR_0 and CTS_NDR_1,
+on 8 nets in run closing-b). The rest of the tree, the strip trunks included,
+routes with the signal rules on M2 to M7. A gate drives at most 16 register
+clock pins within 40 um of half perimeter, to keep the clock pin slew under
+the 60 ps that the specification allows at TT. After detailed route the ECO
+stage measures every register clock pin at TT, and a gate or clock buffer
+with a clock pin over 58 ps of slew goes to the next faster Vt if setup and
+hold get no worse. In run closing-c one ICGx5 with 15 flops over 24 x 16 um of the schedule
+buffer gave 63 ps, and its SLVT copy gave none over 58 ps (trial eco-clk).
 
 The insertion delay follows from the levels. At the slow corner the port's
 input takes 60 to 70 ps (the SDC drives it with a BUFx4), each buffer level
@@ -390,16 +388,15 @@ Floorplan
 ---------
 
 The outline is a rectangle with height over width about 1.2, sized from the
-synthesized cell area and the macro area at 48% utilization. The four-lane
-RTL frozen at commit 0651914 gave a core of 147.474 x 177.12 um. The
-three-lane RTL, frozen at commit ee7aa81, has 7,262.5 um2 of cells and
-4,962.5 um2 of macros, which gives a core of 145.692 x 174.96 um (2,698
-sites by 648 rows, height over width 1.201) and, with 2.16 um of margin, a
-die of 150.012 x 179.28 um (26,894 um2). The floorplan script fixes this
-outline and stops when the netlist fills it at more than 2 points from 48%.
-It is larger than the first estimate of 132 x 158 um because synthesis gave
-more cells than estimated (see Cells). The bands and rows from north to
-south are:
+synthesized cell area and the macro area at 48% utilization. The four-lane RTL
+frozen at commit 0651914 gave a core of 147.474 x 177.12 um. The three-lane
+RTL, frozen at commit ee7aa81, has 7,262.5 um2 of cells and 4,962.5 um2 of
+macros, which gives a core of 145.692 x 174.96 um (2,698 sites by 648 rows,
+height over width 1.201) and, with 2.16 um of margin, a die of 150.012 x
+179.28 um (26,894 um2). The floorplan script fixes this outline and stops when
+the netlist fills it at more than 2 points from 48%. The outline is larger
+than the first estimate of 132 x 158 um because synthesis gave more cells than
+estimated (see Cells). The bands and rows from north to south are:
 
 - North band: map fetcher, configuration, schedule buffer and tile loader,
   next to the north pins.
@@ -427,20 +424,20 @@ SRAM-input hold buffers are placed at the channel ends beside the A
 registers, and the channels keep room for them.
 
 A channel takes the pins of two banks, 424 in all, of which 128 are write
-masks tied high. Its wires leave it on the vertical layers M3, M5 and M7.
-With the first 8 um channels the global router could not clear the channels
-at a 25% layer reserve, and the detailed router left 14,719 violations after
-two passes, most of them at the channel ends of the south row (run
-backend-2). At 16 um the vertical layers give about 480 tracks a channel
-after the router reserve. The bands share the height left by the bank rows
-in proportion to their synthesized cell area, except that the area of the
-centre band counts 1.6 times, because the crossbar needs wires more than
-cell area. The south band keeps at least the line buffers' height and 4 um.
-The centre band keeps at least 29 um, the height that routed without
-overflow at four lanes (run backend-3), because its wiring is set by the
-sixteen bank words, which do not shrink with the lane count. At three lanes
-that gives bands of 46.76 um (north), 29.00 um (centre) and 32.00 um
-(south). Signals route on M1 to M7. M8 and M9 carry power only.
+masks tied high. Its wires leave it on the vertical layers M3, M5 and M7. With
+the first 8 um channels the global router could not clear the channels at a
+25% layer reserve. The detailed router left 14,719 violations after two
+passes, most of them at the channel ends of the south row (run backend-2). At
+16 um the vertical layers give about 480 tracks a channel after the router
+reserve. The bands share the height left by the bank rows in proportion to
+their synthesized cell area, except that the area of the centre band counts
+1.6 times, because the crossbar needs wires more than cell area. The south
+band keeps at least the line buffers' height and 4 um. The centre band keeps
+at least 29 um, the height that routed without overflow at four lanes (run
+backend-3), because its wiring is set by the sixteen bank words, which do not
+shrink with the lane count. At three lanes that gives bands of 46.76 um
+(north), 29.00 um (centre) and 32.00 um (south). Signals route on M1 to M7. M8
+and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
@@ -477,25 +474,27 @@ that the spacing rules of the deck need.
      - 37% (supply only)
 
 We sized the mesh from the drop map of the sign-off. The block draws its
-current mostly in the bank rows. On the backend-3 database the sign-off
-power table gives 111 mW to the eighteen SRAMs (their Liberty energy at the
-workload activity, with the 3 mW per SRAM of the drop target added to each)
-and 30 mW to the logic, of which 5 to 6 mW each to the centre band, the
-south band and the channels of each bank row. The top feeds the block where
-its vias land on the block pins, which we take to be the crossings of the
-M8 and M9 straps of one rail. With the 21.6 um mesh of backend-3 the drop
-was 10 to 15 mV over the bank rows and reached 27.6 mV (3.94%) on VDD. The
-3% limit was therefore missed across whole rows, not only at one point. Halving the pitch
-gives four times the crossings and a quarter of the lateral path in M7 and
-M8. On the same database with only the grid rebuilt (run ir-a) the drop fell
-to 20.1 mV (2.87%) on VDD and 17.6 mV (2.51%) on VSS, with at most 12 mV
-outside one point. That point, in both runs, was a pair of SRAM clock
-buffers (BUFx12f) in a south-row pin channel, where only short rails run.
-Those buffers now stand outside the macro rows at the channel ends (see
-Clocks). On the closing run (closing-b, three lanes) the sign-off measured
-1.81% (12.7 mV) on VDD and 1.65% (11.6 mV) on VSS, both worst at the odd
-line buffer. M5 to M7 keep
-the pitches of backend-3, and the mesh costs no signal track.
+current mostly in the bank rows. On the backend-3 database the sign-off power
+table gives 111 mW to the eighteen SRAMs (their Liberty energy at the workload
+activity, with the 3 mW per SRAM of the drop target added to each) and 30 mW
+to the logic, of which 5 to 6 mW each to the centre band, the south band and
+the channels of each bank row. The top feeds the block where its vias land on
+the block pins, which we take to be the crossings of the M8 and M9 straps of
+one rail. With the 21.6 um mesh of backend-3 the drop was 10 to 15 mV over the
+bank rows and reached 27.6 mV (3.94%) on VDD. The 3% limit was therefore
+missed across whole rows, not only at one point. Halving the pitch gives four
+times the crossings and a quarter of the lateral path in M7 and M8. On the
+same database with only the grid rebuilt (run ir-a) the drop fell to 20.1 mV
+(2.87%) on VDD and 17.6 mV (2.51%) on VSS, with at most 12 mV outside one
+point. That point, in both runs, was a pair of SRAM clock buffers (BUFx12f) in
+a south-row pin channel, where only short rails run. Those buffers are now
+placed outside the macro rows at the channel ends (see Clock tree). On the
+closing run closing-b (three lanes) the sign-off measured 1.81% (12.7 mV) on
+VDD and 1.65% (11.6 mV) on VSS, both worst at the odd line buffer, and on
+closing-g 1.96% (13.7 mV) and 2.01% (14.1 mV), both worst at a clock buffer
+of the ungated registers' tree in the channel between banks 4 and 5 of the
+north row. M5 to M7
+keep the pitches of backend-3, and the mesh costs no signal track.
 
 The supply points in the sign-off configuration are written by
 ``scripts/supply_points.py`` from the straps in the routed database, and
@@ -582,10 +581,10 @@ Pin counts
 Cells
 ~~~~~
 
-The table compares the four-lane estimate made before trial synthesis
-with synthesized netlists counted by module before flattening. Pipeline registers are counted
-in the units that hold them. Run place-b is commit 14ff913. Runs synth-l4
-and synth-l3 are the RTL that takes both lane counts, built by
+The table compares the four-lane estimate made before trial synthesis with
+synthesized netlists counted by module before flattening. Pipeline registers
+are counted in the units that hold them. Run place-b is commit 14ff913. Runs
+synth-l4 and synth-l3 are the RTL that takes both lane counts, built by
 ``flow/synth.tcl`` with ``LANES`` = 4 and 3.
 
 .. list-table::

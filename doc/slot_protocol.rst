@@ -3,8 +3,8 @@ Slot protocol models
 
 The slot protocol couples the map fetcher, the tile loader and the slot table
 of the pixel cache (Pampero-LDC interface, section "Cache slots and the issue
-rule"). We check it with two Murphi models before the fetcher and loader RTL
-exists. Both are run with rumur, which visits all reachable states of a small
+rule"). We checked it with two Murphi models before the fetcher and loader RTL
+existed. Both are run with rumur, which visits all reachable states of a small
 configuration. Both take the lane count as a constant, and each is run for
 LANES = 4 and LANES = 3.
 
@@ -125,16 +125,16 @@ Sizes
 
 Each run starts from all schedules of one to four entries. Slots are
 numbered in order of first mention, which removes schedules that differ
-only by slot names. 3,639 schedules are sorted and in range, and 2,266 have a
-valid start followed by one failing entry (``after_lines`` equal to
+only by slot names. 3,639 schedules are sorted and in range, and 2,266
+have a valid start followed by one failing entry (``after_lines`` equal to
 ``pass_lines``, or one less than the previous entry). Nothing after the
 failing entry is accepted, and it ends the schedule.
 
 Each issue group holds at most one pixel entry that reads, and the others are
-fill. The reading entry has a nonzero weight a. At quad 0 it reads both quads
-of its slot, and at quad 1 it reads quad 1 of its slot and quad 0 of
-the right neighbour. The map reads only slots that hold a tile at its line, as the map
-compiler guarantees.
+fill. The reading entry has a nonzero weight a. At quad 0 it reads both
+quads of its slot, and at quad 1 it reads quad 1 of its slot and quad 0 of
+the right neighbour. The map reads only slots that hold a tile at its line,
+as the map compiler guarantees.
 
 Properties
 ----------
@@ -211,8 +211,8 @@ Mutations
 ---------
 
 Each mutation is a value of the constant ``MUTATION`` (0 by default). The
-``model-mutants`` target checks that each mutant ends as the table shows. The states
-are those visited up to the error.
+``model-mutants`` target checks that each mutant ends as the table shows.
+The states are those visited up to the error.
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +270,8 @@ Pipeline 2. The schedule has one entry, for slot 0 with ``after_lines`` 0.
    is accepted (load start).
 #. The fill group of line 0 issues as tile beat 0 arrives. The group of line
    1, which reads both quads of slot 0, enters L0.
-#. Tile beat 1, the last, arrives and the mutation reads the pending bit as
-   low, so the group of line 1 issues while quad 0 is written.
+#. Tile beat 1, the last, arrives, and the mutation reads the pending bit
+   as low. The group of line 1 therefore issues while quad 0 is written.
 #. The group reads quad 1 in A in the cycle in which the write register
    writes it.
 

@@ -10,14 +10,14 @@ the checks added after the mutation run we read the RTL lines of the
 surviving mutants to see what went unobserved, and then wrote each check
 from the interface rule.
 
-The testbench has a ``LANES`` parameter, 3 by default like the top, which must equal the
-lane count that the design is built with. The sign-off does not let a
-testbench override a parameter of the design. The instance therefore takes
-the default of the top, and ``LANES`` is not passed down. The testbench
-uses ``LANES`` for the case folder, the lane count in ``meta.hex``, the
-throughput floor, the groups of the passes that it builds and the expected
-line periods. A testbench built for another lane count than the design
-fails in the line period check of ``late_load``.
+The testbench has a ``LANES`` parameter, 3 by default like the top, which must
+equal the lane count that the design is built with. The sign-off does not let
+a testbench override a parameter of the design. The instance therefore takes
+the default of the top, and ``LANES`` is not passed down. The testbench uses
+``LANES`` for the case folder, the lane count in ``meta.hex``, the throughput
+floor, the groups of the passes that it builds and the expected line periods.
+A testbench built for another lane count than the design fails in the line
+period check of ``late_load``.
 
 Structure
 ---------
@@ -50,12 +50,12 @@ also rewrite memory words before a case starts, which is how a schedule is
 edited.
 
 The map source sends the case's ``stream.hex`` in order, with an optional
-stall percentage on ``map_valid``, and holds a beat until ``map_ready``.
-Some runs insert beats into the stream after it is loaded, and the case
-files stay as the generator wrote them. The testbench decodes each beat that
-the engine accepts, following the map stream rules of the interface. From
-this it knows each pass, its schedule and tile area, and the list of line
-bursts to be written.
+stall percentage on ``map_valid``, and holds a beat until ``map_ready``. Some
+runs insert beats into the stream after it is loaded, and the case files stay
+as the generator wrote them. The testbench decodes each beat that the engine
+accepts, following the map stream rules of "Pampero-LDC interface". From this
+it knows each pass, its schedule and tile area, and the list of line bursts to
+be written.
 
 Running
 -------
@@ -130,8 +130,8 @@ parentheses.
   are 16-byte aligned and below the 16 MB of the test memory. ``wlast`` is
   set on the last beat of each AW burst and on no other, and no W beat comes
   before its address. ``rready`` is high whenever a beat is returned,
-  because all beats were asked for. (AXI4 fields that are not ports, Output buffer and
-  write master, Tile and schedule reads)
+  because all beats were asked for. (AXI4 fields that are not ports,
+  Output buffer and write master, Tile and schedule reads)
 - ``map_done``. It pulses for one cycle, once per pass. When it pulses,
   all line bursts of the pass have been issued, all their W beats sent, all
   write responses received and all read bursts returned.
@@ -161,11 +161,11 @@ parentheses.
   cycles, or when a case takes more than 20,000 cycles plus 8 cycles a
   stream beat.
 
-The ``bad_schedule`` run adds one check. Once ``map_error`` has
-risen in a pass, no schedule read may be presented on the AR channel for the
-rest of that pass (the loader stops reading the schedule). A request that
-first appears two or more cycles after the rise fails, which leaves room for
-a request made in the cycle of the failing beat. (Errors)
+The ``bad_schedule`` run adds one check. Once ``map_error`` has risen in a
+pass, no schedule read may be presented on the AR channel for the rest of that
+pass (the loader stops reading the schedule). A request that first appears two
+or more cycles after the rise fails, which leaves room for a request made in
+the cycle of the failing beat. (Errors)
 
 Runs
 ----
@@ -247,11 +247,10 @@ by the testbench).
        between them
 
 The pixels-per-kilocycle figure is the number of output pixels times 1000,
-divided by the cycles from the first write beat to the last, both
-included. The workload run divides it by ``LANES`` and fails below 970, the
-throughput target of the Pampero-LDC plan (section "Targets"). At three
-lanes a line of the workload stripes (128 pixels) takes 43 groups, which
-limits the rate to 992.
+divided by the cycles from the first write beat to the last, both included.
+The workload run divides it by ``LANES`` and fails below 970, the throughput
+target of "Pampero-LDC plan" (section "Targets"). At three lanes a line of the
+workload stripes (128 pixels) takes 43 groups, which limits the rate to 992.
 
 Passes built by the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,9 +268,9 @@ then stands alone in a last group (width 136) and in lane 1 of a last group
 of two (widths 8 and 128).
 
 The testbench works out bank claims by group of ``LANES`` pixels, following
-section "Bank claims" of the interface. The lowest lane keeps the bank, and
-a later entry of the same group that claims it at another word loses. The
-pixel of a losing entry is not checked, and its pass must end with
+"Pampero-LDC interface", section "Bank claims". The lowest lane keeps the
+bank, and a later entry of the same group that claims it at another word
+loses. The pixel of a losing entry is not checked, and its pass must end with
 ``map_error``.
 
 .. list-table::
@@ -317,12 +316,11 @@ schedule beat has been returned, so the whole schedule is accepted before
 the first group issues.
 
 From then on the issue rule does not hold a group back, the output buffer
-drains faster than lines are issued, and ``awready`` is always high. Each
-line but the first of its stripe must therefore follow the line before it by
+drains faster than lines are issued, and ``awready`` is always high. Each line
+but the first of its stripe must therefore follow the line before it by
 ``ceil(width / LANES)`` cycles, measured between the first AW handshakes of
-the two lines. That is 30, 32 and 34 cycles at four lanes and
-40, 43 and 46 at three. The check fails on any other distance, for
-example::
+the two lines. That is 30, 32 and 34 cycles at four lanes and 40, 43 and 46 at
+three. The check fails on any other distance, for example::
 
    BENCH FAIL cycle 5984: case line_loads: line at 0000400400 took 31 cycles, expected 30 for width 120
 
@@ -333,8 +331,8 @@ Malformed beats
 ~~~~~~~~~~~~~~~
 
 The second pass of ``narrow`` carries one beat of each malformed kind listed
-in section "Pass structure" of the interface. They are placed between lines
-of the first stripe, inside the open pass:
+in "Pampero-LDC interface", section "Pass structure". They are placed between
+lines of the first stripe, inside the open pass:
 
 .. list-table::
    :header-rows: 1
@@ -363,15 +361,15 @@ Reset cuts
 
 After the two cuts in the table, the ``reset`` run cuts the first pass of
 ``restart`` ten more times with a single reset cycle, each in a separate
-phase. The cut is placed while beats are taken at the full rate, 1 to 10
-beats after the last beat of a line was taken. A line end then meets the
-reset in each stage of the read pipeline. The full rate is ``width / 4`` beats in
+phase. The cut is placed while beats are taken at the full rate, 1 to 10 beats
+after the last beat of a line was taken. A line end then meets the reset in
+each stage of the read pipeline. The full rate is ``width / 4`` beats in
 ``ceil(width / LANES)`` cycles, and the 8 cycles before the cut must have
 taken that share (8 beats at four lanes, 5 at three for the stripes of 64
 pixels). At three lanes the cuts also fall while groups that span two beats
-are in the entry queue. Nothing of the cut pass may reach the output
-buffer or the memory after reset. All write bursts must belong to the new
-pass, and their data must be right.
+are in the entry queue. Nothing of the cut pass may reach the output buffer or
+the memory after reset. All write bursts must belong to the new pass, and
+their data must be right.
 
 The last cut stops the source after five lines, waits until those lines
 have been written and answered, and resets for two cycles in the idle gap.
@@ -382,10 +380,10 @@ can hide.
 Results
 -------
 
-All 12 runs were made at both lane counts on the RTL that builds both, at
-four lanes from a copy with the default set to 4 (the default before commit
-ee7aa81) and at three from the design's default. The figures come from the ``workload`` run and the line
-periods from ``late_load``.
+All 12 runs were made at both lane counts on the RTL that builds both. The
+four-lane runs used a copy with the default set to 4 (the default before
+commit ee7aa81), and the three-lane runs the design's default. The figures
+come from the ``workload`` run and the line periods from ``late_load``.
 
 .. list-table::
    :header-rows: 1
@@ -448,12 +446,12 @@ What is not checked
 Surviving mutants
 -----------------
 
-The sign-off mutation run before the line period check caught 29 of 30
-mutants and 19 of 20 in control logic. We applied each of its two
-survivors by hand to a copy of the RTL in the build folder and made all 12
-runs on it and on the clean copy. The ``head_valid`` mutant at three lanes, applied to
-the line-ahead guess of the entry queue, also fails ``late_load`` (27 lines
-one cycle long, 41 cycles for 40 at width 120).
+The sign-off mutation run before the line period check caught 29 of 30 mutants
+and 19 of 20 in control logic. We applied each of its two survivors by hand to
+a copy of the RTL in the build folder and made all 12 runs on it and on the
+clean copy. The ``head_valid`` mutant at three lanes, applied to the
+line-ahead guess of the entry queue, also fails ``late_load`` (27 lines one
+cycle long, 41 cycles for 40 at width 120).
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +482,10 @@ lane counts, caught 29 of 30 mutants and 20 of 20 in control logic. The
 line-ahead guess in the fetcher, and ``late_load`` catches it. The only
 survivor is the ``accept_due`` mutant.
 
-The ``accept_due`` mutant can only be told apart when the loader accepts
-more entries than ``sched_len``. That needs read bursts of another length than
-the one requested, against the AXI4 rules. No test of the testbench can
-therefore kill it.
+The ``accept_due`` mutant can only be told apart when the loader accepts more
+entries than ``sched_len``. That needs read bursts of another length than the
+one requested, against the AXI4 rules. No test of the testbench can therefore
+kill it.
 
 A third survivor of an earlier run, an inverted bit of the registered drain
 word in the fetcher, was caught once the second half of the
