@@ -1,5 +1,5 @@
-Closing run closing-g
-=====================
+Closing runs closing-g and closing-h
+====================================
 
 Closing-g is the single ``make signoff`` from an empty build folder at
 commit 15c7957, whose RTL, constraints and flow are those of 673b129
@@ -198,3 +198,67 @@ Not checked in this run
   the static drop are estimates.
 - ``record`` was not compared (no ``--release``). The release run of
   closing-f, on a final database equal to this one, passed it.
+
+Run closing-h
+-------------
+
+Commit 8c44bd6 changed comments only in ``rtl/``, ``flow/``,
+``constraints/``, ``scripts/`` and ``mk/``. A comparison with comments and
+blank lines stripped (tokens for the RTL, the syntax tree for Python) found
+no other change, and synthesis of the new RTL gave a netlist byte for byte
+equal to closing-g's. Content stamps changed for every stage, so a new
+clean run was due. Closing-h is the same command in a fresh clone at
+8c44bd6 with an empty build folder::
+
+   SIGNOFF PASS pampero_ldc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   all targets met
+   X CHECK PASS: no control output unknown in 64 cycles after reset
+   SCAN SHIFT PASS
+
+Its placed DEF is closing-f's (15,034 cells mirrored), and its final DEF
+is again byte for byte closing-g's. Every figure of the sign-off report is
+equal to closing-g's except the RTL simulation time, the worst paths are
+the same, and ``runs/signoff.csv`` came out unchanged. The run took 1 h 20
+min 17 s, against 1 h 54 min for closing-g at the same thread counts on
+the same machine, with CI beside its global route. Every stage was faster,
+and we have not found why.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - closing-g
+     - closing-h
+   * - synthesis
+     - 1 min 1 s
+     - 51 s
+   * - floorplan
+     - 1 min 2 s
+     - 57 s
+   * - placement
+     - 8 min 26 s
+     - 7 min 31 s
+   * - clock gate split and scan
+     - 12 s
+     - 12 s
+   * - clock tree
+     - 6 min 33 s
+     - 5 min 19 s
+   * - global route with repair
+     - 31 min 23 s
+     - 20 min 3 s
+   * - detailed route
+     - 37 min 32 s
+     - 26 min 24 s (24 min 33 s in the router's count)
+   * - ECO
+     - 3 min 7 s
+     - 2 min 18 s
+   * - fill and GDS
+     - 26 s
+     - 19 s
+   * - sign-off, supply points and project checks
+     - 24 min 47 s
+     - 16 min 23 s
+   * - total
+     - 1 h 54 min 29 s
+     - 1 h 20 min 17 s

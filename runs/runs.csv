@@ -48,3 +48,4 @@ closing-f release,673b129,6_final signoff --release,1.4,0,1.1,0,0 (drc on the sa
 closing-g,15c7957 (RTL and flow of 673b129; empty build folder),5_1_grt,12.4,0,5.0,0,not routed,n/a,n/a,one make signoff from an empty build folder at 8/8/12 threads; global route 31 min; figures equal to closing-f's
 closing-g,15c7957,5_3_eco,1.4,0,1.1,0,0 router violations,n/a,n/a,routed -22.2 ps; detailed route 35 min in the router's count; 594465 um; 748944 vias; final DEF equal to closing-f's
 closing-g,15c7957,6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; project checks pass; 1 h 54 min to the end of the checks; runs/signoff.csv rewritten
+closing-h,8c44bd6 (comments changed only; empty build folder),6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; project checks pass; 1 h 20 min; final DEF and every sign-off figure equal to closing-g's
