@@ -115,7 +115,18 @@ The func setup path at SS is the schedule buffer's head register into the
 slot table's blocked vectors. Its launch clock passes five buffers and the
 head register's clock gate and arrives at 338.8 ps, while the capture
 register hangs on the shallow tree of ungated registers at 274.3 ps, so
-64.5 ps of the period goes to skew. The hold path at FF runs from the read
+64.5 ps of the period goes to skew. The tree stage's matching log shows
+why that branch stays early::
+
+   branch offsets from the mean arrival: free -15.4 ps east -70.9 ps west -70.4 ps
+   branch offsets from the mean arrival: free +47.0 ps east -45.7 ps west -45.0 ps
+   branch offsets from the mean arrival: free -7.6 ps east -28.2 ps west -27.5 ps
+   branch offsets from the mean arrival: free -10.0 ps east +2.2 ps west +2.8 ps
+
+One BUFx4f at the head of the ungated branch, placed at the tree root,
+moves it by about 60 ps, so
+the step is taken back and the branch ends 10 ps early on placement
+parasitics (14 ps routed, ``make clock-report``). The hold path at FF runs from the read
 path's last-pixel flag into the AXI4 write data register.
 
 Static IR drop

@@ -132,7 +132,11 @@ headers (`runs/handoff_summary_closing-g.txt`).
   other subtrees lose up to 89 ps to skew (closing-d), and the worst setup
   path of closing-g loses 64.5 ps (launch behind the schedule buffer's
   head gate at 338.8 ps, capture on the ungated register tree at 274.3
-  ps). The tree's balancing does not address it.
+  ps). The tree's balancing does not address it. Its matching step moves
+  a branch by one BUFx4f at the branch head, which shifted the ungated
+  registers' branch from -15.4 to +47.0 ps of the mean at the tree stage
+  of closing-h, so the step was taken back and the branch stays 10 ps
+  early there (14 ps once routed). A finer delay step is open.
 - The routed ECO changes Vt flavours only. Buffers added after detailed
   route made the router crash or strip wires (runs eco-e and closing-b's
   first sign-off), so buffer insertion stays with global route.
