@@ -121,13 +121,15 @@ why that branch stays early::
    branch offsets from the mean arrival: free -15.4 ps east -70.9 ps west -70.4 ps
    branch offsets from the mean arrival: free +47.0 ps east -45.7 ps west -45.0 ps
    branch offsets from the mean arrival: free -7.6 ps east -28.2 ps west -27.5 ps
+   branch offsets from the mean arrival: free -8.8 ps east -13.0 ps west -12.3 ps
    branch offsets from the mean arrival: free -10.0 ps east +2.2 ps west +2.8 ps
 
 One BUFx4f at the head of the ungated branch, placed at the tree root,
-moves it by about 60 ps, so
-the step is taken back and the branch ends 10 ps early on placement
-parasitics (14 ps routed, ``make clock-report``). The hold path at FF runs from the read
-path's last-pixel flag into the AXI4 write data register.
+moves it by about 60 ps, so the step is taken back and the branch ends
+10 ps early on placement parasitics (14 ps routed, ``make clock-report``).
+
+The hold path at FF runs from the read path's last-pixel flag into the
+AXI4 write data register.
 
 Static IR drop
 --------------
