@@ -149,8 +149,8 @@ headers (`runs/handoff_summary_closing-g.txt`).
   were brought to the team's style in commit 8c44bd6. Changes of code
   that the same reading suggested were left out, because they change the
   netlist or the flow: four groups of abbreviated or unevenly spelled
-  signal names (`addr`, `ptr`, `mult`, `level_1a`), five procedures that
-  are called once, and the order of one SDC section.
+  signal names (`addr`, `ptr`, `mult`, `level1a` against `level_1a`),
+  five procedures that are called once, and the order of one SDC section.
 - The congestion map's figures per layer count the capacity that the
   global router leaves beside the supply straps, so the M7 gcells at the
   straps read full while M7 carries 3% of its resource. Its figures are a
