@@ -275,3 +275,15 @@ and we have not found why.
    * - total
      - 1 h 54 min 29 s
      - 1 h 20 min 17 s
+
+Release run on closing-h
+------------------------
+
+``signoff run signoff/pampero_ldc.toml -D flow_out=build/pampero_ldc
+--release -j 12`` on closing-h's final database took 9 min 51 s::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pampero_ldc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make -j2 handoff HANDOFF_RUN=closing-h HANDOFF_THREADS=2`` on the same
+database built the views of release 1.2 (``runs/handoff_summary_closing-h.txt``).

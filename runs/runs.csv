@@ -49,3 +49,4 @@ closing-g,15c7957 (RTL and flow of 673b129; empty build folder),5_1_grt,12.4,0,5
 closing-g,15c7957,5_3_eco,1.4,0,1.1,0,0 router violations,n/a,n/a,routed -22.2 ps; detailed route 35 min in the router's count; 594465 um; 748944 vias; final DEF equal to closing-f's
 closing-g,15c7957,6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; project checks pass; 1 h 54 min to the end of the checks; runs/signoff.csv rewritten
 closing-h,8c44bd6 (comments changed only; empty build folder),6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; project checks pass; 1 h 20 min; final DEF and every sign-off figure equal to closing-g's
+closing-h release,8c44bd6,6_final signoff --release,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 28 passed (record passes); 10 min at -j 12; tagged v1.2

@@ -70,7 +70,7 @@ records in `runs/*.rst`. The outline is frozen with the RTL: die 150.012 x
 | routing, DRC, LVS | clean | 0 router violations (594,465 um, 748,944 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-h sign-off |
 | power on the workload | figure | 192.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-h sign-off |
 | control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-h |
-| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps) | `make -j2 handoff` on closing-g, `runs/handoff_summary_closing-g.txt` |
+| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps) | `make -j2 handoff` on closing-h (release 1.2) and closing-g, `runs/handoff_summary_closing-h.txt` |
 
 ### Release
 
@@ -94,6 +94,17 @@ closing-h rebuilt this design from empty build folders and ended in the
 same final DEF, and `make handoff` on closing-g's database gave views that
 differ from release 1.1's only in the run name and the dates in their
 headers (`runs/handoff_summary_closing-g.txt`).
+
+Release 1.2 is tagged `v1.2`, on the commit that carries this text. Its
+RTL, constraints and flow scripts are those of commit 8c44bd6, on which
+run closing-h ran, and the later commits change documents and run
+records only. `signoff run --release` (`-j 12`, 10 minutes) on
+closing-h's final database gave `SIGNOFF PASS pampero_ldc: 28 passed`
+(`record` passes; `lock`, `frozen`, `antenna`, `rebuilt`, `levels` and
+`faults` are not applicable). Its hand-off views are those of `make
+handoff` on the same database (`runs/handoff_summary_closing-h.txt`).
+Release 1.2 has the same layout as release 1.1, with comments brought to
+the team's style.
 
 ### Closed
 
