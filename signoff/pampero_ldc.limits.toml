@@ -77,7 +77,7 @@ value = "bench_pixels_per_kcycle / bench_lanes"
 min = 970
 
 # OUTLINE
-# Frozen at RTL freeze: die 151.794 x 181.44 um from 48% utilization at the start
+# Frozen at RTL freeze: die 150.012 x 179.28 um at three lanes, from 48% utilization at the start
 [[goal]]
 figure = "die_area_um2"
-max = 27542
+max = 26895
