@@ -31,10 +31,10 @@ if {[regexp {WARNING STA-} $sdc_log]} {
   error "the flow SDC has warnings"
 }
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
-# Clock wires are estimated on M5, where the trunks run, because the platform clock wire resistance
-# (51 ohm/um) is far above that of M5 (19 ohm/um).
-set_wire_rc -clock -layer M5
+# The tree's upper nets are routed on M5 to M7 and estimated on M5 and M6, where they run. Nets that
+# drive registers keep the signal layers, since they are short and reach M1 pins.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layers {M5 M6}
 
 # SCAN NETS
 # scan_en now reaches every flop, and the chain ends run to the south pins.
@@ -523,6 +523,149 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 detailed_placement
 
+# LEAF MATCHING
+# The builder balances the clock pins of the gates, not the registers behind them, and a gate's own
+# delay runs from about 20 ps with one register to 50 ps with sixteen. Each leaf, a clock gate or a
+# tree buffer that drives registers, is matched here by the mean arrival of its registers at SS. A
+# late leaf is taken to a faster Vt, then one drive size up. An early leaf first gives back such a
+# change, then gets a delay buffer in front of its clock pin, and that buffer steps through slower
+# flavours while the leaf stays early. Each step moves a leaf by about 4 to 12 ps.
+set leaf_window 6.0
+set leaf_rounds 6
+set delay_steps {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set faster_vt {_R _L _L _SL}
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+
+proc leaf_offsets {} {
+  global clock_net
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set all {}
+  set leaves [dict create]
+  dict for {pin corners} $latencies {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    lappend all $time
+    set name [get_full_name [$pin instance]]
+    if {[string match u_pass_through.* $name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend leaves [[$driver getInst] getName] $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set offsets [dict create]
+  dict for {leaf times} $leaves {
+    dict set offsets $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+  }
+  return [list $mean [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $offsets]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc step_master {inst direction} {
+  global faster_vt gate_sizes buffer_sizes
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t(_[A-Z]+)$} $name -> base vt]} {
+    return ""
+  }
+  set sizes [expr {[string match ICG* $base] ? $gate_sizes : $buffer_sizes}]
+  if {$direction > 0} {
+    set index [lsearch -exact {_R _L _SL} $vt]
+    if {$index >= 0 && $index < 2} {
+      return ${base}_ASAP7_75t[lindex {_R _L _SL} [expr {$index + 1}]]
+    }
+    set size [lsearch -exact $sizes $base]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      return [lindex $sizes [expr {$size + 1}]]_ASAP7_75t$vt
+    }
+    return ""
+  }
+  set index [lsearch -exact {_R _L _SL} $vt]
+  if {$index > 0} {
+    return ${base}_ASAP7_75t[lindex {_R _L _SL} [expr {$index - 1}]]
+  }
+  return ""
+}
+
+sta::network_changed
+set ::clock_tree_built 1
+read_sdc constraints/pampero_ldc.flow.sdc
+set leaf_delays [dict create]
+set leaf_delay_count 0
+for {set round 0} {$round <= $leaf_rounds} {incr round} {
+  lassign [leaf_offsets] mean spread offsets
+  set early 0
+  set late 0
+  dict for {leaf offset} $offsets {
+    if {$offset < -$leaf_window} {
+      incr early
+    } elseif {$offset > $leaf_window} {
+      incr late
+    }
+  }
+  puts [format "leaf matching round %d: mean %.1f ps, spread %.1f ps, %d leaves, %d early, %d late, %d delay buffers" \
+          $round $mean $spread [dict size $offsets] $early $late [dict size $leaf_delays]]
+  if {$round == $leaf_rounds || ($early == 0 && $late == 0)} {
+    break
+  }
+  dict for {leaf offset} $offsets {
+    set inst [$block findInst $leaf]
+    if {$offset > $leaf_window} {
+      if {[dict exists $leaf_delays $leaf]} {
+        set delay [dict get $leaf_delays $leaf]
+        set step [lsearch -exact $delay_steps [[$delay getMaster] getName]]
+        if {$step > 0} {
+          $delay swapMaster [[ord::get_db] findMaster [lindex $delay_steps [expr {$step - 1}]]]
+        } else {
+          set input [clock_input $inst]
+          set upper [[$delay findITerm A] getNet]
+          set middle [$input getNet]
+          $input disconnect
+          $input connect $upper
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $middle
+          dict unset leaf_delays $leaf
+        }
+        continue
+      }
+      set master [step_master $inst 1]
+      if {$master ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    } elseif {$offset < -$leaf_window} {
+      set master [step_master $inst -1]
+      if {$master ne "" && ![dict exists $leaf_delays $leaf]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      if {[dict exists $leaf_delays $leaf]} {
+        set delay [dict get $leaf_delays $leaf]
+        set step [lsearch -exact $delay_steps [[$delay getMaster] getName]]
+        if {$step < [llength $delay_steps] - 1} {
+          $delay swapMaster [[ord::get_db] findMaster [lindex $delay_steps [expr {$step + 1}]]]
+        }
+        continue
+      }
+      set input [clock_input $inst]
+      lassign [$inst getLocation] x y
+      set delay [new_buffer [[ord::get_db] findMaster [lindex $delay_steps 0]] clkbuf_leaf_delay$leaf_delay_count $x $y]
+      incr leaf_delay_count
+      set upper [$input getNet]
+      $input disconnect
+      $input connect [[$delay findITerm Y] getNet]
+      [$delay findITerm A] connect $upper
+      dict set leaf_delays $leaf $delay
+    }
+  }
+}
+detailed_placement
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets now count from the mean register arrival. The timer graph is rebuilt before the SDC is
 # read again, because the tree builder rewires the clock port without notifying the timer, and
@@ -554,10 +697,15 @@ puts [format "mean register clock arrival: slow %.1f ps, fast %.1f ps" \
         [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
 
 # TIMING REPAIR
-# Setup first, then hold with 5 ps of margin at both corners.
+# Setup first, then hold with 5 ps of margin at both corners. Hold repair may use the kit's delay
+# cells (HB1xp67 to HB4xp67), which the dont-use list bars elsewhere as weak drivers, because one
+# gives the delay of two or three of the smallest buffers.
 repair_timing -setup -repair_tns 20 -verbose
 report_corners "setup repaired"
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
+set_dont_use $delay_cells
 report_corners "hold repaired"
 
 # SRAM INPUT HOLD BUFFERS

@@ -6,7 +6,7 @@ read_db $out/5_1_grt.odb
 
 # DETAILED ROUTE
 # ROUTE_ITERATIONS can bound a trial route below the router limit of 64.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set command [list detailed_route -output_drc $out/reports/route_drc.rpt \
                -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
 tee -variable detail_log $command

@@ -1,6 +1,10 @@
 set out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 8}]
+# Slack targets in ps: the release goals of 20 ps of setup and 5 ps of hold, with 2 and 1 ps kept
+# for the sign-off extraction.
+set setup_target 22.0
+set hold_target 6.0
 set_thread_count $::env(NUM_THREADS)
 file mkdir $out/reports
 
@@ -140,7 +144,7 @@ proc hold_swaps {corner margin} {
     set before_total [setup_total]
     set before_slew [sta::max_slew_violation_count]
     $inst swapMaster [[ord::get_db] findMaster $new]
-    if {[setup_worst] < min(0.0, $before) || [setup_total] < $before_total - 0.01 ||
+    if {[setup_worst] < min($::setup_target, $before) || [setup_total] < $before_total - 0.01 ||
         [sta::max_slew_violation_count] > $before_slew} {
       $inst swapMaster [[ord::get_db] findMaster $old]
     } else {
@@ -208,10 +212,10 @@ proc slew_swaps {} {
 }
 
 # CLOCK PIN SLEW
-# The sign-off holds register clock pins to 60 ps of slew at the typical corner. A clock gate or
-# clock buffer whose loads exceed 58 ps there, 2 ps under the limit, goes to the next faster Vt if
-# setup at the slow corner and hold at the fast and typical corners get no worse.
-set clock_slew_limit 58.0
+# The sign-off holds register clock pins to 60 ps of slew at the typical corner, and the release aims
+# at 55 ps. A clock gate or clock buffer whose loads exceed 54 ps there goes to the next faster Vt if
+# setup at the slow corner and hold at the fast and typical corners stay at their targets.
+set clock_slew_limit 54.0
 set clock_pins [all_registers -clock_pins]
 
 proc typical_slew {pin} {
@@ -271,8 +275,8 @@ proc clock_slew_swaps {} {
     set before_total [setup_total]
     set before_hold [hold_worst]
     $inst swapMaster $master
-    if {[setup_worst] < min(0.0, $before) || [setup_total] < $before_total - 0.01 ||
-        [hold_worst] < min(0.0, $before_hold)} {
+    if {[setup_worst] < min($::setup_target, $before) || [setup_total] < $before_total - 0.01 ||
+        [hold_worst] < min($::hold_target, $before_hold)} {
       $inst swapMaster [[ord::get_db] findMaster $old]
       puts "clock slew: $name to $new taken back (setup [setup_worst], hold [hold_worst] ps)"
     } else {
@@ -294,7 +298,7 @@ proc setup_swaps {} {
   for {set pass 0} {$pass < 300} {incr pass} {
     set candidate ""
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
-                        -slack_max 0] {
+                        -slack_max [sta::time_ui_sta $::setup_target]] {
       foreach pin [lrange [[$path_end path] pins] 1 end] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
@@ -329,7 +333,7 @@ proc setup_swaps {} {
     set before_slew [sta::max_slew_violation_count]
     $inst swapMaster [[ord::get_db] findMaster $new]
     if {[setup_total] <= $before_total && [setup_worst] <= $before_worst ||
-        [hold_worst] < min(0.0, $before_hold) || [sta::max_slew_violation_count] > $before_slew} {
+        [hold_worst] < min($::hold_target, $before_hold) || [sta::max_slew_violation_count] > $before_slew} {
       $inst swapMaster [[ord::get_db] findMaster $old]
     } else {
       incr swaps
@@ -343,7 +347,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  repair_timing -setup -repair_tns 100 -max_passes 200 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+  repair_timing -setup -setup_margin $setup_target -repair_tns 100 -max_passes 200 -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_buffering -skip_buffer_removal -skip_last_gasp -match_cell_footprint
 
   # A swap that changed a cell's size is taken back, since it would need legalization and wires.
@@ -370,7 +374,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   incr slew_swapped [clock_slew_swaps]
   set hold_swapped 0
   foreach corner {fast typical} {
-    incr hold_swapped [hold_swaps $corner 2.0]
+    incr hold_swapped [hold_swaps $corner $hold_target]
   }
   puts "eco round $round: $swapped setup swaps to a faster Vt ($reverted resizes taken back), $slew_swapped slew swaps (data and clock) to a faster Vt, $hold_swapped hold swaps to a slower Vt"
   report_corners "eco round $round"

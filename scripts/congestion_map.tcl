@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # GRID FROM THE GUIDES
 # The heat map needs the global router's grid, which an incremental start rebuilds from the guides
 # in the database. Layers and reserves are those of the global route stage.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUST)
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
 global_route -start_incremental
