@@ -12,7 +12,7 @@ GRT_ADJUST_M2 ?= 0.30
 # Project checks after the signoff command
 SIGNOFF_SCRIPTS ?= scripts/check_floorplan.py scripts/check_targets.py
 
-.PHONY: scan cts groute route eco finish gds signoff clock-report congestion-map
+.PHONY: scan cts groute route eco finish gds signoff clock-report congestion-map clock-image
 
 scan: $(FLOW_OUT)/3_scan.odb
 cts: $(FLOW_OUT)/4_cts.odb
@@ -84,3 +84,10 @@ congestion-map: $(FLOW_OUT)/5_1_grt.odb
 	  $(OPENROAD) -no_init -gui -exit scripts/congestion_map.tcl > $(FLOW_OUT)/logs/congestion_map.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/logs/congestion_map.log; exit 1; }
 	$(PYTHON) scripts/congestion_image.py $(FLOW_OUT)/reports/congestion $(FLOW_OUT)/reports/congestion.png
+
+# Routed clock nets over the placement
+clock-image: $(FLOW_OUT)/6_final.odb
+	FLOW_OUT=$(FLOW_OUT) CLOCK_IMAGE=$(FLOW_OUT)/reports/clock_tree.png \
+	  $(OPENROAD) -python -exit scripts/clock_image.py > $(FLOW_OUT)/logs/clock_image.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/clock_image.log; exit 1; }
+	grep -E "^(clock nets|  |picture)" $(FLOW_OUT)/logs/clock_image.log
