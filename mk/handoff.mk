@@ -95,3 +95,27 @@ $(HANDOFF_SCAN) &: flow/handoff/scan_table.py $(handoff_in)/6_final.odb $(handof
 	rm -f $(HANDOFF_SCAN)
 	$(handoff_step) scan $(handoff_flow) $(OPENROAD) -python -exit flow/handoff/scan_table.py \
 	  || { rm -f $(HANDOFF_SCAN); exit 1; }
+
+# SDC CHECK
+# The target has no prerequisites, so that a missing view fails the check instead of being built, and
+# an absolute FLOW_OUT cannot start the flow rules of the routed database. Each session is run even
+# after one fails, so that the table shows every figure that is missing.
+SDC_TOLERANCE ?= 1
+handoff_sdc_figures := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                         $(HANDOFF_OUT)/work/sdc_$(mode)_$(corner)_project.txt $(HANDOFF_OUT)/work/sdc_$(mode)_$(corner)_standalone.txt))
+
+.PHONY: handoff-sdc-check
+
+handoff-sdc-check:
+	rm -f $(handoff_sdc_figures) $(HANDOFF_OUT)/sdc_compare.txt
+	mkdir -p $(HANDOFF_OUT)/work $(HANDOFF_OUT)/logs
+	status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for sdc in project standalone; do \
+	  $(handoff_step) sdc_check_$${mode}_$${corner}_$$sdc $(handoff_flow) STEP=$$sdc MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) -no_init -exit flow/handoff/compare_sdc.tcl || status=1; \
+	done; done; done; \
+	$(handoff_flow) STEP=table MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" TOLERANCE=$(SDC_TOLERANCE) \
+	  $(OPENROAD) -no_init -exit flow/handoff/compare_sdc.tcl > $(HANDOFF_OUT)/logs/sdc_compare.log 2>&1 || status=1; \
+	if [ -s $(HANDOFF_OUT)/sdc_compare.txt ]; then cat $(HANDOFF_OUT)/sdc_compare.txt; \
+	else tail -20 $(HANDOFF_OUT)/logs/sdc_compare.log; status=1; fi; \
+	exit $$status
