@@ -45,6 +45,72 @@ proc report_corners {title} {
   }
 }
 
+# CLOCK PARASITICS
+# The global-route estimate puts clock nets with many pins 30 to 100 ps late, while the routed clock
+# stays within about 10 ps of the placement estimate, so repair here times the clock nets on the
+# placement estimate and every other net on its global route. Both estimates are written as SPEF,
+# the clock nets' sections of the first replace those of the second, and the merged file is read at
+# each corner.
+set_wire_rc -clock -layers {M5 M6}
+proc estimate_with_placed_clock {} {
+  global out
+  estimate_parasitics -placement -spef_file $out/estimate_placement.spef
+  estimate_parasitics -global_routing -spef_file $out/estimate_global.spef
+  set clock_nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [string map {\\ {}} [$net getName]] 1
+    }
+  }
+  foreach corner {slow fast} {
+    set sections [dict create]
+    set name ""
+    set in [open $out/estimate_placement_$corner.spef]
+    while {[gets $in line] >= 0} {
+      if {[string match "*D_NET *" $line]} {
+        set name [string map {\\ {}} [lindex [split $line " "] 1]]
+        if {![dict exists $clock_nets $name]} {
+          set name ""
+        }
+      }
+      if {$name ne ""} {
+        dict append sections $name "$line\n"
+      }
+      if {$line eq "*END"} {
+        set name ""
+      }
+    }
+    close $in
+    set replaced 0
+    set skip 0
+    set in [open $out/estimate_global_$corner.spef]
+    set merged [open $out/estimate_merged_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[string match "*D_NET *" $line]} {
+        set name [string map {\\ {}} [lindex [split $line " "] 1]]
+        set skip [dict exists $sections $name]
+        if {$skip} {
+          puts -nonewline $merged [dict get $sections $name]
+          incr replaced
+        }
+      }
+      if {!$skip} {
+        puts $merged $line
+      }
+      if {$line eq "*END"} {
+        set skip 0
+      }
+    }
+    close $in
+    close $merged
+    if {$replaced < [dict size $sections]} {
+      error "[expr {[dict size $sections] - $replaced}] clock nets of the placement estimate are missing from the global-route estimate at $corner"
+    }
+    read_spef -corner $corner $out/estimate_merged_$corner.spef
+  }
+  puts "clock parasitics: [dict size $clock_nets] clock nets on the placement estimate"
+}
+
 # GLOBAL ROUTE
 # Signals and the clock use M2 to M7, with M1 for pin access only and M8 and M9 for the supply mesh.
 # The reserve keeps global demand to what the detailed router can finish, and M2 keeps the most
@@ -68,7 +134,7 @@ if {$overflow > 0} {
   write_db $out/5_1_grt_congested.odb
   error "global route left $overflow overflow; see $out/reports/route_congestion.rpt"
 }
-estimate_parasitics -global_routing
+estimate_with_placed_clock
 report_corners "global route"
 
 # REPAIR ON ROUTED PARASITICS
@@ -94,17 +160,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
+estimate_with_placed_clock
 report_corners "global route repaired"
 
 # FURTHER REPAIR ROUNDS
 # Up to two more rounds repair on the new parasitics with smaller margins, which move fewer cells,
 # because legalizing and routing the repair cells moves timing again. A round runs while setup is
-# under 20 ps or hold under 5 ps at either corner.
+# under 20 ps or hold under 8 ps at either corner, since detailed routing took up to 10 ps of hold at
+# FF in run closing-i.
 proc timing_met {} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 20.0 || [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 5.0} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 20.0 || [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 8.0} {
       return 0
     }
   }
@@ -114,13 +181,13 @@ for {set round 2} {$round <= 3 && ![timing_met]} {incr round} {
   repair_design -slew_margin 30 -cap_margin 10
   repair_timing -setup -setup_margin 25 -repair_tns 20
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   set_dont_use $delay_cells
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   check_placement -verbose
-  estimate_parasitics -global_routing
+  estimate_with_placed_clock
   report_corners "global route repair round $round"
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
