@@ -82,6 +82,7 @@ proc estimate_with_placed_clock {} {
     }
     close $in
     set replaced 0
+    set written [dict create]
     set skip 0
     set in [open $out/estimate_global_$corner.spef]
     set merged [open $out/estimate_merged_$corner.spef w]
@@ -91,6 +92,7 @@ proc estimate_with_placed_clock {} {
         set skip [dict exists $sections $name]
         if {$skip} {
           puts -nonewline $merged [dict get $sections $name]
+          dict set written $name 1
           incr replaced
         }
       }
@@ -102,13 +104,22 @@ proc estimate_with_placed_clock {} {
       }
     }
     close $in
+    # Clock nets that the global route does not hold yet, such as those of gates split below, are
+    # appended from the placement estimate.
+    set appended 0
+    dict for {name section} $sections {
+      if {![dict exists $written $name]} {
+        puts -nonewline $merged $section
+        incr appended
+      }
+    }
     close $merged
-    if {$replaced < [dict size $sections]} {
-      error "[expr {[dict size $sections] - $replaced}] clock nets of the placement estimate are missing from the global-route estimate at $corner"
+    if {[dict size $sections] != [dict size $clock_nets]} {
+      error "[expr {[dict size $clock_nets] - [dict size $sections]}] clock nets have no placement estimate at $corner"
     }
     read_spef -corner $corner $out/estimate_merged_$corner.spef
   }
-  puts "clock parasitics: [dict size $clock_nets] clock nets on the placement estimate"
+  puts "clock parasitics: [dict size $clock_nets] clock nets on the placement estimate, $appended not yet routed"
 }
 
 # GLOBAL ROUTE
@@ -134,6 +145,107 @@ if {$overflow > 0} {
   write_db $out/5_1_grt_congested.odb
   error "global route left $overflow overflow; see $out/reports/route_congestion.rpt"
 }
+
+# CLOCK PIN SLEW
+# Nets from a clock gate to its registers are routed on the signal layers, while the tree stage
+# estimates them on M5 and M6, so a wide cluster can leave its far registers over the 60 ps limit at
+# TT (run closing-i: 71.6 ps, which its global route had shown). They are judged here on their own
+# global routes at SS, which read about 1.27 times the TT slew in closing-i. A gate with a clock pin
+# over 66 ps is split in two across the longer side of its cluster, and one over 60 ps goes to the
+# next faster Vt. The split gates are placed and routed before the repair below, whose parasitics
+# updates crash on cells that the router has not seen.
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+set slow_scene [sta::find_scene slow]
+set gate_slews [dict create]
+foreach pin [all_registers -clock_pins] {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $transition $slow_scene max 0 3])}]
+    }
+  }
+  if {$worst <= 60.0} {
+    continue
+  }
+  set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [[$driver getInst] getName]
+  if {![dict exists $gate_slews $name] || [dict get $gate_slews $name] < $worst} {
+    dict set gate_slews $name $worst
+  }
+}
+
+proc gate_master {registers vt} {
+  set size [expr {$registers <= 4 ? "ICGx2" : $registers <= 10 ? "ICGx3" : "ICGx5"}]
+  return [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+}
+
+set block [ord::get_db_block]
+set split 0
+set swapped 0
+global_route -start_incremental
+dict for {name slew} $gate_slews {
+  set gate [$block findInst $name]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$gate getMaster] getName] -> vt
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$slew <= 66.0 || [llength $sinks] < 2} {
+    set faster [dict get {R L L SL SL SL} $vt]
+    if {$faster ne $vt} {
+      $gate swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _$faster]]
+      incr swapped
+    }
+    puts [format "clock pin slew: %s %.1f ps at SS, to %s" $name $slew [[$gate getMaster] getName]]
+    continue
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [gate_master [expr {[llength $sorted] - $half}] $vt] ${name}_slew]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$gated_net getName]_slew]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] inst [list $gate $copy] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $part {
+      lassign $sink x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      if {$inst eq $copy} {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $inst setPlacementStatus PLACED
+  }
+  $gate swapMaster [gate_master $half $vt]
+  incr split
+  puts [format "clock pin slew: %s %.1f ps at SS, split into %d and %d registers" $name $slew $half \
+          [expr {[llength $sorted] - $half}]]
+}
+detailed_placement
+global_route -end_incremental
+puts "clock pin slew: [dict size $gate_slews] gates over 60 ps at SS, $split split, $swapped to a faster Vt"
+
 estimate_with_placed_clock
 report_corners "global route"
 
@@ -154,7 +266,7 @@ repair_timing -setup -setup_margin 35 -repair_tns 20
 # Hold repair may use the kit's delay cells, as at the tree stage.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 18 -max_buffer_percent 10
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
@@ -166,12 +278,13 @@ report_corners "global route repaired"
 # FURTHER REPAIR ROUNDS
 # Up to two more rounds repair on the new parasitics with smaller margins, which move fewer cells,
 # because legalizing and routing the repair cells moves timing again. A round runs while setup is
-# under 20 ps or hold under 8 ps at either corner, since detailed routing took up to 10 ps of hold at
-# FF in run closing-i.
+# under 20 ps or hold under 14 ps at either corner, since detailed routing took 10 ps of hold at FF in
+# run closing-i and 16 ps in closing-j, where the routed clock left the placement estimate by up to
+# 21 ps at single registers.
 proc timing_met {} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 20.0 || [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 8.0} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 20.0 || [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 14.0} {
       return 0
     }
   }
@@ -181,7 +294,7 @@ for {set round 2} {$round <= 3 && ![timing_met]} {incr round} {
   repair_design -slew_margin 30 -cap_margin 10
   repair_timing -setup -setup_margin 25 -repair_tns 20
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  repair_timing -hold -hold_margin 18 -max_buffer_percent 5
   set_dont_use $delay_cells
   global_route -start_incremental
   detailed_placement
