@@ -266,7 +266,7 @@ repair_timing -setup -setup_margin 35 -repair_tns 20
 # Hold repair may use the kit's delay cells, as at the tree stage.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 18 -max_buffer_percent 10
+repair_timing -hold -hold_margin 13 -max_buffer_percent 10
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
@@ -278,13 +278,13 @@ report_corners "global route repaired"
 # FURTHER REPAIR ROUNDS
 # Up to two more rounds repair on the new parasitics with smaller margins, which move fewer cells,
 # because legalizing and routing the repair cells moves timing again. A round runs while setup is
-# under 20 ps or hold under 14 ps at either corner, since detailed routing took 10 ps of hold at FF in
-# run closing-i and 16 ps in closing-j, where the routed clock left the placement estimate by up to
-# 21 ps at single registers.
+# under 20 ps or hold under 10 ps at either corner. Detailed routing took 10 ps of hold at FF in run
+# closing-i and 16 ps in closing-j, where the routed clock left the placement estimate by up to 21 ps
+# at single registers, but a hold margin of 18 ps put 6,468 endpoints under repair (closing-k).
 proc timing_met {} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 20.0 || [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 14.0} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 20.0 || [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 10.0} {
       return 0
     }
   }
@@ -294,7 +294,7 @@ for {set round 2} {$round <= 3 && ![timing_met]} {incr round} {
   repair_design -slew_margin 30 -cap_margin 10
   repair_timing -setup -setup_margin 25 -repair_tns 20
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 18 -max_buffer_percent 5
+  repair_timing -hold -hold_margin 13 -max_buffer_percent 5
   set_dont_use $delay_cells
   global_route -start_incremental
   detailed_placement
