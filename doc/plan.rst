@@ -272,8 +272,9 @@ Clock tree
 The clock enters at the north centre. Port registers lie at all four
 edges, and each must be clocked within 5% of the period (44.45 ps) of the
 mean register arrival at all corners. The tree is therefore built to that
-mean rather than to a minimum latency. It has five parts, all in
-``flow/gate_split.tcl`` and ``flow/cts.tcl``.
+mean rather than to a minimum latency. It has six parts, in
+``flow/gate_split.tcl`` and ``flow/cts.tcl``, and global route adds a
+clock pin slew step (see Clock pin slew).
 
 - Clock gates. Synthesis gives one ICG to each enable (238 at four lanes, with
   up to 184 registers each). The tree builder clocked such a gate 76 to 126 ps
@@ -281,38 +282,44 @@ mean rather than to a minimum latency. It has five parts, all in
   chains are stitched, each gate is copied once for each placed cluster of at
   most 16 registers and 40 um of half perimeter. The copy is placed at the
   centre of the cluster and drives it without buffers. The copies are sized by
-  load (ICGx2 up to 4 registers, ICGx3 up to 10, ICGx5 above), so their delay
-  stays between 21 and 57 ps at the slow corner.
+  load (ICGx2 up to 4 registers, ICGx3 up to 10, ICGx5 above).
 - Core tree. The builder (``clock_tree_synthesis`` on the port's net only)
   takes the gates' clock pins and the registers without a gate as sinks, with
-  a BUFx16f root and BUFx12f below, and balances the gated registers against
-  the ungated ones through the gate delay. Clusters of ungated registers span
-  at most 35 um, because the ungated registers lie scattered. With the
-  builder's own choice of 50 um, one leaf wire took 137 ps at FF and 148 ps at
-  SS (run closing-d's first tree). That put the port register ``m_axi_rready``
-  58 ps after the mean at FF, where its hold from ``rst_n`` could not be
-  repaired without breaking setup. Trial cts35 brought the port registers to
-  within 12.8 ps at FF. Wires are estimated at the M5 resistance (19 ohm/um),
-  because the platform default for clock wires (51 ohm/um) put the tree 40 ps
-  later than the routed one.
+  a BUFx16f root and BUFx12f below. Clusters of ungated registers span at most
+  35 um, because the ungated registers lie scattered. With the builder's own
+  choice of 50 um, one leaf wire took 137 ps at FF and 148 ps at SS (run
+  closing-d's first tree), which put the port register ``m_axi_rready`` 58 ps
+  after the mean at FF.
 - Pass-through strips. The 384 registers of each stage are placed in a strip 6
   um wide and 100 um tall along the west or east edge, far from the branch
-  points of the core tree. In run backend-3 they came out up to 125 ps late.
-  Each strip gets a separate tree. It has leaf buffers for 16 registers in
-  order of height, then buffers for 4 leaves, 3 of those and 2, all BUFx12f.
-  All registers then see the same four levels, and the root is placed at the
-  middle of the strip. A trunk of BUFx12f about 30 um apart joins the root to
-  the net of the port.
-- Core subtrees. The builder left whole branches of the core tree up to
-  75 ps late, the north-east quarter above all. The largest subtree of 100
-  registers or more whose mean lies more than 25 ps after the mean of all
-  registers is fed from the net above its parent, and the largest one more
-  than 25 ps before it gets a BUFx4f at its head, up to four times.
-- Matching. The strips and the subtree that the builder made for the
-  ungated registers are then matched to the mean arrival at the slow
-  corner. A branch more than 12 ps early gets a BUFx4f at its head, and one
-  more than 12 ps late loses its head buffer if that buffer only drives the
-  next one.
+  points of the core tree. Each strip gets a separate tree. It has leaf
+  buffers for 16 registers in order of height, then buffers for 4 leaves, 3 of
+  those and 2, all BUFx12f, so that all registers see the same four levels
+  and the root is placed at the middle of the strip. A trunk of BUFx12f about
+  30 um apart joins the root to the net of the port.
+- Core subtrees. The largest subtree of 100 registers or more whose mean lies
+  more than 25 ps after the mean of all registers is fed from the net above
+  its parent, and the largest one more than 25 ps before it gets a BUFx4f at
+  its head, up to four times.
+- Branch matching. The strips and the subtree of the ungated registers are
+  matched to the mean arrival at the slow corner. A branch more than 12 ps
+  early gets a BUFx4f at its head, and one more than 12 ps late loses its head
+  buffer if that buffer only drives the next one. This step moves a branch by
+  about 60 ps, so it only takes out the coarse offsets.
+- Leaf matching. The builder balances the gates' clock pins, not the
+  registers behind them, and a gate's own delay at SS runs from 22 ps with
+  one register to 44 to 52 ps with 13 to 16 (closing-h). Each leaf, a gate
+  or a tree buffer that drives registers, is therefore matched by the mean
+  arrival of its registers at SS, in up to six rounds on placement
+  parasitics. A leaf more than 6 ps late goes to the next faster Vt (R, L,
+  SL), then one drive size up (ICGx2, x3, x4, x5, or BUFx4f to BUFx16f). A
+  leaf more than 6 ps early first gives back such a change, then gets a
+  delay buffer in front of its clock pin, which steps through BUFx2 SL, L, R
+  and HB1xp67 R while the leaf stays early. Each step moves a leaf by about
+  4 to 12 ps, against 60 ps for the branch step.
+
+Useful skew is not used. No report has shown a path that cannot close at
+the mean.
 
 The SRAM clock pins are taken off the net while the tree is built. Each
 SRAM then gets a BUFx12f fed from the net two levels (banks) or one level
@@ -326,24 +333,72 @@ endpoints missed hold by up to 103 ps at FF. The buffer is placed just
 outside the macro row at the end of the pin channel, because inside the
 channel it was the worst point of the static drop (see Power grid).
 
-The builder gives its root nets a non-default rule (CTS_NDR_0 and CTS_NDR_1,
-on 8 nets in run closing-b). The rest of the tree, the strip trunks included,
-routes with the signal rules on M2 to M7. A gate drives at most 16 register
-clock pins within 40 um of half perimeter, to keep the clock pin slew under
-the 60 ps that the specification allows at TT. After detailed route the ECO
-stage measures every register clock pin at TT, and a gate or clock buffer
-with a clock pin over 58 ps of slew goes to the next faster Vt if setup and
-hold get no worse. In run closing-c one ICGx5 with 15 flops over 24 x 16 um of the schedule
-buffer gave 63 ps, and its SLVT copy gave none over 58 ps (trial eco-clk).
+Clock routing
+^^^^^^^^^^^^^
 
-The insertion delay follows from the levels. At the slow corner the port's
-input takes 60 to 70 ps (the SDC drives it with a BUFx4), each buffer level
-25 to 30 ps and a gate 21 to 57 ps, which gives a mean arrival of about
-300 ps. ``scripts/clock_report.tcl`` measures the register arrivals by
-group, the SRAM clock pins, the global skew at the slow and fast corners and
-the distance and lead of the gates on any database, and ``make signoff``
-runs it on the final one. On placement parasitics after the tree of run
-closing-b (three lanes, commit 7d03fef) it gives the following figures.
+The upper nets of the tree (every clock net that drives a buffer, a gate or
+an SRAM clock buffer, 606 nets and 7,791 um in closing-l) are routed on M5
+to M7
+(``set_routing_layers -clock M5-M7``). The builder's root nets keep its
+double-spacing rule (CTS_NDR_0 and CTS_NDR_1). The nets from a gate or leaf
+buffer to its registers keep the signal layers M2 to M7, because they are
+short and reach M1 pins. In closing-h, which left the tree on M2 to M7, the
+upper nets ran 68% on M2 and M3 (46 and 36 ohm/um) while the tree stage
+estimated M5 (19 ohm/um), and the routed global skew doubled. The tree stage
+now estimates clock wire on M5 and M6 (``set_wire_rc -clock -layers {M5
+M6}``), and global route times the clock nets on that placement estimate,
+because its own estimate put clock leaves 10 to 57 ps late (run closing-i,
+where routing put them 5 to 19 ps early). In closing-l the tree nets ran M5 49%, M6 35% and
+M7 1%, the rest being the drops to the cell pins, and took 5.6% of the
+routed wire on M5 and 3.2% on M6. Global route reserves 20% of every layer
+from M2 to M7 (30% on M2). On closing-l's global route the median gcell
+use was 25% on M5 and 22% on M6, with 0.1% and 5.7% of gcells over 80%
+(``make congestion-map``).
+
+Clock pin slew
+^^^^^^^^^^^^^^
+
+A gate drives at most 16 register clock pins within 40 um of half
+perimeter, to keep the clock pin slew under the 60 ps that the
+specification allows at TT. The gate nets route on the signal layers, so a
+wide cluster can still exceed it: in closing-i one ICGx5 with 15 registers
+over 39.6 um was routed over 75.5 um of M2 to M4 and reached 71.6 ps. Global
+route therefore reads every register clock pin on its own estimate at SS
+before repair. A gate with a pin over 66 ps is split in two across its
+cluster, and one over 60 ps goes to the next faster Vt (about 1.27 times
+the TT slew, so 52 and 47 ps at TT). After detailed route the ECO stage
+measures every register clock pin at TT, and a gate or clock buffer with a
+pin over 54 ps goes to the next faster Vt if setup and hold stay at their
+targets.
+
+Hold repair
+^^^^^^^^^^^
+
+Hold is repaired at the tree stage with 5 ps of margin and at global route
+with 13 ps, and both may use the kit's delay cells (HB1xp67 to HB4xp67),
+which the dont-use list bars elsewhere as weak drivers. An HB4xp67 gives
+about the delay of two or three BUFx2, so trial tB2 needed 1,273 of them
+at the tree, against 2,953 BUFx2 in closing-h. Routing still took up to 16
+ps of hold at FF from single registers (closing-j), so the release goal of
+5 ps of hold is not met (0.09 ps in closing-l); a margin of 18 ps at
+global route put 6,468 endpoints under repair (closing-k).
+
+Insertion delay and skew
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The insertion delay follows from the levels. At SS the port's input takes
+60 to 75 ps (the SDC drives it with a BUFx4), the BUFx16f root about 48 ps,
+each BUFx12f level 25 to 45 ps and a gate 20 to 55 ps, and a leaf's delay
+buffer adds 4 to 12 ps. That gives a mean register arrival of 298.6 ps at
+SS and 173.6 ps at FF on placement parasitics after the tree, with 988
+leaves matched by 270 delay buffers, and a register spread of 28.5 ps at
+both corners. Routing moved the registers by -7.5 ps on average at SS
+(standard deviation 4.8 ps) in run closing-i, so the routed skew is about
+twice the tree stage's: the tails of single leaves, not the levels, set
+it. ``scripts/clock_report.tcl`` measures the register arrivals by group,
+the SRAM clock pins, the global skew and the distance and lead of the
+gates on any database, and ``make signoff`` runs it on the final one. On
+the final database of run closing-l it gives the following figures.
 
 .. list-table::
    :header-rows: 1
@@ -354,33 +409,33 @@ closing-b (three lanes, commit 7d03fef) it gives the following figures.
      - arrival from the mean, FF (ps)
    * - pass-through stage 1
      - 384
-     - -9 to -8
-     - -7 to -6
+     - -14.6 to -12.1
+     - -15.1 to -12.3
    * - pass-through stage 2
      - 384
-     - -11 to -9
-     - -8 to -7
+     - -10.0 to -6.6
+     - -12.2 to -9.1
    * - other port registers
      - 660
-     - -22 to +20
-     - -13 to +20
+     - -15.3 to +9.6
+     - -13.8 to +9.5
    * - registers without a gate
-     - 376
-     - -23 to +12
-     - -13 to +15
+     - 405
+     - -19.1 to +15.8
+     - -18.4 to +11.5
    * - gated registers
      - 8,733
-     - -31 to +25
-     - -20 to +21
+     - -24.4 to +23.9
+     - -17.0 to +20.3
    * - SRAM clock pins
      - 36
-     - -76 to -32
-     - -41 to -13
+     - -84.7 to -35.1
+     - -50.3 to -16.8
 
-The mean is 300 ps at SS and 174 ps at FF, and the global skew 55 ps and
-40 ps. The 1,018 gate copies lead their registers by 21 to 57 ps (41 ps on
-average) and stand at most 30 um from them. The routed figures are in the
-closing run's record.
+The mean is 289.5 ps at SS and 173.3 ps at FF, and the global skew 48.3 ps
+and 38.7 ps (115.3 and 99.3 ps in closing-h). The 986 gates lead their
+registers by 18.6 to 53.9 ps at SS (37.4 ps on average) and stand at most
+30.2 um from them.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 

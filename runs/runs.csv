@@ -50,3 +50,17 @@ closing-g,15c7957,5_3_eco,1.4,0,1.1,0,0 router violations,n/a,n/a,routed -22.2 p
 closing-g,15c7957,6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; project checks pass; 1 h 54 min to the end of the checks; runs/signoff.csv rewritten
 closing-h,8c44bd6 (comments changed only; empty build folder),6_final sign-off,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 27 passed; pending empty; project checks pass; 1 h 20 min; final DEF and every sign-off figure equal to closing-g's
 closing-h release,8c44bd6,6_final signoff --release,1.4,0,1.1,0,0 (drc on the sampled windows),9251,62747,SIGNOFF PASS: 28 passed (record passes); 10 min at -j 12; tagged v1.2
+tB,0f90c45 (trial; tree of closing-h's scan database),4_cts,0.3,0,5.0,n/a,not routed,n/a,n/a,layers M5-M7 and leaf matching: register spread at SS on placement parasitics 28.5 ps; 2294 hold buffers at the tree; global route before repair -45.0/-28.7 ps
+tB2,0f90c45 (trial),4_cts,0.3,0,5.0,n/a,not routed,n/a,57300,tB with delay cells for hold: 1273 hold buffers at the tree
+closing-i,0f90c45 (empty build folder),5_1_grt,26.4,0,6.4,0,not routed,n/a,59670,global route on its own clock estimate; 2195 hold buffers
+closing-i,0f90c45,5_3_eco,25.0,0,0.5,0,0 router violations,n/a,59670,routed 9.9/-3.5 ps; detailed route 27 min 41 s; 586457 um; 731130 vias
+closing-i,0f90c45,6_final sign-off,23.9,0,3.9,0,0 (drc on the sampled windows),9086,59670,SIGNOFF FAIL: clocks (clock pin slew 71.6 ps at TT on 4 pins) and goals (hold 3.9 ps); skew 54.0 ps; power 191.88 mW; 1 h 21 min
+tC,0f90c45 with the clock estimate of a4578b9 (trial; tree of closing-i),5_1_grt,24.4,0,9.5,0,not routed,n/a,59282,clock nets on the placement estimate at global route: before repair -24.4/+1.7 ps; 1840 hold buffers
+closing-j,a4578b9 (empty build folder),5_1_grt,24.4,0,9.5,0,not routed,n/a,59282,clock nets on the placement estimate; 1840 hold buffers
+closing-j,a4578b9,5_3_eco,23.0,0,-2.9,0,0 router violations,n/a,59282,routed 17.0/-6.9 ps; detailed route 29 min 45 s; 585916 um; 729397 vias
+closing-j,a4578b9,6_final sign-off,23.0,0,0.25,0,0 (drc on the sampled windows),9043,59282,SIGNOFF FAIL: clocks (clock pin slew 69.2 ps at TT on 4 pins) and goals (hold 0.25 ps); skew 41.0 ps; power 191.83 mW; 1 h 23 min
+tG,3b886f7 without its hold margin (trial; tree of closing-i),5_1_grt,n/a,n/a,n/a,0,not routed,n/a,n/a,clock pin slew step: 78 gates over 60 ps at SS; 25 split and 53 to a faster Vt; incremental route and repair_design ran; stopped in repair_timing
+closing-k,3b886f7 (empty build folder),5_1_grt,n/a,n/a,n/a,0,not routed,n/a,57325 before repair,stopped in global route: an 18 ps hold margin put 6468 endpoints under repair
+closing-l,6d33084 (empty build folder),5_1_grt,24.8,0,12.4,0,not routed,n/a,59894,slew step 25 split and 53 swapped; 1180 endpoints under 13 ps; 2429 hold buffers
+closing-l,6d33084,5_3_eco,23.5,0,-1.6,0,0 router violations,n/a,59894,routed 13.9/-5.7 ps; detailed route 34 min 8 s; 586937 um; 733409 vias; no clock pin over 54 ps at TT
+closing-l,6d33084,6_final sign-off,21.4,0,0.09,0,0 (drc on the sampled windows),9109,59894,SIGNOFF FAIL: goals only (hold 0.09 ps against the 5 ps goal; pending); skew 48.3 ps; clock pin slew 48.3 ps; power 191.92 mW; project checks pass

@@ -11,66 +11,74 @@ cache banks and two fakeregfile_64x64 line buffers.
 
 <img src="runs/pampero_ldc_floorplan.png" width="360" alt="placed floorplan of run closing-d: two rows of eight cache banks, the two line buffers at the south edge, cells grey">
 
-The picture is the placed database of run closing-d, which closing-f and
-closing-h share (closing-g's differs in one cell's orientation): the north band
+The picture is the placed database of run closing-d, which closing-f,
+closing-h and closing-i to closing-l share (closing-g's differs in one
+cell's orientation): the north band
 (fetcher and loader), the north bank row, the centre band (crossbar), the
 south bank row and the south band (interpolators, line buffers and AXI4
 write), with the pass-through strips along the west and east edges.
 
 ## Status
 
-The design is **signed off**. Run closing-h, one `make signoff` from an
-empty build folder at commit 8c44bd6 (`make signoff NUM_THREADS=8
-BACKEND_THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record`, 1 h 20 min),
-rebuilt every stage to GDS and ended in `SIGNOFF PASS pampero_ldc: 27
-passed` (both modes, every check; `lock`, `frozen`, `antenna`, `rebuilt`,
-`levels`, `faults` and `record` are not applicable), with
-`signoff/pending` empty. The project's own scripts passed on its final
-database (floorplan, targets, start-up, scan shift, clock report). Setup
-is met by 1.4 ps at SS and hold by 1.1 ps at FF.
+Release 1.2 is **signed off**: run closing-h, one `make signoff` from an
+empty build folder at commit 8c44bd6, ended in `SIGNOFF PASS pampero_ldc: 27
+passed`, with setup met by 1.4 ps at SS, hold by 1.1 ps at FF and a routed
+global skew of 115 ps. It stays the signed-off hand-off.
 
-Commit 8c44bd6 differs from 15c7957, on which run closing-g did the same
-(1 h 54 min), in comments only. Both runs end in a final DEF byte for byte
-equal to that of run closing-f (commit 673b129), which reached the same
-verdict through make calls that rebuilt the changed stages only, and on
-which release 1.1 was built. The figures below come from closing-g and
-closing-h, whose sign-off reports are equal except for a simulation time
-(record "Closing runs closing-g and closing-h"). Later commits change
-documents and records only.
+Release 1.3 rebuilds the clock tree so that it routes as it is estimated,
+with no change of function: the RTL (freeze d30c0e8), outline, pins, macro
+placement and power grid are those of release 1.2. Its last run,
+closing-l, is one `make signoff NUM_THREADS=8 BACKEND_THREADS=8
+ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from an empty build folder at
+commit 6d33084 (1 h 37 min to the end of the sign-off). It ended in
+`SIGNOFF FAIL pampero_ldc (not signed off): 26 passed; failed: goals`. The
+one failing item is the release's own goal of 5 ps of hold at every corner
+(0.09 ps at FF), which three runs have missed and which stands in
+`signoff/pending` with its cause, so release 1.3 is **not signed off**.
+Every limit of the specification is met in closing-l, and the project's
+scripts pass on its final database. Against release 1.2, setup margin rose
+from 1.4 to 21.4 ps, global skew fell from 115.3 to 48.3 ps, hold buffers
+from 5,513 to 2,429, cells from 62,747 to 59,894 and cell area from 9,250.7
+to 9,108.8 um2, while hold margin at FF fell from 1.1 to 0.09 ps. The
+record "Release 1.3: a clock tree that routes as estimated" holds the
+diagnosis, the trials and runs closing-i to closing-l.
 
 The RTL freeze is commit d30c0e8, after two changes to the three-lane RTL
 of ee7aa81 that closing timing asked for (the L0 clock gate's enable,
 c18f723, and the schedule address by 4 KB page, d30c0e8), each with the
 bench at both lane counts. Runs are listed in `runs/runs.csv`, with
 records in `runs/*.rst`. The outline is frozen with the RTL: die 150.012 x
-179.28 um (26,894 um2), core 145.692 x 174.96 um.
+179.28 um (26,894 um2), core 145.692 x 174.96 um. The figures below are
+closing-l's unless another run is named.
 
 | target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-h sign-off bench |
-| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-h sign-off |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-h sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-h sign-off |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-h |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-l sign-off bench |
+| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-l sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-l sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-l sign-off |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-l |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
-| utilization at the start | 48% | 48.1% | closing-h, `scripts/check_floorplan.py` |
-| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-h |
-| die area | at most 27,542 um2 | 26,894 um2 | closing-h sign-off (goals) |
-| SLVT share of cells | at most 32% | 5.4% of 62,747 cells | closing-h, `scripts/check_targets.py` |
-| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-h, `scripts/check_targets.py` |
-| pin edges, pt bit heights, channels, layers | as planned | all met | closing-h, `scripts/check_floorplan.py` |
-| cells | about 49,000 | 53,850 synthesized, 62,747 in the final database | closing-h |
-| setup, extracted, 5% OCV, both modes | no negative slack | +1.4 ps at SS in func; shift +2.48 ns | closing-h sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack | +1.1 ps at FF, +9.1 ps at TT, +14.3 ps at SS | closing-h sign-off |
-| port registers' clock | within 44.45 ps of the mean arrival | 36.3 ps | closing-h sign-off |
-| clock pin slew at TT | at most 60 ps | 57.6 ps | closing-h sign-off |
-| clock insertion and skew | figures | mean register arrival 309 ps at SS, 232 at TT, 192 at FF; skew 115 ps | closing-h sign-off |
-| slew | Liberty's and the SDC's | no pin over the limit | closing-h sign-off |
-| static IR drop | 3% per rail | VDD 1.96% (13.7 mV), VSS 2.01% (14.1 mV) | closing-h sign-off |
-| routing, DRC, LVS | clean | 0 router violations (594,465 um, 748,944 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-h sign-off |
-| power on the workload | figure | 192.2 mW, 165.4 mW of it in the SRAMs' Liberty views (estimate) | closing-h sign-off |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-h |
-| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps) | `make -j2 handoff` on closing-h (release 1.2) and closing-g, `runs/handoff_summary_closing-h.txt` |
+| utilization at the start | 48% | 48.1% | closing-l, `scripts/check_floorplan.py` |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-l |
+| die area | at most 26,895 um2 | 26,894 um2 | closing-l sign-off (goals) |
+| SLVT share of cells | at most 32% | 7.1% of 59,894 cells | closing-l, `scripts/check_targets.py` |
+| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-l, `scripts/check_targets.py` |
+| pin edges, pt bit heights, channels, layers | as planned | all met | closing-l, `scripts/check_floorplan.py` |
+| cells | about 49,000 | 53,850 synthesized, 59,894 in the final database | closing-l |
+| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | +21.4 ps at SS in func; shift +2.49 ns | closing-l sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | +0.09 ps at FF (goal missed, pending), +14.3 ps at TT, +20.0 ps at SS | closing-l sign-off |
+| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 15.3 ps | closing-l sign-off |
+| clock pin slew at TT | at most 60 ps; release aim 55 ps | 48.3 ps | closing-l sign-off |
+| global skew | release aim 60 ps at SS | 48.3 ps (115.3 ps in release 1.2) | closing-l sign-off |
+| clock insertion | figures | mean register arrival 289.5 ps at SS, 213.8 at TT, 173.3 at FF | closing-l sign-off |
+| hold buffers | release aim under half of release 1.2's (2,953 / 5,513 / 5,513) | 1,273 at the tree, 2,429 after global route, 2,429 final | closing-l, `scripts/count_hold_buffers.py` |
+| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,108.8 um2, 191.92 mW (165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-l sign-off |
+| slew | Liberty's and the SDC's | no pin over the limit | closing-l sign-off |
+| static IR drop | 3% per rail | 1.85% (12.9 mV) on the worse rail | closing-l sign-off |
+| routing, DRC, LVS | clean | 0 router violations (586,937 um, 733,409 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-l sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-l |
+| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps); stand-alone SDCs within 0.96 ps of the project SDCs (36 WNS figures, 12,480 port slacks) | `make -j2 handoff` and `make handoff-sdc-check` on closing-l, `runs/handoff_summary_closing-l.txt` |
 
 ### Release
 
@@ -106,48 +114,62 @@ handoff` on the same database (`runs/handoff_summary_closing-h.txt`).
 Release 1.2 has the same layout as release 1.1, with comments brought to
 the team's style.
 
+Release 1.3 is tagged `v1.3`, on the commit that carries this text. Its
+RTL, constraints and flow scripts are those of commit 6d33084, on which
+run closing-l ran, and the later commits change the pending list,
+documents and run records only. It is **not signed off**: `make signoff`
+gave SIGNOFF FAIL on the hold goal alone, and with that goal on the
+pending list `signoff run` on closing-l's final database gives
+`SIGNOFF OPEN pampero_ldc (not signed off): 28 passed; open: goals` (`lock` and `record` pass), while `signoff run --release`, whose bars allow nothing open,
+gives `SIGNOFF FAIL pampero_ldc (not signed off): 28 passed; failed: goals`. Its hand-off views are those of `make -j2 handoff` on
+closing-l's database (`runs/handoff_summary_closing-l.txt`). Release 1.2
+stays the signed-off hand-off, and `v1.2` builds from its tag.
+
 ### Closed
 
-- The whole run: one `make signoff` from an empty build folder (runs
-  closing-g and closing-h) gives SIGNOFF PASS, and the project's scripts
-  pass on its final database. The time per stage, worst paths, drop per
-  rail, clock figures and congestion map are in the record "Closing runs
-  closing-g and closing-h".
+- The whole run: one `make signoff` from an empty build folder gives
+  SIGNOFF PASS for release 1.2 (runs closing-g and closing-h), and for
+  release 1.3 passes every check but the release's hold goal (run
+  closing-l), with the project's scripts passing on its final database.
 - Three lanes: RTL, reference model, map compiler, cases and bench take
   both lane counts, and the review of the change (R3-1 to R3-8 in
   "Design review") is answered with tests.
-- Setup and hold at every corner in both modes: the L0 clock gate opens on
-  the issue rule without the slot table's lookup, the schedule address
-  steps within its 4 KB page from registered increments (an assertion
-  checks the registers at every placed burst), global route repairs with
-  30% of slew and 25 ps of setup margin and repairs again after
-  legalization, and the ECO swaps Vt along failing paths.
+- Clock tree routed as estimated ("Pampero-LDC plan", Clock tree): the
+  tree's upper nets route on M5 to M7 (M5 49%, M6 35% in closing-l,
+  against M2 and M3 68% in closing-h) and are estimated on M5 and M6; a
+  leaf matching step takes each clock gate or leaf buffer to the mean
+  arrival of its registers by Vt, size and delay buffers of 4 to 12 ps;
+  global route times the clock on the placement estimate and splits or
+  speeds up gates whose clock pins read over 60 ps at SS on their global
+  routes. Global skew 48.3 ps, port registers within 15.3 ps of the mean,
+  clock pin slew 48.3 ps at TT.
+- Setup at every corner in both modes, with 21.4 ps of margin at SS:
+  global route repairs to 35 ps and the ECO swaps Vt up to 22 ps.
+- Hold buffers: hold repair uses the kit's delay cells (HB1xp67 to
+  HB4xp67), 2,429 in closing-l's final database against 5,513 BUFx2 in
+  closing-h's.
 - Slew: a fanout limit of 40 at global route with a second repair pass
   for the fanout buffers' nets; no pin over the limit.
-- Clock tree: clock gates split by location, strip trees for the
-  pass-through registers, subtree and branch matching, register clusters
-  of at most 35 um, and an ECO step that takes a clock gate or clock
-  buffer to a faster Vt where its clock pins pass 58 ps at TT
-  ("Pampero-LDC plan", Clock tree).
 - Power grid: 10.8 um M8 and M9 mesh and generated supply points; static
-  drop 2.01% on the worse rail.
+  drop 1.85% on the worse rail.
+- Hand-off: views built and checked, and the stand-alone SDCs timed
+  against the project SDCs on the same database (`make
+  handoff-sdc-check`).
 - Routing, DRC, LVS, equivalence, the RTL proof, gate-level simulation and
   power.
 
 ### Open
 
-- Setup (+1.4 ps) and hold (+1.1 ps) are met with little margin, and the
-  global skew is 115 ps at SS on the routed database, against 55 ps on
-  placement parasitics after the tree of run closing-b ("Pampero-LDC
-  plan", Clock tree). Paths from gated launch registers into registers on
-  other subtrees lose up to 89 ps to skew (closing-d), and the worst setup
-  path of closing-g loses 64.5 ps (launch behind the schedule buffer's
-  head gate at 338.8 ps, capture on the ungated register tree at 274.3
-  ps). The tree's balancing does not address it. Its matching step moves
-  a branch by one BUFx4f at the branch head, which shifted the ungated
-  registers' branch from -15.4 to +47.0 ps of the mean at the tree stage
-  of closing-h, so the step was taken back and the branch stays 10 ps
-  early there (14 ps once routed). A finer delay step is open.
+- Hold at FF is met by 0.09 ps in closing-l, against the release goal of
+  5 ps (`signoff/pending`). Closing-i (3.9 ps) and closing-j (0.25 ps)
+  missed it with other clock estimates and margins at global route. The
+  worst paths lie within 1 ps of zero, the routed clock of single
+  registers leaves the placement estimate by up to 20 ps, and the routed
+  ECO swaps Vt only. Hold buffers on the routed database, with an
+  incremental detailed route, were not tried.
+- The tree stage predicts the routed clock per level within 12 ps, but the
+  routed global skew (48.3 ps) is about twice its placement figure (28.5
+  ps), set by the tails of single leaves.
 - The routed ECO changes Vt flavours only. Buffers added after detailed
   route made the router crash or strip wires (runs eco-e and closing-b's
   first sign-off), so buffer insertion stays with global route.
@@ -164,8 +186,8 @@ the team's style.
   five procedures that are called once, and the order of one SDC section.
 - The congestion map's figures per layer count the capacity that the
   global router leaves beside the supply straps, so the M7 gcells at the
-  straps read full while M7 carries 3% of its resource. Its figures are a
-  picture of the global route, not a check.
+  straps read full. Its figures are a picture of the global route, not a
+  check.
 
 ## Layout of the repository
 
@@ -195,14 +217,17 @@ make, rsync); `make model` also needs Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it, 10 minutes at commit 361266a in a fresh clone with an empty HOME, beside a global route): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
+| `make ci` | the test command (`.ci/run` calls it, 14 min 39 s at commit 6d33084 in a fresh clone with an empty HOME, beside a `make signoff` run): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
-| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (from an empty build folder at 8, 8 and 12 threads: 1 h 20 min in closing-h, 1 h 54 min in closing-g; detailed route 26 and 38 minutes, about 25 GB) |
-| `make congestion-map` | the global route's usage per gcell, from the guides of `5_1_grt.odb`, drawn into `build/pampero_ldc/reports/congestion.png` (`runs/pampero_ldc_congestion.png` is closing-g's) |
-| `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2` on closing-f's database) |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (from an empty build folder at 8, 8 and 12 threads: 1 h 37 min to the end of the sign-off in closing-l, 1 h 20 min in closing-h; detailed route 34 and 26 minutes, about 25 GB) |
+| `make congestion-map` | the global route's usage per gcell, from the guides of `5_1_grt.odb`, drawn into `build/pampero_ldc/reports/congestion.png` |
+| `make clock-image` | the routed clock nets of `6_final.odb` over the placed cells, by tree level, into `build/pampero_ldc/reports/clock_tree.png` |
+| `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2`) |
+| `make handoff-sdc-check` | times the final database with the project SDC and with each stand-alone SDC of the hand-off, one session a mode and corner, and fails on a WNS or port slack more than 1 ps apart |
 | `make model` | the Murphi models at three and four lanes (outside CI, about ten minutes) |
 | `make cases` | regenerates `tests/cases/` for both lane counts |
 | `make xcheck` | the four-state start-up simulation alone |
 | `make scan-shift` | the scan shift simulation through every chain of the final netlist |
 | `make clock-report` | register clock arrival by group, SRAM clocks and clock gates on the final database |
+| `scripts/clock_levels.tcl`, `scripts/clock_wires.py`, `scripts/count_hold_buffers.py` | clock pin arrival per tree level on any stage's parasitics, routed clock wire per layer from a DEF, and hold buffers per database (run by hand for the records) |
