@@ -555,6 +555,88 @@ The supply points in the sign-off configuration are written by
 ``scripts/supply_points.py`` from the straps in the routed database, and
 ``make signoff`` stops when they no longer match the database.
 
+Routed ECO stage
+----------------
+
+``flow/eco_route.tcl`` (``make eco-route``) changes cells on the routed
+database after the Vt swaps of ``flow/eco.tcl`` and before fill. It reads
+``5_3_eco.odb``, writes ``5_4_eco_route.odb`` and is restarted from there
+when its script, the flow SDC or its change list changes. A round is one
+OpenROAD session; ``mk/backend.mk`` runs up to three and stops after the
+first that meets the targets or gains under 0.1 ps of hold.
+
+Order of a round:
+
+1. Timing: the three corners on the flow SDC, with the stage's own
+   extraction (the kit's one rule set at every corner, as in sign-off).
+   Round 1 extracts the routed input; a later round reads what the round
+   before extracted after its route. The placement estimate is set as the
+   parasitic source first, so that nets which the round changes are
+   estimated and every other net keeps its extracted parasitics.
+2. Change list (round 1, ``ECO_CHANGES``): one change a line, ``add MASTER
+   PIN [PIN ...] [at X Y]`` (a cell on the pins' net, driving them),
+   ``swap INSTANCE MASTER`` (Vt or size, same pins) and ``remove INSTANCE``
+   (a buffer; its loads join its input net). Every change is checked
+   before any is made: a pin that does not exist or is no connected input,
+   pins on two nets, an unknown cell or instance, a location outside the
+   core or on a macro, a buffer that drives a port. ``make
+   eco-changes-check ECO_CHANGES=FILE`` runs these checks alone.
+3. Hold repair: ``repair_timing -hold`` with the kit's delay cells
+   (HB1xp67 to HB4xp67) freed, a 9 ps margin at FF, TT and SS and the
+   setup floor as its setup margin; then each endpoint the resizer leaves
+   under the margin (RSZ-0064) gets a delay cell of its own at the pin, the
+   smallest HB that reaches the margin with setup at the floor. Cells are
+   named ``hold*``.
+4. SRAM inputs: a new cell that drives an SRAM pin moves to the end of the
+   pin channel that faces its source, beside the A registers, as at the
+   tree stage.
+5. Legalization: every other placed cell is set LOCKED, the channels
+   between facing macros (gaps up to 40 um) get placement blockages,
+   ``detailed_placement`` places the new and resized cells, and the cells
+   and blockages are restored. A new cell that is unplaced or lies on a
+   macro, or an overlap in ``check_placement``, stops the stage.
+6. Routing: the global router is started on the database (it routes no net
+   that has wires) and runs in incremental mode around the edits, so that
+   the changed nets get guides. Then every signal wire is destroyed and the
+   detailed router routes the block again on the kept guides of the
+   untouched nets and the new guides of the changed ones, with the routing
+   layers and iteration limit of the detailed route stage. A net without a
+   guide, a router violation left, or an unrouted net stops the stage.
+7. Timing again: extraction, the three corners, and a log line with the
+   hold endpoints under the target before and after, hold and setup before
+   and after, cells added, resized and removed, nets touched and rerouted,
+   router violations, slew and capacitance misses, and the round's time. A
+   round that adds slew or capacitance misses stops the stage.
+
+Targets on the stage's extraction: hold at least 6 ps at every corner on
+the flow SDC (the release goal of 5 ps and 1 ps for the sign-off
+extraction), setup at least 23 ps at SS (the 20 ps goal and the 2.1 ps
+measured between this extraction and the sign-off in run closing-l). The
+flow SDC leaves ``scan_en`` free, so the hold paths of both modes are timed
+(with ``scan_en`` held at 1 the clock gates pass no edge), and it times
+every functional setup path, so its setup slack at SS is at most the func
+mode's; shift-mode figures come from the sign-off. The Vt swaps of
+``flow/eco.tcl`` stay for setup and slew.
+
+Why the whole block is routed again: a new session's detailed router rips
+up and routes again every net that has a guide, and the routed database
+keeps the guides of every net; with the guides of untouched nets removed,
+it broke those nets' wires instead (``checkConnectivity break`` on nets
+that no edit touched, as in trial eco-e of release 1.0). Its checker also
+reads the router's own wires back with markers (56 in a 20 um square of
+run closing-l's routed database). Trials eco-add-1 to eco-add-5 in the
+record of release 1.4 give the logs. A full detailed route on the kept
+guides routed clean in trial eco-add-5 and moved hold at FF by 0.03 ps on
+average (standard deviation 0.8 ps over 2,849 endpoints), with single long
+nets from the scan input ports up to 20 ps. That is an OpenROAD limit
+worked round in the flow, not a sign-off item.
+
+What a functional change must provide: its netlist change as a change list
+of the three kinds above (new logic as ``add`` of buffers or gates is not
+supported: ``add`` places a single-input cell between a net and some of its
+loads), a check with ``make eco-changes-check``, and a full ``make
+signoff``, since every round reroutes the block.
+
 Budgets
 -------
 

@@ -109,7 +109,7 @@ proc hold_swaps {corner margin} {
     # Paths found before a swap are stale after it, so only names are kept and the search starts again.
     set candidate ""
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 \
-                        -slack_max [sta::time_ui_sta $margin]] {
+                        -slack_max $margin] {
       # The path's pins run from the endpoint back to the launching register, then into its clock.
       foreach pin [lrange [[$path_end path] pins] 1 end] {
         set inst [sta::sta_to_db_inst [$pin instance]]
@@ -298,7 +298,7 @@ proc setup_swaps {} {
   for {set pass 0} {$pass < 300} {incr pass} {
     set candidate ""
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
-                        -slack_max [sta::time_ui_sta $::setup_target]] {
+                        -slack_max $::setup_target] {
       foreach pin [lrange [[$path_end path] pins] 1 end] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {

@@ -2,7 +2,7 @@ set out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_THREADS)
 
-read_db $out/5_3_eco.odb
+read_db $out/5_4_eco_route.odb
 
 # FILLER
 # Only plain fillers are placed, because decap cells added after routing can break spacing to the
