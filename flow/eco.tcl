@@ -1,16 +1,14 @@
 set out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 8}]
-# Slack targets in ps: the release goals of 20 ps of setup and 5 ps of hold, with 3 and 1 ps kept
-# for the sign-off extraction (2.1 ps of setup measured between this stage and the sign-off in run
-# closing-l).
-set setup_target 23.0
+# Slack targets in ps: the release goals of 20 ps of setup and 5 ps of hold, with 2 and 1 ps kept
+# for the sign-off extraction.
+set setup_target 22.0
 set hold_target 6.0
 set_thread_count $::env(NUM_THREADS)
 file mkdir $out/reports
 
-# The routed database after the cell ECO (flow/eco_route.tcl), whose delay cells this stage keeps.
-read_db $out/5_3_eco_route.odb
+read_db $out/5_2_route.odb
 set block [ord::get_db_block]
 
 # CORNERS
@@ -33,6 +31,13 @@ foreach corner {slow typical fast} process {SS TT FF} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3*}
 set_dont_use [get_lib_cells $dont_use]
 
+# CONSTRAINTS
+set ::clock_tree_built 1
+tee -variable sdc_log -quiet {read_sdc constraints/pampero_ldc.flow.sdc}
+puts $sdc_log
+if {[regexp {WARNING STA-} $sdc_log]} {
+  error "the flow SDC has warnings"
+}
 source $platform/setRC.tcl
 
 proc report_corners {title} {
@@ -60,26 +65,13 @@ proc extract {name} {
 }
 
 extract eco_0
-
-# CONSTRAINTS
-# Read after the extraction: the port budgets refer to the register whose clock arrives nearest the
-# mean, which the SDC picks when it is read, so it is picked on the extracted clock, as in sign-off.
-# Read before it, on unextracted wires, it picked another register: in run closing-m the worst setup
-# path at SS, from the m_axi_rvalid port, read +39.5 ps with the SDC read first and +20.1 ps with it
-# read after the extraction, against +19.1 ps at sign-off.
-set ::clock_tree_built 1
-tee -variable sdc_log -quiet {read_sdc constraints/pampero_ldc.flow.sdc}
-puts $sdc_log
-if {[regexp {WARNING STA-} $sdc_log]} {
-  error "the flow SDC has warnings"
-}
 report_corners "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # FLAVOUR SWAPS
 # Every repair here swaps a cell for the same cell in another Vt, so footprint, pins and wires stay
-# as routed. Slew buffering stays in the global route stage, and delay cells come from the cell ECO
-# before this stage (flow/eco_route.tcl), which routes the block again. For hold, a cell on a failing hold path at the fast
+# as routed. Buffering and slew repair stay in the global route stage, because buffers inserted on
+# the routed database crash the detailed router. For hold, a cell on a failing hold path at the fast
 # or typical corner goes to the next slower Vt, from the capture end back to the launching register.
 # A hold swap is taken back when it worsens setup at the slow corner or the slew limit at any corner.
 proc flavour {master} {
@@ -410,7 +402,7 @@ proc wire_count {block} {
 }
 
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $out/5_3_eco_route.odb
+odb::read_db $routed $out/5_2_route.odb
 set routed_block [[$routed getChip] getBlock]
 set wires_before [wire_count $routed_block]
 set changes 0
@@ -436,7 +428,7 @@ puts "eco: $changes cells swapped on the routed copy, routed nets $wires_before 
 if {$wires_after != $wires_before} {
   error "the swaps changed the routing of [expr {$wires_before - $wires_after}] nets"
 }
-odb::write_db $routed $out/5_4_eco.odb
+odb::write_db $routed $out/5_3_eco.odb
 
 # REPORTS
 set fields {fanout capacitance slew}

@@ -2,14 +2,13 @@
 # One routed round of the cell ECO on the routed database: the changes of a change list (round 1) and
 # hold repair with delay cells at the capture end, new cells legalized alone, then a detailed route
 # on the kept guides, extraction and timing at every corner. mk/backend.mk runs up to three rounds,
-# each in a session of its own, and stops when a round meets the hold target or gains nothing; the
-# Vt swaps of flow/eco.tcl follow on the result, which take setup back to its floor.
+# each in a session of its own, and stops when a round meets the targets or gains nothing.
 # Pampero-LDC plan, Closure, Routed ECO stage, gives the order, the targets and the stop conditions.
 set out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set round $::env(ECO_ROUND)
 set changes_file [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : ""}]
-set input [expr {$round == 1 ? "5_2_route.odb" : "eco_round_[expr {$round - 1}].odb"}]
+set input [expr {$round == 1 ? "5_3_eco.odb" : "eco_round_[expr {$round - 1}].odb"}]
 # Targets in ps on the stage's own extraction. Hold: the release goal of 5 ps with 1 ps kept for the
 # sign-off extraction. Setup floor: the 20 ps goal plus the gap between this extraction and the
 # sign-off, 2.1 ps in run closing-l, rounded up to 3 ps. Repair aims 3 ps above the hold target,
@@ -47,6 +46,16 @@ foreach corner {slow typical fast} process {SS TT FF} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3*}
 set_dont_use [get_lib_cells $dont_use]
 
+# CONSTRAINTS
+# The flow SDC leaves scan_en free, so the clock passes every clock gate and the hold paths of both
+# modes are timed; with scan_en held at 1 the gates pass no edge. It also times every functional
+# setup path, so its setup slack at SS is at most the func mode's.
+set ::clock_tree_built 1
+tee -variable sdc_log -quiet {read_sdc constraints/pampero_ldc.flow.sdc}
+puts $sdc_log
+if {[regexp {WARNING STA-} $sdc_log]} {
+  error "the flow SDC has warnings"
+}
 source $platform/setRC.tcl
 
 proc corner_slack {corner kind} {
@@ -232,19 +241,6 @@ if {$round == 1} {
 # its extracted parasitics.
 estimate_parasitics -placement
 read_parasitics eco_round_[expr {$round - 1}]
-
-# CONSTRAINTS
-# The flow SDC leaves scan_en free, so the clock passes every clock gate and the hold paths of both
-# modes are timed; with scan_en held at 1 the gates pass no edge. It also times every functional
-# setup path, so its setup slack at SS is at most the func mode's. It is read after the extraction:
-# the port budgets refer to the register whose clock arrives nearest the mean, which the SDC picks
-# when it is read, so it is picked on the extracted clock, as in sign-off.
-set ::clock_tree_built 1
-tee -variable sdc_log -quiet {read_sdc constraints/pampero_ldc.flow.sdc}
-puts $sdc_log
-if {[regexp {WARNING STA-} $sdc_log]} {
-  error "the flow SDC has warnings"
-}
 report_corners "eco route round $round before"
 set hold_before [hold_worst]
 set setup_before [corner_slack slow max]
@@ -261,11 +257,11 @@ proc write_status {status} {
 
 # STOP BEFORE ROUTING
 # With no change to make and the targets met, the round's input is copied as the stage's result.
-if {![llength $changes] && $hold_before >= $hold_target} {
-  puts [format "eco route round %d: hold target met before the round (hold %.1f ps, setup %.1f ps), nothing changed" \
+if {![llength $changes] && $hold_before >= $hold_target && $setup_before >= $setup_floor} {
+  puts [format "eco route round %d: targets met before the round (hold %.1f ps, setup %.1f ps), nothing changed" \
           $round $hold_before $setup_before]
-  file copy -force $out/$input $out/5_3_eco_route.odb
-  file copy -force $out/eco_round_[expr {$round - 1}].spef $out/5_3_eco_route.spef
+  file copy -force $out/$input $out/5_4_eco_route.odb
+  file copy -force $out/eco_round_[expr {$round - 1}].spef $out/5_4_eco_route.spef
   write_status met
   exit
 }
@@ -570,12 +566,9 @@ puts [format "eco route round %d: hold endpoints under %.0f ps %d before, %d aft
 if {$slew_after > $slew_before || $cap_after > $cap_before} {
   error "the round added slew or capacitance misses"
 }
-file copy -force $out/eco_round_$round.odb $out/5_3_eco_route.odb
-file copy -force $out/eco_round_$round.spef $out/5_3_eco_route.spef
-# Setup is not a stop condition: a full detailed route moves it by some picoseconds either way
-# (23.5 to 19.3 to 14.9 to 23.4 ps over the three rounds of run closing-m), and the Vt swaps that
-# follow the stage take it back to the floor without a new route.
-if {$hold_after >= $hold_target} {
+file copy -force $out/eco_round_$round.odb $out/5_4_eco_route.odb
+file copy -force $out/eco_round_$round.spef $out/5_4_eco_route.spef
+if {$hold_after >= $hold_target && $setup_after >= $setup_floor} {
   write_status met
 } elseif {$hold_after <= $hold_before + 0.1} {
   write_status no_gain

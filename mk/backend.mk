@@ -12,14 +12,14 @@ GRT_ADJUST_M2 ?= 0.30
 # Project checks after the signoff command
 SIGNOFF_SCRIPTS ?= scripts/check_floorplan.py scripts/check_targets.py
 
-.PHONY: scan cts groute route eco-route eco finish gds signoff clock-report congestion-map clock-image
+.PHONY: scan cts groute route eco eco-route finish gds signoff clock-report congestion-map clock-image
 
 scan: $(FLOW_OUT)/3_scan.odb
 cts: $(FLOW_OUT)/4_cts.odb
 groute: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
-eco-route: $(FLOW_OUT)/5_3_eco_route.odb
-eco: $(FLOW_OUT)/5_4_eco.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
+eco-route: $(FLOW_OUT)/5_4_eco_route.odb
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
@@ -45,45 +45,45 @@ $(FLOW_OUT)/5_2_route.odb: $(call content,droute,flow/detail_route.tcl) $(FLOW_O
 	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_2_route.log; exit 1; }
 	grep -E "^detailed route" $(FLOW_OUT)/logs/5_2_route.log
 
+# Vt swaps on routed parasitics, with no change to the wires
+ECO_ROUNDS ?= 8
+$(FLOW_OUT)/5_3_eco.odb: $(call content,eco,flow/eco.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/5_2_route.odb
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_OUT)/logs/5_3_eco.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_3_eco.log; exit 1; }
+	grep -E "^(routed|eco round)" $(FLOW_OUT)/logs/5_3_eco.log
+
 # Cell ECO on the routed database: a change list (ECO_CHANGES, one change a line, read in round 1)
 # and hold repair with delay cells, each round routed and extracted in a session of its own. Rounds
-# run while a round gains hold and misses its target, three at most; the last routed round is the
-# stage's result. The Vt swaps follow it. Pampero-LDC plan, Closure, Routed ECO stage.
+# run while a round gains hold and misses its targets, three at most; the last routed round is the
+# stage's result. Pampero-LDC plan, Closure, Routed ECO stage.
 ECO_CHANGES ?=
 ECO_ROUTED_ROUNDS ?= 3
-$(FLOW_OUT)/5_3_eco_route.odb: $(call content,eco_route,flow/eco_route.tcl constraints/pampero_ldc.flow.sdc $(ECO_CHANGES)) \
-    $(FLOW_OUT)/5_2_route.odb
+$(FLOW_OUT)/5_4_eco_route.odb: $(call content,eco_route,flow/eco_route.tcl constraints/pampero_ldc.flow.sdc $(ECO_CHANGES)) \
+    $(FLOW_OUT)/5_3_eco.odb
 	rm -f $@ $(FLOW_OUT)/eco_round_*
 	for round in $$(seq 1 $(ECO_ROUTED_ROUNDS)); do \
 	  FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=$$round ECO_CHANGES=$(ECO_CHANGES) \
 	    ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
-	    $(OPENROAD) -no_init -exit flow/eco_route.tcl > $(FLOW_OUT)/logs/5_3_eco_route_$$round.log 2>&1 \
-	    || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_3_eco_route_$$round.log; exit 1; }; \
-	  grep -E "^(eco route round|pin hold fix)" $(FLOW_OUT)/logs/5_3_eco_route_$$round.log; \
+	    $(OPENROAD) -no_init -exit flow/eco_route.tcl > $(FLOW_OUT)/logs/5_4_eco_route_$$round.log 2>&1 \
+	    || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_4_eco_route_$$round.log; exit 1; }; \
+	  grep -E "^(eco route round|pin hold fix)" $(FLOW_OUT)/logs/5_4_eco_route_$$round.log; \
 	  status=$$(cat $(FLOW_OUT)/eco_round_$$round.status); echo "eco route round $$round: $$status"; \
 	  [ "$$status" = continue ] || break; \
 	done
 	test -s $@
 
-# A change list checked against the routed database, with nothing changed:
+# A change list checked against the Vt-swapped routed database, with nothing changed:
 # make eco-changes-check ECO_CHANGES=FILE
 .PHONY: eco-changes-check
-eco-changes-check: $(FLOW_OUT)/5_2_route.odb
+eco-changes-check: $(FLOW_OUT)/5_3_eco.odb
 	test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES names no change list"; exit 1; }
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) ECO_ROUND=1 ECO_CHANGES=$(ECO_CHANGES) ECO_CHECK_ONLY=1 \
 	  $(OPENROAD) -no_init -exit flow/eco_route.tcl > $(FLOW_OUT)/logs/eco_changes_check.log 2>&1 \
 	  || { grep -E "^Error" $(FLOW_OUT)/logs/eco_changes_check.log; exit 1; }
 	grep -E "^eco route" $(FLOW_OUT)/logs/eco_changes_check.log
 
-# Vt swaps on the routed parasitics of the cell ECO's result, with no change to the wires
-ECO_ROUNDS ?= 8
-$(FLOW_OUT)/5_4_eco.odb: $(call content,eco,flow/eco.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/5_3_eco_route.odb
-	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_OUT)/logs/5_4_eco.log 2>&1 \
-	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_4_eco.log; exit 1; }
-	grep -E "^(routed|eco round)" $(FLOW_OUT)/logs/5_4_eco.log
-
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: $(call content,finish,flow/finish.tcl) $(FLOW_OUT)/5_4_eco.odb
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &: $(call content,finish,flow/finish.tcl) $(FLOW_OUT)/5_4_eco_route.odb
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) KLAYOUT=$(KLAYOUT) $(OPENROAD) -no_init -exit flow/finish.tcl \
 	  > $(FLOW_OUT)/logs/6_finish.log 2>&1 \
 	  || { rm -f $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds; tail -20 $(FLOW_OUT)/logs/6_finish.log; exit 1; }
@@ -125,7 +125,7 @@ clock-image: $(FLOW_OUT)/6_final.odb
 
 # Cells that the routed ECO stage added, over its routed layout
 .PHONY: eco-image
-eco-image: $(FLOW_OUT)/5_4_eco.odb
+eco-image: $(FLOW_OUT)/5_4_eco_route.odb
 	FLOW_OUT=$(FLOW_OUT) ECO_IMAGE=$(FLOW_OUT)/reports/eco_cells.png \
 	  $(OPENROAD) -python -exit scripts/eco_cells_image.py > $(FLOW_OUT)/logs/eco_image.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/logs/eco_image.log; exit 1; }
