@@ -1,13 +1,13 @@
 Design review
 =============
 
-We reviewed the Pampero-LDC plan before design work by working concrete cases
+The Pampero-LDC plan was reviewed before design work by working concrete cases
 through it, with only the requirements and the plan at hand (rows DR-1 to
 DR-14). A second reading of the plan and the requirements added R2-1 to R2-5,
 and the Murphi models of the slot protocol ("Slot protocol models") added MC-1
 to MC-3. The change to three lanes was reviewed in the same way, from the
 requirements, the changed plan and "Pampero-LDC interface" only, which added
-R3-1 to R3-8.
+R3-1 to R3-8. The routed ECO stage of release 1.4 added R4-1 to R4-5.
 
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument. A row
@@ -296,3 +296,41 @@ whose cover has not run yet says so.
      - The Pampero-LDC plan gives word ``3 g div 4`` and position
        ``3 g mod 4`` (section "Issue groups").
      - all data-checked runs at three lanes
+   * - R4-1
+     - A cap on hold buffers at closing-l's count (2,429) cannot hold once
+       the routed ECO adds any.
+     - minor
+     - The stage's cells are named ``hold*``, counted, and bounded by the
+       area and power goals instead.
+     - run closing-m: 2,547 hold buffers (118 by the stage), 9,120.9 um2
+       and 191.94 mW against the goals of 9,250.7 um2 and 192.2 mW
+   * - R4-2
+     - Trial eco-e crashed the detailed router on a routed database; its
+       recorded cause was a missing global route.
+     - serious
+     - Trials eco-add-1 to eco-add-5 (record of release 1.4) found that a
+       new router session routes again every net with a guide and breaks
+       nets without one; the stage destroys every signal wire and routes
+       the block again on the kept guides.
+     - run closing-m: three routed rounds with 0 router violations
+   * - R4-3
+     - Delay cells placed beside SRAM pins would sit in the pin channels.
+     - minor
+     - New cells that drive an SRAM pin move to the channel end that faces
+       their source, and the channels are blocked for the legalizer.
+     - not exercised: no SRAM input took a delay cell in closing-m
+   * - R4-4
+     - A setup floor of 22 ps on the stage's extraction lands under the
+       20 ps goal at sign-off.
+     - serious
+     - The floor is the goal plus the measured gap, 23 ps.
+     - open: closing-m's stage read 23.4 ps and the sign-off 19.1 ps; the
+       gap came from the port reference that the SDC picks before the
+       extraction (record of release 1.4, signoff/pending)
+   * - R4-5
+     - Hold judged on the shift SDC leaves the gated registers untimed.
+     - serious
+     - Hold is judged on the flow SDC (scan_en free), setup on the flow SDC
+       as a bound of func, shift from the sign-off.
+     - run closing-m: stage hold 7.9 ps at FF, sign-off 8.6 ps in both
+       modes

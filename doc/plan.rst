@@ -631,6 +631,17 @@ average (standard deviation 0.8 ps over 2,849 endpoints), with single long
 nets from the scan input ports up to 20 ps. That is an OpenROAD limit
 worked round in the flow, not a sign-off item.
 
+What the stage did in run closing-m (record of release 1.4): three rounds
+of about 30 minutes, 118 delay cells, 0 router violations, hold at FF from
+-1.6 to 7.9 ps on its extraction and 8.6 ps at sign-off. Setup moved with
+each full route (23.5, 19.3, 14.9, 23.4 ps), so it is a poor stop
+condition, and the stage's setup figure was 4.3 ps above the sign-off's:
+the flow SDC is read before the extraction, and its port budgets then
+refer to another register than the sign-off picks on the extracted clock.
+Reading the SDC after the extraction crashed OpenROAD in the stage (signal
+11), so this stays open; until it is fixed, the setup floor does not
+cover the port paths.
+
 What a functional change must provide: its netlist change as a change list
 of the three kinds above (new logic as ``add`` of buffers or gates is not
 supported: ``add`` places a single-input cell between a net and some of its

@@ -64,3 +64,7 @@ closing-k,3b886f7 (empty build folder),5_1_grt,n/a,n/a,n/a,0,not routed,n/a,5732
 closing-l,6d33084 (empty build folder),5_1_grt,24.8,0,12.4,0,not routed,n/a,59894,slew step 25 split and 53 swapped; 1180 endpoints under 13 ps; 2429 hold buffers
 closing-l,6d33084,5_3_eco,23.5,0,-1.6,0,0 router violations,n/a,59894,routed 13.9/-5.7 ps; detailed route 34 min 8 s; 586937 um; 733409 vias; no clock pin over 54 ps at TT
 closing-l,6d33084,6_final sign-off,21.4,0,0.09,0,0 (drc on the sampled windows),9109,59894,SIGNOFF FAIL: goals only (hold 0.09 ps against the 5 ps goal; pending); skew 48.3 ps; clock pin slew 48.3 ps; power 191.92 mW; project checks pass
+closing-m,c8f3250 (empty build folder),5_3_eco,23.5,0,-1.6,0,0 router violations,n/a,59894,routed 13.9/-5.7 ps; detailed route 25 min 28 s; 64 hold swaps to a slower Vt
+closing-m,c8f3250,5_4_eco_route,23.4,0,7.9,0,0 router violations,n/a,60012,three routed rounds (29.7/30.2/30.9 min): hold at FF -1.6 to 7.3/8.7/7.9 ps; setup 19.3/14.9/23.4 ps; 118 delay cells
+closing-m,c8f3250,6_final sign-off,19.1,0,8.6,0,0 (drc on the sampled windows),9121,60012,SIGNOFF FAIL: goals (setup 19.1 ps against the 20 ps goal; hold row to remove); skew 48.0 ps; clock pin slew 54.0 ps; power 191.94 mW; project checks pass
+closing-n,03cd7c7 (closing-m's folder from the cell ECO),5_3_eco_route,n/a,n/a,n/a,n/a,not routed,n/a,n/a,crashed (signal 11) after the extraction of round 1; commit reverted in 9a48f35

@@ -43,41 +43,59 @@ to 9,108.8 um2, while hold margin at FF fell from 1.1 to 0.09 ps. The
 record "Release 1.3: a clock tree that routes as estimated" holds the
 diagnosis, the trials and runs closing-i to closing-l.
 
+Release 1.4 adds a routed ECO stage that adds cells (delay cells for hold,
+and a change list of add, swap and remove for later changes), with no
+change of function, outline, pins, macros, grid or tree. Its run,
+closing-m, is one `make signoff NUM_THREADS=8 BACKEND_THREADS=8
+ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from an empty build folder at
+commit c8f3250 (2 h 46 min to the end of the project's checks, of which
+the stage's three routed rounds took 91 min). It ended in `SIGNOFF FAIL pampero_ldc
+(not signed off): 26 passed; failed: goals`: hold met its 5 ps goal at
+every corner (8.6 ps at FF, against 0.09 ps in closing-l), and setup
+missed its 20 ps goal by 0.9 ps (19.1 ps at SS). Every limit of the
+specification is met and the project's checks pass on its final database.
+The setup goal stands in `signoff/pending` with its cause: the stage reads
+the SDC before its extraction, so its port budgets refer to another
+register than the sign-off's, and it read 23.4 ps. Release 1.4 is **not
+signed off**; release 1.2 stays the hand-off. The record "Release 1.4: a
+routed ECO stage that adds cells" holds the diagnosis of cells added after
+routing, the stage's checks, closing-m and a picture of the added cells.
+
 The RTL freeze is commit d30c0e8, after two changes to the three-lane RTL
 of ee7aa81 that closing timing asked for (the L0 clock gate's enable,
 c18f723, and the schedule address by 4 KB page, d30c0e8), each with the
 bench at both lane counts. Runs are listed in `runs/runs.csv`, with
 records in `runs/*.rst`. The outline is frozen with the RTL: die 150.012 x
 179.28 um (26,894 um2), core 145.692 x 174.96 um. The figures below are
-closing-l's unless another run is named.
+closing-m's (release 1.4, commit c8f3250) unless another run is named.
 
 | target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-l sign-off bench |
-| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-l sign-off |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-l sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-l sign-off |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-l |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-m sign-off bench |
+| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-m sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-m sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-m sign-off |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-m |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
-| utilization at the start | 48% | 48.1% | closing-l, `scripts/check_floorplan.py` |
-| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-l |
-| die area | at most 26,895 um2 | 26,894 um2 | closing-l sign-off (goals) |
-| SLVT share of cells | at most 32% | 7.1% of 59,894 cells | closing-l, `scripts/check_targets.py` |
-| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-l, `scripts/check_targets.py` |
-| pin edges, pt bit heights, channels, layers | as planned | all met | closing-l, `scripts/check_floorplan.py` |
-| cells | about 49,000 | 53,850 synthesized, 59,894 in the final database | closing-l |
-| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | +21.4 ps at SS in func; shift +2.49 ns | closing-l sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | +0.09 ps at FF (goal missed, pending), +14.3 ps at TT, +20.0 ps at SS | closing-l sign-off |
-| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 15.3 ps | closing-l sign-off |
-| clock pin slew at TT | at most 60 ps; release aim 55 ps | 48.3 ps | closing-l sign-off |
-| global skew | release aim 60 ps at SS | 48.3 ps (115.3 ps in release 1.2) | closing-l sign-off |
-| clock insertion | figures | mean register arrival 289.5 ps at SS, 213.8 at TT, 173.3 at FF | closing-l sign-off |
-| hold buffers | release aim under half of release 1.2's (2,953 / 5,513 / 5,513) | 1,273 at the tree, 2,429 after global route, 2,429 final | closing-l, `scripts/count_hold_buffers.py` |
-| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,108.8 um2, 191.92 mW (165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-l sign-off |
-| slew | Liberty's and the SDC's | no pin over the limit | closing-l sign-off |
-| static IR drop | 3% per rail | 1.85% (12.9 mV) on the worse rail | closing-l sign-off |
-| routing, DRC, LVS | clean | 0 router violations (586,937 um, 733,409 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-l sign-off |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-l |
+| utilization at the start | 48% | 48.1% | closing-m, `scripts/check_floorplan.py` |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-m |
+| die area | at most 26,895 um2 | 26,894 um2 | closing-m sign-off (goals) |
+| SLVT share of cells | at most 32% | 7.1% of 60,012 cells | closing-m, `scripts/check_targets.py` |
+| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-m, `scripts/check_targets.py` |
+| pin edges, pt bit heights, channels, layers | as planned | all met | closing-m, `scripts/check_floorplan.py` |
+| cells | about 49,000 | 53,850 synthesized, 60,012 in the final database | closing-m |
+| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | +19.1 ps at SS in func (goal missed by 0.9 ps, pending; +21.4 ps in closing-l); shift +2.49 ns | closing-m sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | +8.6 ps at FF, +14.1 ps at TT, +19.4 ps at SS (+0.09 ps at FF in closing-l) | closing-m sign-off |
+| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 15.5 ps | closing-m sign-off |
+| clock pin slew at TT | at most 60 ps; release aim 55 ps | 54.0 ps (48.3 ps in closing-l, before the stage routed the clock nets again) | closing-m sign-off |
+| global skew | release aim 60 ps at SS | 48.0 ps (115.3 ps in release 1.2) | closing-m sign-off |
+| clock insertion | figures | mean register arrival 289.6 ps at SS, 213.9 at TT, 173.4 at FF | closing-m sign-off |
+| hold buffers | counted; bounded by the area and power goals | 1,273 at the tree, 2,429 after global route, 2,547 final (118 by the routed ECO) | closing-m, `scripts/count_hold_buffers.py` |
+| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,120.9 um2, 191.94 mW (165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-m sign-off |
+| slew | Liberty's and the SDC's | no pin over the limit | closing-m sign-off |
+| static IR drop | 3% per rail | 1.85% (12.9 mV) on the worse rail | closing-m sign-off |
+| routing, DRC, LVS | clean | 0 router violations (587,661 um, 734,302 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-m sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-m |
 | hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps); stand-alone SDCs within 0.96 ps of the project SDCs (36 WNS figures, 12,480 port slacks) | `make -j2 handoff` and `make handoff-sdc-check` on closing-l, `runs/handoff_summary_closing-l.txt` |
 
 ### Release
@@ -125,8 +143,34 @@ gives `SIGNOFF FAIL pampero_ldc (not signed off): 28 passed; failed: goals`. Its
 closing-l's database (`runs/handoff_summary_closing-l.txt`). Release 1.2
 stays the signed-off hand-off, and `v1.2` builds from its tag.
 
+Release 1.4 is tagged `v1.4`. Its RTL, constraints and flow scripts are
+those of commit c8f3250, on which run closing-m ran (the later commits
+change documents, records, the pending list and the picture script, and
+one commit, 03cd7c7, changed the ECO stages and was taken back in
+9a48f35). It is **not signed off**: the setup goal of 20 ps is missed by
+0.9 ps and stands in `signoff/pending`.
+
+A fresh clone carries no tags, so each release is named by its commit.
+Each builds with `git checkout COMMIT` in a clone and `make signoff
+NUM_THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=12` from an empty build
+folder:
+
+| release | commit of the run | run | verdict |
+|---|---|---|---|
+| 1.0 | c3438a8 | closing-b | not signed off |
+| 1.1 | 673b129 | closing-f | SIGNOFF PASS |
+| 1.2 | 8c44bd6 | closing-h | SIGNOFF PASS (the hand-off) |
+| 1.3 | 6d33084 | closing-l | not signed off (hold goal) |
+| 1.4 | c8f3250 | closing-m | not signed off (setup goal, 0.9 ps) |
+
 ### Closed
 
+- Hold with margin: the routed ECO stage adds delay cells on the routed
+  database and routes the block again (three rounds, 118 cells, 0 router
+  violations in closing-m); hold met the 5 ps goal at every corner, 8.6 ps
+  at FF, and the hold row left `signoff/pending`. A change list of add,
+  swap and remove is checked before any change, and a bad list (a pin
+  that does not exist, a cell on a macro) stops the stage.
 - The whole run: one `make signoff` from an empty build folder gives
   SIGNOFF PASS for release 1.2 (runs closing-g and closing-h), and for
   release 1.3 passes every check but the release's hold goal (run
@@ -160,19 +204,29 @@ stays the signed-off hand-off, and `v1.2` builds from its tag.
 
 ### Open
 
-- Hold at FF is met by 0.09 ps in closing-l, against the release goal of
+- Setup at SS is met by 19.1 ps in closing-m, against the release goal
+  of 20 ps (`signoff/pending`). The routed ECO stage read the SDC before
+  its extraction, so its port budgets referred to another register than
+  the sign-off's and it read 23.4 ps. Reading the SDC after the extraction
+  in the stage crashed OpenROAD (signal 11), and the fix is not in the
+  flow. A full detailed route in each round also moves setup by up to 8 ps
+  either way, and the clock pin slew rose from 48.3 to 54.0 ps (aim 55).
+- The routed ECO's change list was routed once (trial t2 on closing-l's
+  databases, 0 violations) on a machine that was replaced before its logs
+  were kept; on this machine it was only checked, and the bad lists
+  failed as they should. The move of SRAM delay cells to the channel end
+  did not act in closing-m.
+- Release 1.3's hold item, kept for its history: hold at FF was met by 0.09 ps in closing-l, against the release goal of
   5 ps (`signoff/pending`). Closing-i (3.9 ps) and closing-j (0.25 ps)
   missed it with other clock estimates and margins at global route. The
   worst paths lie within 1 ps of zero, the routed clock of single
   registers leaves the placement estimate by up to 20 ps, and the routed
   ECO swaps Vt only. Hold buffers on the routed database, with an
-  incremental detailed route, were not tried.
+  incremental detailed route, were not tried then; release 1.4's routed
+  ECO closes it (8.6 ps at FF in closing-m).
 - The tree stage predicts the routed clock per level within 12 ps, but the
   routed global skew (48.3 ps) is about twice its placement figure (28.5
   ps), set by the tails of single leaves.
-- The routed ECO changes Vt flavours only. Buffers added after detailed
-  route made the router crash or strip wires (runs eco-e and closing-b's
-  first sign-off), so buffer insertion stays with global route.
 - The surviving mutant `u_slot_table.accept_due` changes no port in any
   legal AXI4 sequence ("Pampero-LDC testbench", Surviving mutants).
 - The SRAM views are typical only and the SRAMs have no layout, so every
@@ -219,8 +273,9 @@ make, rsync); `make model` also needs Debian's rumur.
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it, 14 min 39 s at commit 6d33084 in a fresh clone with an empty HOME, beside a `make signoff` run): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
+| `make eco-route`, `make eco-changes-check ECO_CHANGES=FILE`, `make eco-image` | the routed ECO stage that adds cells (rounds of hold repair and a change list, each routed again; about 30 minutes a round), the check of a change list alone, and the picture of the added cells over the routed layout |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
-| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (from an empty build folder at 8, 8 and 12 threads: 1 h 37 min to the end of the sign-off in closing-l, 1 h 20 min in closing-h; detailed route 34 and 26 minutes, about 25 GB) |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (from an empty build folder at 8, 8 and 12 threads: 2 h 46 min to the end of the project's checks in closing-m with three routed ECO rounds, 1 h 37 min to the end of the sign-off in closing-l, 1 h 20 min in closing-h; detailed route 34 and 26 minutes, about 25 GB) |
 | `make congestion-map` | the global route's usage per gcell, from the guides of `5_1_grt.odb`, drawn into `build/pampero_ldc/reports/congestion.png` |
 | `make clock-image` | the routed clock nets of `6_final.odb` over the placed cells, by tree level, into `build/pampero_ldc/reports/clock_tree.png` |
 | `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2`) |
