@@ -96,7 +96,7 @@ closing-m's (release 1.4, commit c8f3250) unless another run is named.
 | static IR drop | 3% per rail | 1.85% (12.9 mV) on the worse rail | closing-m sign-off |
 | routing, DRC, LVS | clean | 0 router violations (587,661 um, 734,302 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-m sign-off |
 | control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-m |
-| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps); stand-alone SDCs within 0.96 ps of the project SDCs (36 WNS figures, 12,480 port slacks) | `make -j2 handoff` and `make handoff-sdc-check` on closing-l, `runs/handoff_summary_closing-l.txt` |
+| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps); `make handoff-sdc-check` **fails**: at SS in func the stand-alone SDC is 1.08 to 1.11 ps from the project SDC on every port (its mean arrival against the register that the project SDC picks), every other mode and corner within 0.61 ps (0.96 ps in closing-l) | `make -j2 handoff` and `make handoff-sdc-check` on closing-m, `runs/handoff_summary_closing-m.txt`, `runs/handoff_sdc_compare_closing-m.txt` |
 
 ### Release
 
@@ -216,6 +216,12 @@ folder:
   were kept; on this machine it was only checked, and the bad lists
   failed as they should. The move of SRAM delay cells to the channel end
   did not act in closing-m.
+- `make handoff-sdc-check` fails on closing-m: at SS in func the
+  stand-alone SDCs time the ports 1.08 to 1.11 ps from the project SDC,
+  over its 1 ps tolerance, since the project SDC's reference register
+  arrives 1.08 ps from the mean there.
+- `signoff run --release` on closing-m gives `SIGNOFF FAIL pampero_ldc
+  (not signed off): 27 passed; failed: goals` (setup goal).
 - Release 1.3's hold item, kept for its history: hold at FF was met by 0.09 ps in closing-l, against the release goal of
   5 ps (`signoff/pending`). Closing-i (3.9 ps) and closing-j (0.25 ps)
   missed it with other clock estimates and margins at global route. The
