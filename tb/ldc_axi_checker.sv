@@ -37,6 +37,10 @@ module ldc_axi_checker (
 
   int unsigned burst_lengths[$];
   int unsigned write_beat = 0;
+  logic        write_lasts[$];       // wlast of W beats not yet matched with their burst
+  longint      addresses_taken = 0;  // AW handshakes since reset
+  longint      bursts_written = 0;   // W beats with wlast since reset
+  logic        last;
 
   initial errors = 0;
 
@@ -89,27 +93,39 @@ module ldc_axi_checker (
     if (!enable || !rst_n) begin
       burst_lengths.delete();
       write_beat = 0;
+      write_lasts.delete();
+      addresses_taken = 0;
+      bursts_written = 0;
     end else begin
       // BURST SHAPE
       if (arvalid && arready) check_burst("AR", araddr, arlen);
+
+      // WRITE DATA AGAINST ITS ADDRESS
+      // AXI4 lets the slave take write data before its address, and the master must not wait for
+      // awready before it raises wvalid. The data of a burst must not be presented before its
+      // address is, so a W beat belongs to a burst whose AW is taken or on the channel.
+      if (wvalid && bursts_written >= addresses_taken + longint'(awvalid))
+        fail("W beat presented ahead of its write address");
 
       // WLAST AGAINST AWLEN
       if (awvalid && awready) begin
         check_burst("AW", awaddr, awlen);
         burst_lengths.push_back(int'(awlen) + 1);
+        addresses_taken++;
       end
       if (wvalid && wready) begin
-        if (burst_lengths.size() == 0) begin
-          fail("W beat sent ahead of its write address");
-        end else begin
-          write_beat++;
-          if (wlast != (write_beat == burst_lengths[0]))
-            fail($sformatf("wlast %0b on beat %0d of a %0d-beat burst", wlast, write_beat,
-                           burst_lengths[0]));
-          if (write_beat == burst_lengths[0]) begin
-            void'(burst_lengths.pop_front());
-            write_beat = 0;
-          end
+        write_lasts.push_back(wlast);
+        if (wlast) bursts_written++;
+      end
+      while (burst_lengths.size() != 0 && write_lasts.size() != 0) begin
+        last = write_lasts.pop_front();
+        write_beat++;
+        if (last != (write_beat == burst_lengths[0]))
+          fail($sformatf("wlast %0b on beat %0d of a %0d-beat burst", last, write_beat,
+                         burst_lengths[0]));
+        if (write_beat == burst_lengths[0]) begin
+          void'(burst_lengths.pop_front());
+          write_beat = 0;
         end
       end
     end

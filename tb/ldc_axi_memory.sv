@@ -15,6 +15,7 @@ module ldc_axi_memory #(
   input  logic [19:0]  read_error_word,    // SLVERR once, on the first beat read from this word
   input  logic         write_error_arm,
   input  logic [19:0]  write_error_word,   // SLVERR once, on the burst that starts at this word
+  input  logic         address_after_data, // awready only while write data is offered or held
 
   // READ SLAVE
   input  logic [39:0]  araddr,
@@ -176,7 +177,9 @@ module ldc_axi_memory #(
           write_beat = 0;
         end
       end
-      awready <= !stall() && !write_stall();
+      // AXI4 lets a slave wait for WVALID before it raises AWREADY.
+      awready <= !stall() && !write_stall()
+                 && (!address_after_data || wvalid || wdata_queue.size() != 0);
       wready <= !stall() && !write_stall();
 
       // WRITE RESPONSE

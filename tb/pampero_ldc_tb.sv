@@ -98,6 +98,7 @@ module pampero_ldc_tb #(
   logic [19:0] read_error_word = '0;
   logic        write_error_arm = 1'b0;
   logic [19:0] write_error_word = '0;
+  logic        address_after_data = 1'b0;
 
   ldc_axi_memory #(.WORDS(MEM_WORDS)) memory (
     .clk              (clk),
@@ -110,6 +111,7 @@ module pampero_ldc_tb #(
     .read_error_word  (read_error_word),
     .write_error_arm  (write_error_arm),
     .write_error_word (write_error_word),
+    .address_after_data (address_after_data),
     .araddr           (m_axi_araddr),
     .arlen            (m_axi_arlen),
     .arvalid          (m_axi_arvalid),
@@ -396,6 +398,8 @@ module pampero_ldc_tb #(
   int unsigned burst_next = 0;
   burst_t      write_queue [$];
   int unsigned write_beat = 0;
+  longint      early_beat_cycle [$];    // W beats taken ahead of their address, which AXI4 allows
+  realtime     early_beat_time [$];
   int unsigned reads_outstanding = 0;
   int unsigned read_beats_seen = 0;
   int unsigned responses_outstanding = 0;
@@ -464,6 +468,8 @@ module pampero_ldc_tb #(
     burst_next = burst_count;
     write_queue.delete();
     write_beat = 0;
+    early_beat_cycle.delete();
+    early_beat_time.delete();
     reads_outstanding = 0;
     responses_outstanding = 0;
     done_count = 0;
@@ -566,9 +572,19 @@ module pampero_ldc_tb #(
     burst_next++;
   endfunction
 
+  function automatic void match_early_beats();
+    while (write_queue.size() != 0 && early_beat_cycle.size() != 0)
+      write_addressed_beat(early_beat_cycle.pop_front(), early_beat_time.pop_front());
+  endfunction
+
   function automatic void take_write_beat();
+    early_beat_cycle.push_back(cycle);
+    early_beat_time.push_back($realtime);
+    match_early_beats();
+  endfunction
+
+  function automatic void write_addressed_beat(input longint beat_cycle, input realtime beat_time);
     logic [35:0] word;
-    if (write_queue.size() == 0) return;   // reported by the protocol checker
     word = write_queue[0].word + 36'(write_beat);
     if (!listed(word)) begin
       write_messages++;
@@ -579,14 +595,14 @@ module pampero_ldc_tb #(
         bench_errors++;
     end else begin
       written_epoch[word[19:0]] = epoch;
-      written_cycle[word[19:0]] = cycle;
+      written_cycle[word[19:0]] = beat_cycle;
     end
     if (first_write_cycle < 0) begin
-      first_write_cycle = cycle;
-      first_write_time = $realtime;
+      first_write_cycle = beat_cycle;
+      first_write_time = beat_time;
     end
-    last_write_cycle = cycle;
-    last_write_time = $realtime;
+    last_write_cycle = beat_cycle;
+    last_write_time = beat_time;
     write_beat++;
     if (write_beat == write_queue[0].beats) begin
       void'(write_queue.pop_front());
@@ -685,6 +701,7 @@ module pampero_ldc_tb #(
       end
       if (m_axi_awvalid && m_axi_awready) begin
         take_write_address(m_axi_awaddr, m_axi_awlen);
+        match_early_beats();
         last_progress = cycle;
       end
       if (m_axi_wvalid && m_axi_wready) begin
@@ -1577,6 +1594,31 @@ module pampero_ldc_tb #(
     read_error_arm = 1'b0;
   endtask
 
+  // Entries ahead of the first failing one are loaded as usual, each by one tile burst, and no
+  // later entry is loaded.
+  int unsigned tile_reads_ahead [MAX_TILES];
+
+  function automatic void check_loads_ahead(input logic [35:0] sched_word, input int unsigned ahead);
+    int unsigned wrong = 0;
+    for (int t = 0; t < MAX_TILES; t++) tile_reads_ahead[t] = 0;
+    for (int e = 0; e < int'(ahead); e++) begin
+      logic [127:0] word = memory.peek(int'(sched_word[19:0]) + e / 2);
+      logic [23:0]  tile = word[64 * (e % 2) +: 24];
+      if (tile < 24'(tile_count)) tile_reads_ahead[15'(tile)]++;
+    end
+    for (int t = 0; t < int'(tile_count); t++) begin
+      if (tile_reads_seen[t] != tile_reads_ahead[t]) begin
+        wrong++;
+        if (wrong <= 5)
+          fail($sformatf("case %s: tile %0d read %0d times, the %0d entries ahead of the failing %s",
+                         case_name, t, tile_reads_seen[t], ahead,
+                         $sformatf("schedule beat load it %0d times", tile_reads_ahead[t])));
+        else
+          bench_errors++;
+      end
+    end
+  endfunction
+
   task automatic run_bad_schedule();
     check_data = 1'b0;
     tile_check = TILES_OFF;
@@ -1600,6 +1642,7 @@ module pampero_ldc_tb #(
     finish_phase(pass_beats.size());
     if (!pass_injected[0]) fail("the schedule read error was never returned");
     read_error_arm = 1'b0;
+    check_loads_ahead(pass_sched_word[0], 2 * (int'(read_error_word) - int'(pass_sched_word[0][19:0])));
 
     // SLVERR on the first beat of a schedule that takes two bursts
     load_case("narrow");
@@ -1616,6 +1659,7 @@ module pampero_ldc_tb #(
     finish_phase(pass_beats.size());
     if (!pass_injected[0]) fail("the schedule read error was never returned");
     read_error_arm = 1'b0;
+    check_loads_ahead(pass_sched_word[0], 0);
   endtask
 
   // Beats taken in 8 cycles at the full rate
@@ -1761,6 +1805,15 @@ module pampero_ldc_tb #(
         map_stall_percent = 0;
         write_stall_percent = 90;
         run_case("narrow", 1'b0);
+
+        // A write slave that raises awready only while write data is offered or held, which
+        // AXI4 allows. The master must not wait for awready before it raises wvalid.
+        write_stall_percent = 0;
+        stall_percent = 20;
+        address_after_data = 1'b1;
+        run_case("narrow", 1'b0);
+        address_after_data = 1'b0;
+        stall_percent = 0;
       end
       "reset": run_restart();
       "errors": run_errors();
