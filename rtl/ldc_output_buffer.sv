@@ -123,18 +123,16 @@ module ldc_output_buffer #(
   logic [1:0]  address_entry;
   logic        address_ready;
   logic        address_load;
-  logic        address_accept;
   logic [39:0] next_awaddr;
   logic [7:0]  next_awlen;
   logic        next_line_end;
   logic [3:0]  response_count;
-  logic [3:0]  address_credit;  // bursts addressed whose data has not started
+  logic [3:0]  address_credit;  // bursts whose address is presented and whose data has not started
   logic        awaddr_clock;
 
   assign address_entry = address_lines[1:0];
   assign address_ready = written_lines != address_lines && !response_count[3];
   assign address_load = address_ready && (!m_axi_awvalid || m_axi_awready);
-  assign address_accept = m_axi_awvalid && m_axi_awready;
 
   always_comb begin
     if (address_second) begin
@@ -190,8 +188,9 @@ module ldc_output_buffer #(
   // DRAIN
   // The macros hold their read data until the next read, so the word pair read last waits
   // there while the write data register is full, and no further read is issued. A pair that
-  // opens a burst moves on to the write data register only once the burst's address has been
-  // accepted, at the latest in the same cycle.
+  // opens a burst moves on to the write data register once the burst's address has been
+  // presented, at the latest in the same cycle, so wvalid never rises before awvalid and never
+  // waits for awready.
   logic [1:0]   drain_entry;
   logic [4:0]   beat;
   logic         drain_ready;
@@ -213,7 +212,7 @@ module ldc_output_buffer #(
   assign line_end = 6'(beat) == entry_beats[drain_entry] - 6'd1;
   assign burst_start = beat == 5'd0 || (entry_split[drain_entry] && beat == entry_first[drain_entry]);
   assign burst_end = line_end || (entry_split[drain_entry] && beat == entry_first[drain_entry] - 5'd1);
-  assign address_open = address_credit != 4'd0 || address_accept;
+  assign address_open = address_credit != 4'd0 || address_load;
   assign data_load = read_valid && (!m_axi_wvalid || m_axi_wready) && (!read_first || address_open);
   assign read_issue = drain_ready && (!read_valid || data_load);
   assign read_address = {entry_half[drain_entry], beat};
@@ -235,7 +234,7 @@ module ldc_output_buffer #(
         read_last <= burst_end;
       end
       read_valid <= read_issue || (read_valid && !data_load);
-      address_credit <= address_credit + 4'(address_accept) - 4'(data_load && read_first);
+      address_credit <= address_credit + 4'(address_load) - 4'(data_load && read_first);
     end
   end
 

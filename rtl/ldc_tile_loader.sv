@@ -69,6 +69,8 @@ module ldc_tile_loader (
   logic [5:0]  held_entries;
   logic        buffer_write;
   logic        buffer_write_both;
+  logic [59:0] buffer_low;
+  logic [59:0] buffer_high;
   logic        accept;
 
   ldc_schedule_buffer u_schedule_buffer (
@@ -78,8 +80,8 @@ module ldc_tile_loader (
     .flush      (pass_open),
     .write      (buffer_write),
     .write_both (buffer_write_both),
-    .write_low  (tw_data[59:0]),
-    .write_high (tw_data[123:64]),
+    .write_low  (buffer_low),
+    .write_high (buffer_high),
     .pop        (accept),
     .head_valid (head_valid),
     .head       (head_entry),
@@ -101,6 +103,7 @@ module ldc_tile_loader (
   logic        head_ready;
   logic        head_fails;
   logic        released_q;
+  logic        sched_stopped_q;    // an error response was taken on a schedule beat
   logic [15:0] previous_after_q;
   logic [15:0] accept_left_q;
   logic [31:0] pending;
@@ -296,7 +299,7 @@ module ldc_tile_loader (
     burst_beats_q <= burst_beats;
   end
 
-  assign sched_request = burst_ready_q & ~released_q & ~sched_busy_q & (outstanding_q != 3'd4);
+  assign sched_request = burst_ready_q & ~released_q & ~sched_stopped_q & ~sched_busy_q & (outstanding_q != 3'd4);
 
   // LOAD START
   // A load may start once lines_read has reached its after_lines. The condition is registered
@@ -506,7 +509,12 @@ module ldc_tile_loader (
   end
 
   // SCHEDULE BEATS
-  assign buffer_write = sched_beat_q & ~sched_fault_q & ~released_q;
+  // A beat with an error response is written with both entries' after_lines at 65535, so each
+  // fails its check at the head after the entries ahead of it have been accepted as usual. No
+  // schedule beat is read or written after it in the pass.
+  assign buffer_write = sched_beat_q & ~sched_stopped_q & ~released_q;
+  assign buffer_low = {sched_fault_q ? 16'hffff : tw_data[59:44], tw_data[43:0]};
+  assign buffer_high = {sched_fault_q ? 16'hffff : tw_data[123:108], tw_data[107:64]};
   assign buffer_write_both = receive_left_q != 16'd1;
 
   ldc_clock_gate u_receive_gate (
@@ -526,14 +534,17 @@ module ldc_tile_loader (
     end
   end
 
-  // A failed check or an error response on a schedule beat releases every interlock for the
-  // rest of the pass. Bursts still in flight return and are dropped.
+  // A failed check releases every interlock for the rest of the pass, and so does an error
+  // response on a schedule beat, once its first entry reaches the head. Schedule bursts still in
+  // flight return and are dropped.
   always_ff @(posedge clk) begin
     if (!rst_n || pass_open) begin
       released_q <= 1'b0;
+      sched_stopped_q <= 1'b0;
       sched_busy_q <= 1'b0;
     end else begin
-      released_q <= released_q | head_fails | (sched_beat_q & sched_fault_q);
+      released_q <= released_q | head_fails;
+      sched_stopped_q <= sched_stopped_q | (sched_beat_q & sched_fault_q);
       sched_busy_q <= place_sched | (sched_busy_q & ~sched_end_q);
     end
   end
