@@ -4,8 +4,10 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Scan shift holds scan_en high, so the clock gates are open and the scan flops take their scan inputs.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as an input with its budget below, to every flop's SE pin and to
+# every clock gate's test pin. The clock then passes every clock gate (a gate whose test pin is held
+# at 1 passes no edge in the timer), so every flop is clocked, and both the scan paths of the shift
+# and the functional paths of a capture are timed at the shift period.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

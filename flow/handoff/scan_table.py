@@ -89,16 +89,19 @@ for index, expected in enumerate(record["chains"]):
 
 
 # SCAN ENABLE BY MODE
-# Case analysis of scan_en in each mode SDC
+# Case analysis of scan_en in each mode SDC, or "free" where the mode times it as an input
 modes = []
 for mode in MODES:
     with open(f"constraints/pampero_ldc.{mode}.sdc") as file:
         text = file.read()
     value = re.search(r"^set_case_analysis\s+(\d)\s+\[get_ports scan_en\]", text, re.M)
+    delay = re.search(r"^set_input_delay .*\[(all_inputs -no_clocks|get_ports \{[^}]*scan_en[^}]*\})\]", text, re.M)
     period = re.search(r"^create_clock .*-period\s+(\S+)", text, re.M)
-    if value is None or period is None:
-        fail(f"no scan_en case analysis or clock period in the {mode} constraints")
-    modes.append((mode, value[1], period[1]))
+    if period is None:
+        fail(f"no clock period in the {mode} constraints")
+    if value is None and delay is None:
+        fail(f"scan_en is neither held nor given an input delay in the {mode} constraints")
+    modes.append((mode, value[1] if value else "free", period[1]))
 
 
 # TABLES
