@@ -49,9 +49,10 @@ set_dont_use [get_lib_cells $dont_use]
 # CONSTRAINTS
 # The flow SDC leaves scan_en free, so the clock passes every clock gate and the hold paths of both
 # modes are timed; with scan_en held at 1 the gates pass no edge. It also times every functional
-# setup path, so its setup slack at SS is at most the func mode's.
+# setup path, so its setup slack at SS is at most the func mode's. The copy read here names the port
+# reference register picked on an extraction of the round's input at SS (flow/port_reference.tcl).
 set ::clock_tree_built 1
-tee -variable sdc_log -quiet {read_sdc constraints/pampero_ldc.flow.sdc}
+tee -variable sdc_log -quiet {read_sdc $::env(ECO_SDC)}
 puts $sdc_log
 if {[regexp {WARNING STA-} $sdc_log]} {
   error "the flow SDC has warnings"

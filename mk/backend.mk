@@ -47,9 +47,16 @@ $(FLOW_OUT)/5_2_route.odb: $(call content,droute,flow/detail_route.tcl) $(FLOW_O
 
 # Vt swaps on routed parasitics, with no change to the wires
 ECO_ROUNDS ?= 8
-$(FLOW_OUT)/5_3_eco.odb: $(call content,eco,flow/eco.tcl constraints/pampero_ldc.flow.sdc) $(FLOW_OUT)/5_2_route.odb
+# The ECO stages read the flow SDC with the port reference register that sign-off would pick on
+# their input (flow/port_reference.tcl), in a session of its own at SS.
+$(FLOW_OUT)/5_3_eco.odb: $(call content,eco,flow/eco.tcl flow/port_reference.tcl constraints/pampero_ldc.flow.sdc) \
+    $(FLOW_OUT)/5_2_route.odb
+	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) REFERENCE_INPUT=5_2_route.odb REFERENCE_SDC=$(FLOW_OUT)/5_3_eco.sdc \
+	  $(OPENROAD) -no_init -exit flow/port_reference.tcl > $(FLOW_OUT)/logs/5_3_reference.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_3_reference.log; exit 1; }
+	grep -E "^port reference" $(FLOW_OUT)/logs/5_3_reference.log
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_OUT)/logs/5_3_eco.log 2>&1 \
+	  ECO_SDC=$(FLOW_OUT)/5_3_eco.sdc $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_OUT)/logs/5_3_eco.log 2>&1 \
 	  || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_3_eco.log; exit 1; }
 	grep -E "^(routed|eco round)" $(FLOW_OUT)/logs/5_3_eco.log
 
@@ -59,11 +66,17 @@ $(FLOW_OUT)/5_3_eco.odb: $(call content,eco,flow/eco.tcl constraints/pampero_ldc
 # stage's result. Pampero-LDC plan, Closure, Routed ECO stage.
 ECO_CHANGES ?=
 ECO_ROUTED_ROUNDS ?= 3
-$(FLOW_OUT)/5_4_eco_route.odb: $(call content,eco_route,flow/eco_route.tcl constraints/pampero_ldc.flow.sdc $(ECO_CHANGES)) \
+$(FLOW_OUT)/5_4_eco_route.odb: $(call content,eco_route,flow/eco_route.tcl flow/port_reference.tcl constraints/pampero_ldc.flow.sdc $(ECO_CHANGES)) \
     $(FLOW_OUT)/5_3_eco.odb
 	rm -f $@ $(FLOW_OUT)/eco_round_*
 	for round in $$(seq 1 $(ECO_ROUTED_ROUNDS)); do \
+	  input=$$([ $$round = 1 ] && echo 5_3_eco.odb || echo eco_round_$$((round - 1)).odb); \
+	  FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) REFERENCE_INPUT=$$input REFERENCE_SDC=$(FLOW_OUT)/eco_round_$$round.sdc \
+	    $(OPENROAD) -no_init -exit flow/port_reference.tcl > $(FLOW_OUT)/logs/5_4_reference_$$round.log 2>&1 \
+	    || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_4_reference_$$round.log; exit 1; }; \
+	  grep -E "^port reference" $(FLOW_OUT)/logs/5_4_reference_$$round.log; \
 	  FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=$$round ECO_CHANGES=$(ECO_CHANGES) \
+	    ECO_SDC=$(FLOW_OUT)/eco_round_$$round.sdc \
 	    ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) GRT_ADJUST=$(GRT_ADJUST) GRT_ADJUST_M2=$(GRT_ADJUST_M2) \
 	    $(OPENROAD) -no_init -exit flow/eco_route.tcl > $(FLOW_OUT)/logs/5_4_eco_route_$$round.log 2>&1 \
 	    || { rm -f $@; tail -20 $(FLOW_OUT)/logs/5_4_eco_route_$$round.log; exit 1; }; \
@@ -79,6 +92,7 @@ $(FLOW_OUT)/5_4_eco_route.odb: $(call content,eco_route,flow/eco_route.tcl const
 eco-changes-check: $(FLOW_OUT)/5_3_eco.odb
 	test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES names no change list"; exit 1; }
 	FLOW_OUT=$(FLOW_OUT) NUM_THREADS=$(BACKEND_THREADS) ECO_ROUND=1 ECO_CHANGES=$(ECO_CHANGES) ECO_CHECK_ONLY=1 \
+	  ECO_SDC=$(FLOW_OUT)/5_3_eco.sdc \
 	  $(OPENROAD) -no_init -exit flow/eco_route.tcl > $(FLOW_OUT)/logs/eco_changes_check.log 2>&1 \
 	  || { grep -E "^Error" $(FLOW_OUT)/logs/eco_changes_check.log; exit 1; }
 	grep -E "^eco route" $(FLOW_OUT)/logs/eco_changes_check.log
