@@ -293,11 +293,11 @@ by ``lines x width / 4`` pixel beats. The stripes' line counts add up to
 stripes in stream order. This global line number is the one that the load
 schedule counts in.
 
-A DEST beat may also stand between two stripes. It sets the destination of
-the stripes whose STRIPE beat follows it. All lines of a stripe are written
-with the ``dst_base`` and ``dst_stride`` in force when the STRIPE beat of
-the stripe is acted upon, and with the width of that beat, however long
-their groups wait to issue.
+A DEST beat may also stand between two stripes or inside one. It sets the
+destination of the stripes whose STRIPE beat follows it. All lines of a
+stripe are written with the ``dst_base`` and ``dst_stride`` in force when
+the STRIPE beat of the stripe is acted upon, and with the width of that
+beat, however long their groups wait to issue.
 
 A PASS beat opens a pass. It is acted upon only when no pass is open and
 the previous pass has finished (``map_done`` has pulsed), and the fetcher
@@ -310,7 +310,10 @@ Beats are judged in stream order. A pass is open for the beats that follow
 its PASS beat, up to and including the last pixel beat of its
 ``pass_lines``-th line. Later beats are outside the pass, even while groups
 of the pass are still waiting to issue (at ``LANES`` = 3 the fetcher takes
-pixel beats into its entry queue ahead of issue). Outside a pass (after
+pixel beats into its entry queue ahead of issue). A pass with ``pass_lines``
+0 closes at its PASS beat and ends with ``map_done``. Its schedule entries
+all fail the check ``after_lines < pass_lines`` (see Load schedule), so
+``map_error`` is set unless ``sched_len`` is 0. Outside a pass (after
 reset, and after the last pixel beat of a pass) all beats but PASS are
 accepted and discarded without error. The stream restarts in this way after
 a reset in mid-pass, whatever the source does. The first PASS beat opens a
@@ -352,9 +355,9 @@ line therefore takes ``ceil(width / LANES)`` groups.
        when it is 1 (16, 64, 256, ...), full when it is 0 (24, 48, ...)
 
 Fill entries take their place in a group like pixel entries. A group is
-cut short only at a line end, not at a beat boundary or at a DEST beat
-between stripes. A stripe boundary is always a line end. Idle lanes read
-nothing and write nothing.
+cut short only at a line end, not at a beat boundary or at a DEST beat. A
+stripe boundary is always a line end. Idle lanes read nothing and write
+nothing.
 
 A group issues in the first cycle in which the issue rule (see "Cache slots
 and the issue rule") holds for it and its entries have arrived. The cycle
@@ -369,10 +372,18 @@ counts below are therefore exact, not bounds.
   the line by the same number of cycles for all lines, while
   ``m_axi_awready`` is high and fewer than eight write responses are
   outstanding.
+- While ``m_axi_awready`` and ``m_axi_wready`` are high and fewer than
+  eight write responses are outstanding, output word k of a line counts as
+  drained ``12 + k div 2`` cycles after the last group of the line has
+  issued. The first group of the line after next therefore waits until 12
+  cycles after that group. Lines of fewer than 11 groups are held by this,
+  and two of them take ``11 + ceil(width / LANES)`` cycles.
 - While schedule entries remain to be accepted, the schedule condition of
-  the loader is low for one cycle after each acceptance. A group can then
-  wait one cycle for each entry accepted, even one with ``after_lines``
-  above its line.
+  the loader is low for one cycle after each acceptance, and while the
+  schedule buffer is empty. A group can then wait one cycle for each entry
+  accepted, even one with ``after_lines`` above its line, and it waits for
+  the next schedule beat even when every entry still to be read has an
+  ``after_lines`` above its line.
 
 Load schedule
 -------------
@@ -493,8 +504,10 @@ next, and a word is complete once all four of its pixels are written. A line is
 complete with its last group. Each line carries the destination address and
 width of its stripe (Pass structure). A line is written once it is complete,
 as one burst of ``width / 8`` beats, split in two where it would cross a
-4 KB boundary. Bursts leave in line order, at most one beat a cycle. Write
-data is not sent ahead of its address.
+4 KB boundary. Bursts leave in line order, at most one beat a cycle. The
+data of a burst is not presented before its address, and ``m_axi_wvalid``
+does not wait for ``m_axi_awready``. A slave may take the data before the
+address.
 
 Tile and schedule reads
 -----------------------
@@ -503,8 +516,9 @@ A tile is read as one burst of 32 beats (``arlen = 31``). Beat k holds quads
 2k and 2k+1 of the tile. The schedule is read in bursts of at most 16 beats
 that do not cross a 4 KB boundary. Reads of both kinds share the address
 channel and return in order. The engine keeps ``m_axi_rready`` high for all
-beats that it has asked for. Read data of a schedule beat past ``sched_len``
-is ignored.
+beats that it has asked for. The loader reads ``ceil(sched_len / 2)``
+schedule beats, fewer only when it stops at an error (see Errors), and
+ignores the high half of the last beat when ``sched_len`` is odd.
 
 Errors
 ------
@@ -524,8 +538,9 @@ high until the next PASS beat is acted upon.
    * - a schedule entry whose ``after_lines`` is below the previous entry's,
        or not below ``pass_lines``
      - the loader stops reading the schedule, and all slot interlocks are
-       released for the rest of the pass. Loads already accepted complete.
-       The pass ends with wrong pixels and does not hang
+       released for the rest of the pass. Loads already accepted complete,
+       each once ``lines_read`` reaches its ``after_lines``. The pass ends
+       with wrong pixels and does not hang
    * - ``m_axi_rresp`` not OKAY on a schedule beat
      - as for a failed schedule check
    * - ``m_axi_rresp`` not OKAY on a tile beat
@@ -595,6 +610,8 @@ Requests that meet
    * - schedule and tile bursts on the read address channel
      - schedule reads go first when the schedule buffer has room for a
        burst, and data returns in order
+   * - several tile loads due at once
+     - they start in the order in which their entries were accepted
    * - a PASS beat while the previous pass drains
      - held until ``map_done``
    * - a STRIPE or DEST beat while earlier lines drain

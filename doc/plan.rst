@@ -62,12 +62,20 @@ All targets are at the slow corner (SS, 0.63 V, 100 C).
    * - throughput
      - at least 970 output pixels per 1000 cycles per lane on the workload
 
-The target is set on the workload, whose stripes are 128 pixels wide. At three
-lanes a line of width w takes ``ceil(w / 3)`` groups, which limits the rate to
-``1000 w / (3 ceil(w / 3))`` pixels per 1000 cycles per lane. That bound is
-992.2 at width 128 and 996.1 at 256, but falls below 970 at five widths: 969.7
-at 32 and 64, 952.4 at 40 and 888.9 at 8 and 16. A three-lane build cannot
-meet the target on stripes of those widths. The other losses on the workload
+The target is set on the workload of testbench run ``workload``. It is one
+pass of 256 x 128 output pixels in two stripes 128 pixels wide, barrel-warped
+(strength -0.15) from a 256 x 128 source, with the map compiler's schedule of
+128 loads. The map source offers a beat in each cycle, the read latency is 20
+cycles, write responses come 4 cycles after the last W beat, and all other
+ports are always ready. At three lanes a line of width w takes
+``ceil(w / 3)`` groups, which limits the rate to
+``1000 w / (3 ceil(w / 3))`` pixels per 1000 cycles per lane. That upper
+bound is 992.2 at width 128 and 996.1 at 256, but falls below 970 at five
+widths: 969.7 at 32 and 64, 952.4 at 40 and 888.9 at 8 and 16. Lines 8 to 24
+pixels wide also wait for the drain of the line two before them
+("Pampero-LDC interface", section "Issue groups"), so their rate lies lower
+still, below 970 at 24 as well. A three-lane build cannot meet the target on
+stripes of those six widths. The other losses on the workload
 (STRIPE product, stripe changes, slot and drain stalls) were 1.0% at four
 lanes (3,961 pixels per 1000 cycles, testbench run ``workload``), within the
 2.2% that width 128 leaves at three. The same run at three lanes gave 2,956
@@ -701,8 +709,20 @@ Port budgets
      - 445 ps
 
 The inside figure still has to carry uncertainty, a register's setup or
-clock to output, and the port buffer. All ports are therefore registered
+clock to output, and the port buffer. Most ports are therefore registered
 next to their pins, and no path runs from an input port to an output port.
+These inputs reach further, and sign-off times them against the same
+budgets:
+
+- ``m_axi_awready`` and ``m_axi_wready`` reach the read enables of both
+  line-buffer macros and the enables of the write address and data
+  registers.
+- ``m_axi_bvalid`` and ``m_axi_bresp`` reach ``map_error`` through the
+  write-error pulse.
+- ``m_axi_rvalid`` and ``m_axi_rresp`` reach ``map_error`` and the clock-gate
+  enables of the read data registers.
+- ``rst_n`` reaches the registers that drive ``map_ready``, ``map_done``,
+  ``map_error`` and the AXI4 valid and ready outputs.
 
 Pin counts
 ~~~~~~~~~~

@@ -329,8 +329,7 @@ read channel, so the read reaches a loading slot.
 Decisions
 ---------
 
-The interface does not state the points below. The models take them as
-listed, and each has a testbench case.
+The models take the points below as listed, and each has a testbench case.
 
 .. list-table::
    :header-rows: 1

@@ -42,7 +42,10 @@ The memory model takes ``rst_n`` with the engine, and a reset forgets all
 bursts in progress at both ends. It has a read latency (cycles from the
 address handshake to the first data beat), a write response latency, a
 stall percentage that applies to ``arready``, ``rvalid``, ``awready``,
-``wready`` and ``bvalid`` in each cycle, and two error injectors. The read
+``wready`` and ``bvalid`` in each cycle, and two error injectors. With its
+input ``address_after_data`` set, it raises ``awready`` only while write data
+is offered or already held for a burst whose address it has not taken, as an
+AXI4 slave may. The read
 injector returns SLVERR once, on the first beat read from a chosen word.
 The write injector returns SLVERR once, for the burst that starts at a
 chosen word. Data is always returned and written as usual. The testbench can
@@ -128,8 +131,10 @@ parentheses.
 - AXI4 rules on both masters. ``arvalid``, ``awvalid`` and ``wvalid`` are
   held with a stable payload until ready. No burst crosses 4 KB, addresses
   are 16-byte aligned and below the 16 MB of the test memory. ``wlast`` is
-  set on the last beat of each AW burst and on no other, and no W beat comes
-  before its address. ``rready`` is high whenever a beat is returned,
+  set on the last beat of each AW burst and on no other. W beats may be
+  taken ahead of their address, and are matched to their bursts in order
+  once the addresses arrive, but no W beat may be presented before the
+  address of its burst has been presented. ``rready`` is high whenever a beat is returned,
   because all beats were asked for. (AXI4 fields that are not ports,
   Output buffer and write master, Tile and schedule reads)
 - ``map_done``. It pulses for one cycle, once per pass. When it pulses,
@@ -161,11 +166,13 @@ parentheses.
   cycles, or when a case takes more than 20,000 cycles plus 8 cycles a
   stream beat.
 
-The ``bad_schedule`` run adds one check. Once ``map_error`` has risen in a
+The ``bad_schedule`` run adds two checks. Once ``map_error`` has risen in a
 pass, no schedule read may be presented on the AR channel for the rest of that
 pass (the loader stops reading the schedule). A request that first appears two
 or more cycles after the rise fails, which leaves room for a request made in
-the cycle of the failing beat. (Errors)
+the cycle of the failing beat. In the passes with SLVERR on a schedule beat,
+the entries ahead of that beat must each be loaded by one tile burst, and no
+later entry may be loaded. (Errors, Load schedule)
 
 Runs
 ----
@@ -196,12 +203,14 @@ by the testbench).
      - wide
      - stripes of 256
    * - ``backpressure``
-     - narrow, twice
+     - narrow, three times
      - 30% random stalls on ``map_valid``, ``arready``, ``rvalid``,
        ``awready``, ``wready`` and ``bvalid``, read latency 8. Then the same
        pass without reset and with 90% stalls on ``awready`` and ``wready``
        only, so that the output buffer stays full and the fetcher waits on
-       the drain position at every word of a line
+       the drain position at every word of a line. Then narrow once more,
+       with 20% stalls and ``address_after_data`` set, so that the address
+       of each write burst is taken only with or after its data
    * - ``reset``
      - restart, twice
      - a 1-cycle reset between the PASS and DEST beats while the schedule
@@ -414,10 +423,11 @@ to 0.7%, against 1.0% at four lanes.
 What is not checked
 -------------------
 
-- The pixel data of the ``bad_schedule`` cases, and their tile reads. After
-  a failed schedule check or a schedule SLVERR the interface allows wrong
-  pixels, and which loads were accepted depends on timing. All lines must
-  still be written, and ``map_done`` must come.
+- The pixel data of the ``bad_schedule`` cases, and the tile reads of the
+  pass whose schedule fails its check. After a failed schedule check or a
+  schedule SLVERR the interface allows wrong pixels, and in the failed check
+  which loads were accepted depends on timing. All lines must still be
+  written, and ``map_done`` must come.
 - The tile reads of the interrupted pass in ``reset``, which depend on
   where the reset falls. ``tile_reads.hex`` counts the whole case. The
   complete pass is checked against its schedule instead (one burst per
