@@ -33,6 +33,8 @@ ci: test-model xcheck
 	$(MAKE) flow-ci
 	$(PYTHON) scripts/check_floorplan.py build/pampero_ldc/3_place.odb
 	$(PYTHON) scripts/check_targets.py build/pampero_ldc/3_place.odb
+	$(MAKE) mode-clocks MODE_DB=3_place.odb
+	$(MAKE) mode-clocks-bad MODE_DB=3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/pampero_ldc/3_place.odb
 
 clean:

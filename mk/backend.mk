@@ -112,8 +112,23 @@ signoff: gds
 	for script in $(SIGNOFF_SCRIPTS); do $(PYTHON) $$script $(FLOW_OUT)/6_final.odb || status=1; done; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) mode-clocks || status=1; \
 	$(MAKE) clock-report || status=1; \
 	exit $$status
+
+# Every flop clocked in every mode, one session a mode; MODE_DB=3_place.odb serves before the tree.
+# tests/mode_clocks/shift_scan_en_held.sdc must fail it.
+MODE_DB ?= 6_final.odb
+MODE_SDCS ?= constraints/pampero_ldc.func.sdc constraints/pampero_ldc.shift.sdc
+.PHONY: mode-clocks mode-clocks-bad
+mode-clocks:
+	status=0; for sdc in $(MODE_SDCS); do \
+	  FLOW_OUT=$(FLOW_OUT) MODE_DB=$(MODE_DB) MODE_SDC=$$sdc $(OPENROAD) -no_init -exit scripts/mode_clocks.tcl \
+	    > $(FLOW_OUT)/logs/mode_clocks_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	  grep -E "^(mode clocks|unclocked|Error)" $(FLOW_OUT)/logs/mode_clocks_$$(basename $$sdc .sdc).log || status=1; \
+	done; exit $$status
+mode-clocks-bad:
+	! $(MAKE) --no-print-directory mode-clocks MODE_SDCS=tests/mode_clocks/shift_scan_en_held.sdc
 
 # Clock arrival by register group
 clock-report: $(FLOW_OUT)/6_final.odb
