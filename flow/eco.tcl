@@ -34,7 +34,7 @@ set_dont_use [get_lib_cells $dont_use]
 # CONSTRAINTS
 # The flow SDC with its port reference register picked on an extraction at SS (flow/port_reference.tcl)
 set ::clock_tree_built 1
-tee -variable sdc_log -quiet {read_sdc $::env(ECO_SDC)}
+tee -variable sdc_log -quiet [list read_sdc $::env(ECO_SDC)]
 puts $sdc_log
 if {[regexp {WARNING STA-} $sdc_log]} {
   error "the flow SDC has warnings"

@@ -52,7 +52,7 @@ set_dont_use [get_lib_cells $dont_use]
 # setup path, so its setup slack at SS is at most the func mode's. The copy read here names the port
 # reference register picked on an extraction of the round's input at SS (flow/port_reference.tcl).
 set ::clock_tree_built 1
-tee -variable sdc_log -quiet {read_sdc $::env(ECO_SDC)}
+tee -variable sdc_log -quiet [list read_sdc $::env(ECO_SDC)]
 puts $sdc_log
 if {[regexp {WARNING STA-} $sdc_log]} {
   error "the flow SDC has warnings"
