@@ -39,6 +39,9 @@ puts $sdc_log
 if {[regexp {WARNING STA-} $sdc_log]} {
   error "the flow SDC has warnings"
 }
+if {![[sta::find_clock core_clk] is_propagated]} {
+  error "core_clk is not propagated after the SDC"
+}
 source $platform/setRC.tcl
 
 proc report_corners {title} {
