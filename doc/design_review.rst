@@ -116,10 +116,13 @@ whose cover has not run yet says so.
      - With ``scan_en`` held at 1 in the flow's SDC, OpenSTA passes no edge
        through the clock gates, so gated registers get no shift hold repair.
      - moderate
-     - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold
-       it by case analysis.
-     - sign-off hold slack in mode ``shift`` at the fast corner (not run
-       yet)
+     - The flow's SDC and the ``shift`` mode leave ``scan_en`` free, so
+       every gate passes the clock; only ``func`` holds it at 0. The
+       ``shift`` mode times ``scan_en`` as an input at its 2 ns budget.
+     - ``make mode-clocks``: 10,567 of 10,567 flops clocked in each mode
+       (1,233 with ``scan_en`` held at 1). Sign-off of closing-n: shift
+       setup +220 ps at SS on ``scan_en``, shift hold equal to func's
+       (-22.0 ps at FF on that layout, see R4-4)
    * - DR-11
      - The south row copied the north row's orientation, so all 292
        signals of each south channel left through its centre end.
@@ -324,13 +327,18 @@ whose cover has not run yet says so.
        20 ps goal at sign-off.
      - serious
      - The floor is the goal plus the measured gap, 23 ps.
-     - open: closing-m's stage read 23.4 ps and the sign-off 19.1 ps; the
-       gap came from the port reference that the SDC picks before the
-       extraction (record of release 1.4, signoff/pending)
+     - open: closing-m's stage read 23.4 ps and the sign-off 19.1 ps, from
+       the port reference that the SDC picked before the extraction.
+       ``flow/port_reference.tcl`` now picks the register on an extraction
+       at SS, as sign-off does. Its first run, closing-n, left the clock
+       ideal in the stages (sign-off setup -16.2 ps, hold -22.0 ps); the
+       mend, 936a4c6, has no sign-off yet (record of release 1.5)
    * - R4-5
      - Hold judged on the shift SDC leaves the gated registers untimed.
      - serious
      - Hold is judged on the flow SDC (scan_en free), setup on the flow SDC
-       as a bound of func, shift from the sign-off.
-     - run closing-m: stage hold 7.9 ps at FF, sign-off 8.6 ps in both
-       modes
+       as a bound of func, shift from the sign-off, whose shift mode now
+       leaves ``scan_en`` free as well.
+     - run closing-m: stage hold 7.9 ps at FF and sign-off 8.6 ps in func;
+       its shift figures covered the 1,233 ungated flops only. In
+       closing-n, shift hold equals func hold at every corner

@@ -35,7 +35,8 @@ All targets are at the slow corner (SS, 0.63 V, 100 C).
    * - clock ``core_clk`` on port ``clk``
      - 889 ps, uncertainty 25 ps setup and 8 ps hold
    * - modes
-     - ``func`` and ``shift`` (scan shift, 5 ns, ``scan_en`` = 1)
+     - ``func`` (``scan_en`` = 0) and ``shift`` (scan shift and capture,
+       5 ns, ``scan_en`` timed as an input)
    * - scan
      - full scan in 16 chains, clock gating throughout
    * - outline
@@ -260,12 +261,18 @@ by 10%, and any figure that rests on them is an estimate.
 Clocks, modes, scan and clock gating
 ------------------------------------
 
-There is one clock, ``core_clk`` on port ``clk``. ``shift`` times it at 5 ns
-with ``scan_en`` held at 1. A register group with an enable is clocked through
-``ldc_clock_gate`` (ICGx1_ASAP7_75t_R in the RTL), whose test enable is
-``scan_en``, and shift opens all gates. The SDC of the flow leaves ``scan_en``
-free, so that shift paths through the gates get hold repair. Only the sign-off
-modes hold it by case analysis.
+There is one clock, ``core_clk`` on port ``clk``. A register group with an
+enable is clocked through ``ldc_clock_gate`` (ICGx1_ASAP7_75t_R in the RTL),
+whose test enable is ``scan_en``, and shift opens all gates. ``func`` holds
+``scan_en`` at 0. ``shift`` times the clock at 5 ns and leaves ``scan_en``
+free, with the 2 ns input budget of that mode. A gate whose test enable is
+held at 1 passes no edge in OpenSTA, so holding ``scan_en`` at 1 would leave
+the registers behind the gates unclocked. With it free, every flop is
+clocked, ``scan_en`` is timed to every SE pin and gate test pin, and the
+scan paths of the shift and the functional paths of a capture are both
+timed at 5 ns. ``make mode-clocks`` checks that every flop has a clock
+arrival in each mode. The SDC of the flow also leaves ``scan_en`` free, so
+that shift paths through the gates get hold repair.
 
 Flip-flops are swapped to SDFH cells and stitched by location into 16
 chains of equal length by an OpenDB script, because scan_replace crashes on
@@ -575,8 +582,8 @@ first that meets the targets or gains under 0.1 ps of hold.
 
 Order of a round:
 
-1. Timing: the three corners on the flow SDC, with the stage's own
-   extraction (the kit's one rule set at every corner, as in sign-off).
+1. Timing: the three corners on a copy of the flow SDC that names the
+   port reference register (below), with the stage's own extraction (the kit's one rule set at every corner, as in sign-off).
    Round 1 extracts the routed input; a later round reads what the round
    before extracted after its route. The placement estimate is set as the
    parasitic source first, so that nets which the round changes are
@@ -623,7 +630,8 @@ measured between this extraction and the sign-off in run closing-l). The
 flow SDC leaves ``scan_en`` free, so the hold paths of both modes are timed
 (with ``scan_en`` held at 1 the clock gates pass no edge), and it times
 every functional setup path, so its setup slack at SS is at most the func
-mode's; shift-mode figures come from the sign-off. The Vt swaps of
+mode's. Its hold paths include every shift path, and shift-mode figures
+come from the sign-off. The Vt swaps of
 ``flow/eco.tcl`` stay for setup and slew.
 
 Why the whole block is routed again: a new session's detailed router rips
@@ -639,16 +647,23 @@ average (standard deviation 0.8 ps over 2,849 endpoints), with single long
 nets from the scan input ports up to 20 ps. That is an OpenROAD limit
 worked round in the flow, not a sign-off item.
 
+Port reference. The flow SDC's port budgets refer to the register nearest
+the mean clock arrival, which ``at_mean_arrival`` picks when the SDC is
+read. Read before the extraction, it picks another register than sign-off,
+which reads its SDC on extracted parasitics with one corner loaded: the
+stage's setup read 4.3 ps above sign-off's in closing-m. Reading the SDC
+after the extraction crashed OpenROAD in the stage (signal 11). Before the
+Vt swaps and before each routed round, ``flow/port_reference.tcl`` reads
+the stage's input at SS alone, extracts it, reads the flow SDC and writes a
+copy in which the register picked is named and the clock is set propagated
+(``at_mean_arrival`` did that too). The stages read that copy and stop if
+``core_clk`` is not propagated after it.
+
 What the stage did in run closing-m (record of release 1.4): three rounds
 of about 30 minutes, 118 delay cells, 0 router violations, hold at FF from
 -1.6 to 7.9 ps on its extraction and 8.6 ps at sign-off. Setup moved with
 each full route (23.5, 19.3, 14.9, 23.4 ps), so it is a poor stop
-condition, and the stage's setup figure was 4.3 ps above the sign-off's:
-the flow SDC is read before the extraction, and its port budgets then
-refer to another register than the sign-off picks on the extracted clock.
-Reading the SDC after the extraction crashed OpenROAD in the stage (signal
-11), so this stays open; until it is fixed, the setup floor does not
-cover the port paths.
+condition.
 
 What a functional change must provide: its netlist change as a change list
 of the three kinds above (new logic as ``add`` of buffers or gates is not

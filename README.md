@@ -20,83 +20,73 @@ write), with the pass-through strips along the west and east edges.
 
 ## Status
 
-Release 1.2 is **signed off**: run closing-h, one `make signoff` from an
-empty build folder at commit 8c44bd6, ended in `SIGNOFF PASS pampero_ldc: 27
-passed`, with setup met by 1.4 ps at SS, hold by 1.1 ps at FF and a routed
-global skew of 115 ps. It stays the signed-off hand-off.
+Release 1.5 is under way and **not signed off**. It mends two faults of the
+RTL and the shift-mode constraints, and lays the block out again:
 
-Release 1.3 rebuilds the clock tree so that it routes as it is estimated,
-with no change of function: the RTL (freeze d30c0e8), outline, pins, macro
-placement and power grid are those of release 1.2. Its last run,
-closing-l, is one `make signoff NUM_THREADS=8 BACKEND_THREADS=8
-ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from an empty build folder at
-commit 6d33084 (1 h 37 min to the end of the sign-off). It ended in
-`SIGNOFF FAIL pampero_ldc (not signed off): 26 passed; failed: goals`. The
-one failing item is the release's own goal of 5 ps of hold at every corner
-(0.09 ps at FF), which three runs have missed and which stands in
-`signoff/pending` with its cause, so release 1.3 is **not signed off**.
-Every limit of the specification is met in closing-l, and the project's
-scripts pass on its final database. Against release 1.2, setup margin rose
-from 1.4 to 21.4 ps, global skew fell from 115.3 to 48.3 ps, hold buffers
-from 5,513 to 2,429, cells from 62,747 to 59,894 and cell area from 9,250.7
-to 9,108.8 um2, while hold margin at FF fell from 1.1 to 0.09 ps. The
-record "Release 1.3: a clock tree that routes as estimated" holds the
-diagnosis, the trials and runs closing-i to closing-l.
+- AXI4 write order. `m_axi_wvalid` waited for `m_axi_awready`, so a write
+  slave that raises `awready` only with write data, as AXI4 allows, hung
+  the block. The first beat of a burst now waits only for its address to
+  be presented.
+- Error response on a schedule beat. The entries ahead of the faulty beat
+  that still waited in the schedule buffer were dropped. They are now
+  loaded as usual, and the faulty beat fails at its first entry, as a
+  failed check.
+- Shift mode. Its SDC held `scan_en` at 1, which also held every clock
+  gate's test enable, and the timer carries no clock through such a gate,
+  so only the 1,233 ungated flops were timed in shift and `scan_en` was
+  timed in no mode. The shift SDC now leaves `scan_en` free with its 2 ns
+  budget, so every flop is clocked in both modes (`make mode-clocks`).
 
-Release 1.4 adds a routed ECO stage that adds cells (delay cells for hold,
-and a change list of add, swap and remove for later changes), with no
-change of function, outline, pins, macros, grid or tree. Its run,
-closing-m, is one `make signoff NUM_THREADS=8 BACKEND_THREADS=8
-ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from an empty build folder at
-commit c8f3250 (2 h 46 min to the end of the project's checks, of which
-the stage's three routed rounds took 91 min). It ended in `SIGNOFF FAIL pampero_ldc
-(not signed off): 26 passed; failed: goals`: hold met its 5 ps goal at
-every corner (8.6 ps at FF, against 0.09 ps in closing-l), and setup
-missed its 20 ps goal by 0.9 ps (19.1 ps at SS). Every limit of the
-specification is met and the project's checks pass on its final database.
-The setup goal stands in `signoff/pending` with its cause: the stage reads
-the SDC before its extraction, so its port budgets refer to another
-register than the sign-off's, and it read 23.4 ps. Release 1.4 is **not
-signed off**; release 1.2 stays the hand-off. The record "Release 1.4: a
-routed ECO stage that adds cells" holds the diagnosis of cells added after
-routing, the stage's checks, closing-m and a picture of the added cells.
+The RTL freeze is commit dd3be7a, and the outline, pins, macro placement,
+grid and tree settings are those of release 1.4. Every run of the bench
+passes at both lane counts. Run closing-n, one `make signoff` from an empty
+build folder at commit 5877b9d (resumed from the Vt swaps at 8648fcf),
+ended in `SIGNOFF FAIL pampero_ldc (not signed off): 25 passed; failed:
+slack, goals`: setup -16.2 ps at SS (2 endpoints), hold -22.0 ps at FF (57
+endpoints), in both modes. The ECO stages had timed it with ideal clocks,
+because the SDC copy that names the port reference register left out
+`set_propagated_clock`. Commit 936a4c6 mends that, and its run from
+closing-n's routed database has not finished, so no layout of the release
+1.5 RTL is signed off yet. The record "Release 1.5: write order, schedule
+errors and the shift mode" gives the runs.
 
-The RTL freeze is commit d30c0e8, after two changes to the three-lane RTL
-of ee7aa81 that closing timing asked for (the L0 clock gate's enable,
-c18f723, and the schedule address by 4 KB page, d30c0e8), each with the
-bench at both lane counts. Runs are listed in `runs/runs.csv`, with
-records in `runs/*.rst`. The outline is frozen with the RTL: die 150.012 x
-179.28 um (26,894 um2), core 145.692 x 174.96 um. The figures below are
-closing-m's (release 1.4, commit c8f3250) unless another run is named.
+Release 1.2 (run closing-h, commit 8c44bd6) is the last signed-off
+hand-off (`SIGNOFF PASS pampero_ldc: 27 passed`). It and every later
+release carry both RTL faults above, and their shift figures cover the
+ungated flops only. Releases 1.3 and 1.4 rebuilt the clock tree and added a
+routed ECO stage with no change of function; neither is signed off (the
+table under Release gives why).
+
+The outline is frozen with the RTL: die 150.012 x 179.28 um (26,894 um2),
+core 145.692 x 174.96 um. The figures below are closing-n's (commit
+5877b9d, resumed at 8648fcf) unless another run is named.
 
 | target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-m sign-off bench |
-| bench runs | all pass | 12 of 12 (also 12 of 12 at four lanes, by hand at d30c0e8) | closing-m sign-off |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-m sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | closing-m sign-off |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-m |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-n sign-off bench |
+| bench runs | all pass | 12 of 12 at three lanes, and 12 of 12 at four lanes (by hand at dd3be7a) | closing-n sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-n sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 (survivors `accept_due` and `read_first`) | closing-n sign-off |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-n |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
 | utilization at the start | 48% | 48.1% | closing-m, `scripts/check_floorplan.py` |
-| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-m |
-| die area | at most 26,895 um2 | 26,894 um2 | closing-m sign-off (goals) |
-| SLVT share of cells | at most 32% | 7.1% of 60,012 cells | closing-m, `scripts/check_targets.py` |
-| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-m, `scripts/check_targets.py` |
-| pin edges, pt bit heights, channels, layers | as planned | all met | closing-m, `scripts/check_floorplan.py` |
-| cells | about 49,000 | 53,850 synthesized, 60,012 in the final database | closing-m |
-| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | +19.1 ps at SS in func (goal missed by 0.9 ps, pending; +21.4 ps in closing-l); shift +2.49 ns | closing-m sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | +8.6 ps at FF, +14.1 ps at TT, +19.4 ps at SS (+0.09 ps at FF in closing-l) | closing-m sign-off |
-| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 15.5 ps | closing-m sign-off |
-| clock pin slew at TT | at most 60 ps; release aim 55 ps | 54.0 ps (48.3 ps in closing-l, before the stage routed the clock nets again) | closing-m sign-off |
-| global skew | release aim 60 ps at SS | 48.0 ps (115.3 ps in release 1.2) | closing-m sign-off |
-| clock insertion | figures | mean register arrival 289.6 ps at SS, 213.9 at TT, 173.4 at FF | closing-m sign-off |
-| hold buffers | counted; bounded by the area and power goals | 1,273 at the tree, 2,429 after global route, 2,547 final (118 by the routed ECO) | closing-m, `scripts/count_hold_buffers.py` |
-| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,120.9 um2, 191.94 mW (165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-m sign-off |
-| slew | Liberty's and the SDC's | no pin over the limit | closing-m sign-off |
-| static IR drop | 3% per rail | 1.85% (12.9 mV) on the worse rail | closing-m sign-off |
-| routing, DRC, LVS | clean | 0 router violations (587,661 um, 734,302 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-m sign-off |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-m |
-| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps); `make handoff-sdc-check` **fails**: at SS in func the stand-alone SDC is 1.08 to 1.11 ps from the project SDC on every port (its mean arrival against the register that the project SDC picks), every other mode and corner within 0.61 ps (0.96 ps in closing-l) | `make -j2 handoff` and `make handoff-sdc-check` on closing-m, `runs/handoff_summary_closing-m.txt`, `runs/handoff_sdc_compare_closing-m.txt` |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-n |
+| die area | at most 26,895 um2 | 26,894 um2 | closing-n sign-off |
+| cells | about 49,000 | 53,906 synthesized, 60,157 in the final database | closing-n |
+| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | **-16.2 ps** at SS in func (2 endpoints, ECO on ideal clocks); shift +220 ps at SS, on `scan_en` | closing-n sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | **-22.0 ps** at FF, -14.0 ps at TT, -2.7 ps at SS, equal in both modes | closing-n sign-off |
+| flops clocked in each mode | every flop | 10,567 of 10,567 in func and in shift | `make mode-clocks` on closing-n's floorplan |
+| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 34.2 ps | closing-n sign-off |
+| clock pin slew at TT | at most 60 ps; release aim 55 ps | 52.2 ps | closing-n sign-off |
+| global skew | release aim 60 ps at SS | 58.4 ps | closing-n sign-off |
+| clock insertion | figures | mean register arrival 294.4 ps at SS, 216.6 at TT, 174.0 at FF | closing-n sign-off |
+| hold buffers | counted; bounded by the area and power goals | 1,238 at the tree, 2,430 after global route, 2,589 final (159 by the routed ECO, placed on ideal clocks) | closing-n, `scripts/count_hold_buffers.py` |
+| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,144.3 um2, **192.4 mW** (165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-n sign-off |
+| slew | Liberty's and the SDC's | no pin over the limit | closing-n sign-off |
+| static IR drop | 3% per rail | 1.86% (13.0 mV) on the worse rail | closing-n sign-off |
+| routing, DRC, LVS | clean | 0 router violations (590,120 um, 737,992 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-n sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in CI at 8648fcf |
+| hand-off views | built and checked | release 1.2's (closing-h) are the hand-off; none of release 1.5 yet | |
 
 ### Release
 
@@ -162,92 +152,68 @@ folder:
 | 1.2 | 8c44bd6 | closing-h | SIGNOFF PASS (the hand-off) |
 | 1.3 | 6d33084 | closing-l | not signed off (hold goal) |
 | 1.4 | c8f3250 | closing-m | not signed off (setup goal, 0.9 ps) |
+| 1.5 | 5877b9d, resumed at 8648fcf (RTL freeze dd3be7a) | closing-n | not signed off (slack: the ECO stages timed ideal clocks) |
 
 ### Closed
 
-- Hold with margin: the routed ECO stage adds delay cells on the routed
-  database and routes the block again (three rounds, 118 cells, 0 router
-  violations in closing-m); hold met the 5 ps goal at every corner, 8.6 ps
-  at FF, and the hold row left `signoff/pending`. A change list of add,
-  swap and remove is checked before any change, and a bad list (a pin
-  that does not exist, a cell on a macro) stops the stage.
-- The whole run: one `make signoff` from an empty build folder gives
-  SIGNOFF PASS for release 1.2 (runs closing-g and closing-h), and for
-  release 1.3 passes every check but the release's hold goal (run
-  closing-l), with the project's scripts passing on its final database.
-- Three lanes: RTL, reference model, map compiler, cases and bench take
-  both lane counts, and the review of the change (R3-1 to R3-8 in
-  "Design review") is answered with tests.
-- Clock tree routed as estimated ("Pampero-LDC plan", Clock tree): the
-  tree's upper nets route on M5 to M7 (M5 49%, M6 35% in closing-l,
-  against M2 and M3 68% in closing-h) and are estimated on M5 and M6; a
-  leaf matching step takes each clock gate or leaf buffer to the mean
-  arrival of its registers by Vt, size and delay buffers of 4 to 12 ps;
-  global route times the clock on the placement estimate and splits or
-  speeds up gates whose clock pins read over 60 ps at SS on their global
-  routes. Global skew 48.3 ps, port registers within 15.3 ps of the mean,
-  clock pin slew 48.3 ps at TT.
-- Setup at every corner in both modes, with 21.4 ps of margin at SS:
-  global route repairs to 35 ps and the ECO swaps Vt up to 22 ps.
-- Hold buffers: hold repair uses the kit's delay cells (HB1xp67 to
-  HB4xp67), 2,429 in closing-l's final database against 5,513 BUFx2 in
-  closing-h's.
-- Slew: a fanout limit of 40 at global route with a second repair pass
-  for the fanout buffers' nets; no pin over the limit.
-- Power grid: 10.8 um M8 and M9 mesh and generated supply points; static
-  drop 1.85% on the worse rail.
-- Hand-off: views built and checked, and the stand-alone SDCs timed
-  against the project SDCs on the same database (`make
-  handoff-sdc-check`).
-- Routing, DRC, LVS, equivalence, the RTL proof, gate-level simulation and
-  power.
+- AXI4 write order and the error response on a schedule beat: mended in
+  the RTL (dd3be7a); runs `backpressure` and `bad_schedule` pass at three
+  and four lanes with the other ten, and the sign-off's bench, gatesim and
+  mutants pass on closing-n.
+- Shift mode: every flop is clocked in both modes (`make mode-clocks`, which
+  fails on the shift SDC of release 1.4 and runs in CI), and `scan_en` is
+  timed as an input in shift (+220 ps at SS in closing-n).
+- The ECO stages' port budgets refer to the register that sign-off picks
+  on the extracted clock (`flow/port_reference.tcl`).
+- Hold with margin on the routed database: the routed ECO stage adds
+  delay cells and routes the block again (release 1.4, closing-m: 8.6 ps
+  at FF). A change list of add, swap and remove is checked before any
+  change, and a bad list stops the stage.
+- Clock tree routed as estimated (release 1.3): upper nets on M5 to M7,
+  leaf matching, global skew 48 to 58 ps against 115 ps in release 1.2.
+- Hold buffers from the kit's delay cells, the slew repair at global route,
+  the power grid (static drop 1.86%), routing, DRC, LVS, equivalence, the
+  RTL proof, gate-level simulation and power.
+- The hand-off flow: views built and checked, and the stand-alone SDCs
+  timed against the project SDCs (`make handoff-sdc-check`).
 
 ### Open
 
-- Setup at SS is met by 19.1 ps in closing-m, against the release goal
-  of 20 ps (`signoff/pending`). The routed ECO stage read the SDC before
-  its extraction, so its port budgets referred to another register than
-  the sign-off's and it read 23.4 ps. Reading the SDC after the extraction
-  in the stage crashed OpenROAD (signal 11), and the fix is not in the
-  flow. A full detailed route in each round also moves setup by up to 8 ps
-  either way, and the clock pin slew rose from 48.3 to 54.0 ps (aim 55).
-- The routed ECO's change list was routed once (trial t2 on closing-l's
-  databases, 0 violations) on a machine that was replaced before its logs
-  were kept; on this machine it was only checked, and the bad lists
-  failed as they should. The move of SRAM delay cells to the channel end
-  did not act in closing-m.
-- `make handoff-sdc-check` fails on closing-m: at SS in func the
-  stand-alone SDCs time the ports 1.08 to 1.11 ps from the project SDC,
-  over its 1 ps tolerance, since the project SDC's reference register
-  arrives 1.08 ps from the mean there.
-- `signoff run --release` on closing-m gives `SIGNOFF FAIL pampero_ldc
-  (not signed off): 27 passed; failed: goals` (setup goal).
-- Release 1.3's hold item, kept for its history: hold at FF was met by 0.09 ps in closing-l, against the release goal of
-  5 ps (`signoff/pending`). Closing-i (3.9 ps) and closing-j (0.25 ps)
-  missed it with other clock estimates and margins at global route. The
-  worst paths lie within 1 ps of zero, the routed clock of single
-  registers leaves the placement estimate by up to 20 ps, and the routed
-  ECO swaps Vt only. Hold buffers on the routed database, with an
-  incremental detailed route, were not tried then; release 1.4's routed
-  ECO closes it (8.6 ps at FF in closing-m).
-- The tree stage predicts the routed clock per level within 12 ps, but the
-  routed global skew (48.3 ps) is about twice its placement figure (28.5
-  ps), set by the tails of single leaves.
-- The surviving mutant `u_slot_table.accept_due` changes no port in any
-  legal AXI4 sequence ("Pampero-LDC testbench", Surviving mutants).
+- No layout of the release 1.5 RTL is signed off. Closing-n failed on
+  slack (setup -16.2 ps at SS, hold -22.0 ps at FF, in both modes) and on
+  the goals (setup, hold, and power at 192.4 mW against 192.2), because
+  the Vt swaps and the routed ECO round timed ideal clocks. The fix
+  (936a4c6) is in the flow, and its run from closing-n's routed database
+  has not finished. The rows stand in `signoff/pending`.
+- The setup goal of 20 ps was missed by 0.9 ps in closing-m (release 1.4).
+  The port reference fix addresses its cause but has not yet been seen at
+  sign-off.
+- `scan_en` reaches the flops through a chain of about 40 buffers (2.4 ns
+  at SS). The flow cuts setup from `scan_en`, since it times the
+  functional period, so no stage repairs that net for setup; the shift
+  mode meets it with 220 ps.
+- Surviving mutants: `u_slot_table.accept_due` stuck at 0 changes no port
+  in any legal AXI4 sequence ("Pampero-LDC testbench", Surviving mutants),
+  and `u_output_buffer.read_first` inverted, new with the write-order
+  mend, shows only when a burst's address waits behind eight outstanding
+  write responses, which no run of the testbench provokes.
+- The routed ECO's change list was routed once (trial t2 on closing-l) on
+  a machine that was replaced before its logs were kept; here it was only
+  checked. The SRAM channel-end move did not act in closing-m or closing-n.
+- `make handoff-sdc-check` failed on closing-m at SS in func (1.08 to 1.11
+  ps against a 1 ps tolerance) and has not been run on a release 1.5
+  layout.
 - The SRAM views are typical only and the SRAMs have no layout, so every
   figure through them is an estimate, and DRC and LVS take them as their
   LEF pins. The DRC deck runs on the windows that the sign-off samples.
-- The comments of `rtl/`, `flow/`, `constraints/`, `scripts/` and `mk/`
-  were brought to the team's style in commit 8c44bd6. Changes of code
-  that the same reading suggested were left out, because they change the
-  netlist or the flow: four groups of abbreviated or unevenly spelled
-  signal names (`addr`, `ptr`, `mult`, `level1a` against `level_1a`),
-  five procedures that are called once, and the order of one SDC section.
 - The congestion map's figures per layer count the capacity that the
   global router leaves beside the supply straps, so the M7 gcells at the
   straps read full. Its figures are a picture of the global route, not a
   check.
+- Names that the team's style would change were left, because they change
+  the netlist or the flow: four groups of abbreviated or unevenly spelled
+  signal names (`addr`, `ptr`, `mult`, `level1a` against `level_1a`), five
+  procedures that are called once, and the order of one SDC section.
 
 ## Layout of the repository
 
@@ -277,11 +243,11 @@ make, rsync); `make model` also needs Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it, 14 min 39 s at commit 6d33084 in a fresh clone with an empty HOME, beside a `make signoff` run): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py` and `signoff run --early` on the placed database |
+| `make ci` | the test command (`.ci/run` calls it; 33 min at commit 8648fcf in a fresh clone with an empty HOME, beside a `make signoff` run): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py`, `make mode-clocks` on the placed database and its failure on a bad shift SDC, and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make eco-route`, `make eco-changes-check ECO_CHANGES=FILE`, `make eco-image` | the routed ECO stage that adds cells (rounds of hold repair and a change list, each routed again; about 30 minutes a round), the check of a change list alone, and the picture of the added cells over the routed layout |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
-| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift and the clock report (from an empty build folder at 8, 8 and 12 threads: 2 h 46 min to the end of the project's checks in closing-m with three routed ECO rounds, 1 h 37 min to the end of the sign-off in closing-l, 1 h 20 min in closing-h; detailed route 34 and 26 minutes, about 25 GB) |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift, clocks in each mode and the clock report (from an empty build folder at 8, 8 and 12 threads: 2 h 46 min to the end of the project's checks in closing-m; in closing-n detailed route took 50 min and the routed ECO round 81 min, on a slower machine; about 28 GB) |
 | `make congestion-map` | the global route's usage per gcell, from the guides of `5_1_grt.odb`, drawn into `build/pampero_ldc/reports/congestion.png` |
 | `make clock-image` | the routed clock nets of `6_final.odb` over the placed cells, by tree level, into `build/pampero_ldc/reports/clock_tree.png` |
 | `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2`) |
@@ -290,5 +256,6 @@ make, rsync); `make model` also needs Debian's rumur.
 | `make cases` | regenerates `tests/cases/` for both lane counts |
 | `make xcheck` | the four-state start-up simulation alone |
 | `make scan-shift` | the scan shift simulation through every chain of the final netlist |
+| `make mode-clocks` | counts the flops with a clock arrival in each mode SDC, one session a mode, and fails on any flop left unclocked (`MODE_DB=3_place.odb` before the tree); `make mode-clocks-bad` expects it to fail on `tests/mode_clocks/shift_scan_en_held.sdc` |
 | `make clock-report` | register clock arrival by group, SRAM clocks and clock gates on the final database |
 | `scripts/clock_levels.tcl`, `scripts/clock_wires.py`, `scripts/count_hold_buffers.py` | clock pin arrival per tree level on any stage's parasitics, routed clock wire per layer from a DEF, and hold buffers per database (run by hand for the records) |
