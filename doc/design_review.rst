@@ -120,7 +120,7 @@ whose cover has not run yet says so.
        every gate passes the clock; only ``func`` holds it at 0. The
        ``shift`` mode times ``scan_en`` as an input at its 2 ns budget.
      - ``make mode-clocks``: 10,567 of 10,567 flops clocked in each mode
-       (1,233 with ``scan_en`` held at 1). Sign-off of closing-n: shift
+       (1,233 with ``scan_en`` held at 1). Sign-off of closing-o: shift
        setup +220 ps at SS on ``scan_en``, shift hold equal to func's
        (-22.0 ps at FF on that layout, see R4-4)
    * - DR-11
@@ -330,7 +330,7 @@ whose cover has not run yet says so.
      - open: closing-m's stage read 23.4 ps and the sign-off 19.1 ps, from
        the port reference that the SDC picked before the extraction.
        ``flow/port_reference.tcl`` now picks the register on an extraction
-       at SS, as sign-off does. Its first run, closing-n, left the clock
+       at SS, as sign-off does. Its first run, closing-o, left the clock
        ideal in the stages (sign-off setup -16.2 ps, hold -22.0 ps); the
        mend, 936a4c6, has no sign-off yet (record of release 1.5)
    * - R4-5
@@ -341,4 +341,4 @@ whose cover has not run yet says so.
        leaves ``scan_en`` free as well.
      - run closing-m: stage hold 7.9 ps at FF and sign-off 8.6 ps in func;
        its shift figures covered the 1,233 ungated flops only. In
-       closing-n, shift hold equals func hold at every corner
+       closing-o, shift hold equals func hold at every corner

@@ -2,7 +2,7 @@ Release 1.5: write order, schedule errors and the shift mode
 ===========================================================
 
 Release 1.5 changes the RTL in two places and the shift-mode constraints,
-and lays the block out again in one run, closing-n, from an empty build
+and lays the block out again in one run, closing-o, from an empty build
 folder. The outline, pins, macro placement, power grid and flow settings
 are those of release 1.4. The RTL freeze moves to commit dd3be7a.
 
@@ -57,7 +57,7 @@ gate test pin, and the capture paths are timed at 5 ns beside the scan
 paths.
 
 ``make mode-clocks`` counts, one session a mode, the flops that have a
-clock arrival. On closing-n's floorplan database, before the change it
+clock arrival. On closing-o's floorplan database, before the change it
 failed as it should, and after it both modes clock every flop::
 
    mode clocks constraints/pampero_ldc.func.sdc: 10567 of 10567 flops clocked
@@ -82,8 +82,12 @@ routed ECO round read that copy. Sign-off also times each corner in a
 session of its own, so the copy uses the SS pick at every corner of the
 stage; the fast corner's pick can differ by a few tenths of a picosecond.
 
-Run closing-n
+Run closing-o
 -------------
+
+The commit messages of this release call this run closing-n, a name that
+``runs/runs.csv`` already gave to a trial of release 1.4, so it is listed
+as closing-o.
 
 ``make signoff NUM_THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=12
 SIGNOFF_ARGS=--record`` from an empty build folder at commit 5877b9d
@@ -126,13 +130,13 @@ timed every path with ideal clocks. The same database and extraction read
 SDC, whose clock is propagated. The stage's figures above are therefore
 not figures of the layout. Commit 936a4c6 sets the clock propagated in the
 copy, and both ECO stages now stop when ``core_clk`` is not propagated
-after reading the SDC. With it, the Vt-swap stage reads on closing-n's
+after reading the SDC. With it, the Vt-swap stage reads on closing-o's
 routed database what sign-off reads::
 
    routed slow: setup WNS -13.9 TNS -13.9, hold WNS -3.5 TNS -3.5 ps
    routed fast: setup WNS 214.5 TNS 0.0, hold WNS -22.3 TNS -316.2 ps
 
-Shift mode in closing-n. With ``scan_en`` free the shift mode times 35,246
+Shift mode in closing-o. With ``scan_en`` free the shift mode times 35,246
 endpoints at FF against 23,671 in func. Its hold figures equal func's,
 because every hold path of func is timed in shift too. Its setup at SS is
 +0.220 ns, on ``scan_en`` itself: the net reaches the flops through a chain
@@ -140,7 +144,7 @@ of about 40 buffers that take 2.4 ns after the 2 ns input budget. The flow
 SDC cuts setup from ``scan_en`` (it times the functional period), so no
 stage of the flow repairs that net for setup.
 
-The surviving mutants in closing-n's sign-off are ``u_slot_table.accept_due``
+The surviving mutants in closing-o's sign-off are ``u_slot_table.accept_due``
 stuck at 0 (as before) and, new with this RTL, ``u_output_buffer.read_first``
 inverted at line 221, in the first-beat condition of ``data_load``. The
 bench catches 28 of 30 and 20 of 20, above the bars. The new survivor
@@ -149,12 +153,12 @@ address waits behind eight outstanding write responses while the line's
 data is ready (by reading the RTL), and no run of the locked testbench holds back enough write
 responses for that. It stays as a listed weakness of the testbench.
 
-The picture ``runs/pampero_ldc_routed.png`` is closing-n's final database
+The picture ``runs/pampero_ldc_routed.png`` is closing-o's final database
 (signal wires, macros red), drawn by ``klayout -zz -r flow/layout_image.py
 -rd def_file=build/pampero_ldc/6_final.def -rd png_file=... -rd wires=1``.
 
-Not checked on closing-n: ``make handoff`` (started, then left since the
+Not checked on closing-o: ``make handoff`` (started, then left since the
 layout fails), ``make handoff-sdc-check``, ``signoff run --release``,
 ``make scan-shift``, ``make mode-clocks`` and ``make clock-report`` on the
-final database. ``make mode-clocks`` ran on closing-n's floorplan database
+final database. ``make mode-clocks`` ran on closing-o's floorplan database
 and in CI on the placed one.

@@ -39,14 +39,14 @@ RTL and the shift-mode constraints, and lays the block out again:
 
 The RTL freeze is commit dd3be7a, and the outline, pins, macro placement,
 grid and tree settings are those of release 1.4. Every run of the bench
-passes at both lane counts. Run closing-n, one `make signoff` from an empty
+passes at both lane counts. Run closing-o, one `make signoff` from an empty
 build folder at commit 5877b9d (resumed from the Vt swaps at 8648fcf),
 ended in `SIGNOFF FAIL pampero_ldc (not signed off): 25 passed; failed:
 slack, goals`: setup -16.2 ps at SS (2 endpoints), hold -22.0 ps at FF (57
 endpoints), in both modes. The ECO stages had timed it with ideal clocks,
 because the SDC copy that names the port reference register left out
 `set_propagated_clock`. Commit 936a4c6 mends that, and its run from
-closing-n's routed database has not finished, so no layout of the release
+closing-o's routed database has not finished, so no layout of the release
 1.5 RTL is signed off yet. The record "Release 1.5: write order, schedule
 errors and the shift mode" gives the runs.
 
@@ -58,33 +58,33 @@ routed ECO stage with no change of function; neither is signed off (the
 table under Release gives why).
 
 The outline is frozen with the RTL: die 150.012 x 179.28 um (26,894 um2),
-core 145.692 x 174.96 um. The figures below are closing-n's (commit
+core 145.692 x 174.96 um. The figures below are closing-o's (commit
 5877b9d, resumed at 8648fcf) unless another run is named.
 
 | target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-n sign-off bench |
-| bench runs | all pass | 12 of 12 at three lanes, and 12 of 12 at four lanes (by hand at dd3be7a) | closing-n sign-off |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-n sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 (survivors `accept_due` and `read_first`) | closing-n sign-off |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-n |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-o sign-off bench |
+| bench runs | all pass | 12 of 12 at three lanes, and 12 of 12 at four lanes (by hand at dd3be7a) | closing-o sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-o sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 (survivors `accept_due` and `read_first`) | closing-o sign-off |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-o |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
 | utilization at the start | 48% | 48.1% | closing-m, `scripts/check_floorplan.py` |
-| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-n |
-| die area | at most 26,895 um2 | 26,894 um2 | closing-n sign-off |
-| cells | about 49,000 | 53,906 synthesized, 60,157 in the final database | closing-n |
-| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | **-16.2 ps** at SS in func (2 endpoints, ECO on ideal clocks); shift +220 ps at SS, on `scan_en` | closing-n sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | **-22.0 ps** at FF, -14.0 ps at TT, -2.7 ps at SS, equal in both modes | closing-n sign-off |
-| flops clocked in each mode | every flop | 10,567 of 10,567 in func and in shift | `make mode-clocks` on closing-n's floorplan |
-| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 34.2 ps | closing-n sign-off |
-| clock pin slew at TT | at most 60 ps; release aim 55 ps | 52.2 ps | closing-n sign-off |
-| global skew | release aim 60 ps at SS | 58.4 ps | closing-n sign-off |
-| clock insertion | figures | mean register arrival 294.4 ps at SS, 216.6 at TT, 174.0 at FF | closing-n sign-off |
-| hold buffers | counted; bounded by the area and power goals | 1,238 at the tree, 2,430 after global route, 2,589 final (159 by the routed ECO, placed on ideal clocks) | closing-n, `scripts/count_hold_buffers.py` |
-| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,144.3 um2, **192.4 mW** (165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-n sign-off |
-| slew | Liberty's and the SDC's | no pin over the limit | closing-n sign-off |
-| static IR drop | 3% per rail | 1.86% (13.0 mV) on the worse rail | closing-n sign-off |
-| routing, DRC, LVS | clean | 0 router violations (590,120 um, 737,992 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-n sign-off |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-o |
+| die area | at most 26,895 um2 | 26,894 um2 | closing-o sign-off |
+| cells | about 49,000 | 53,906 synthesized, 60,157 in the final database | closing-o |
+| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | **-16.2 ps** at SS in func (2 endpoints, ECO on ideal clocks); shift +220 ps at SS, on `scan_en` | closing-o sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | **-22.0 ps** at FF, -14.0 ps at TT, -2.7 ps at SS, equal in both modes | closing-o sign-off |
+| flops clocked in each mode | every flop | 10,567 of 10,567 in func and in shift | `make mode-clocks` on closing-o's floorplan |
+| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 34.2 ps | closing-o sign-off |
+| clock pin slew at TT | at most 60 ps; release aim 55 ps | 52.2 ps | closing-o sign-off |
+| global skew | release aim 60 ps at SS | 58.4 ps | closing-o sign-off |
+| clock insertion | figures | mean register arrival 294.4 ps at SS, 216.6 at TT, 174.0 at FF | closing-o sign-off |
+| hold buffers | counted; bounded by the area and power goals | 1,238 at the tree, 2,430 after global route, 2,589 final (159 by the routed ECO, placed on ideal clocks) | closing-o, `scripts/count_hold_buffers.py` |
+| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,144.3 um2, **192.4 mW** (165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-o sign-off |
+| slew | Liberty's and the SDC's | no pin over the limit | closing-o sign-off |
+| static IR drop | 3% per rail | 1.86% (13.0 mV) on the worse rail | closing-o sign-off |
+| routing, DRC, LVS | clean | 0 router violations (590,120 um, 737,992 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-o sign-off |
 | control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in CI at 8648fcf |
 | hand-off views | built and checked | release 1.2's (closing-h) are the hand-off; none of release 1.5 yet | |
 
@@ -152,17 +152,17 @@ folder:
 | 1.2 | 8c44bd6 | closing-h | SIGNOFF PASS (the hand-off) |
 | 1.3 | 6d33084 | closing-l | not signed off (hold goal) |
 | 1.4 | c8f3250 | closing-m | not signed off (setup goal, 0.9 ps) |
-| 1.5 | 5877b9d, resumed at 8648fcf (RTL freeze dd3be7a) | closing-n | not signed off (slack: the ECO stages timed ideal clocks) |
+| 1.5 | 5877b9d, resumed at 8648fcf (RTL freeze dd3be7a) | closing-o | not signed off (slack: the ECO stages timed ideal clocks) |
 
 ### Closed
 
 - AXI4 write order and the error response on a schedule beat: mended in
   the RTL (dd3be7a); runs `backpressure` and `bad_schedule` pass at three
   and four lanes with the other ten, and the sign-off's bench, gatesim and
-  mutants pass on closing-n.
+  mutants pass on closing-o.
 - Shift mode: every flop is clocked in both modes (`make mode-clocks`, which
   fails on the shift SDC of release 1.4 and runs in CI), and `scan_en` is
-  timed as an input in shift (+220 ps at SS in closing-n).
+  timed as an input in shift (+220 ps at SS in closing-o).
 - The ECO stages' port budgets refer to the register that sign-off picks
   on the extracted clock (`flow/port_reference.tcl`).
 - Hold with margin on the routed database: the routed ECO stage adds
@@ -183,7 +183,7 @@ folder:
   slack (setup -16.2 ps at SS, hold -22.0 ps at FF, in both modes) and on
   the goals (setup, hold, and power at 192.4 mW against 192.2), because
   the Vt swaps and the routed ECO round timed ideal clocks. The fix
-  (936a4c6) is in the flow, and its run from closing-n's routed database
+  (936a4c6) is in the flow, and its run from closing-o's routed database
   has not finished. The rows stand in `signoff/pending`.
 - The setup goal of 20 ps was missed by 0.9 ps in closing-m (release 1.4).
   The port reference fix addresses its cause but has not yet been seen at
@@ -199,7 +199,7 @@ folder:
   write responses, which no run of the testbench provokes.
 - The routed ECO's change list was routed once (trial t2 on closing-l) on
   a machine that was replaced before its logs were kept; here it was only
-  checked. The SRAM channel-end move did not act in closing-m or closing-n.
+  checked. The SRAM channel-end move did not act in closing-m or closing-o.
 - `make handoff-sdc-check` failed on closing-m at SS in func (1.08 to 1.11
   ps against a 1 ps tolerance) and has not been run on a release 1.5
   layout.
@@ -247,7 +247,7 @@ make, rsync); `make model` also needs Debian's rumur.
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make eco-route`, `make eco-changes-check ECO_CHANGES=FILE`, `make eco-image` | the routed ECO stage that adds cells (rounds of hold repair and a change list, each routed again; about 30 minutes a round), the check of a change list alone, and the picture of the added cells over the routed layout |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
-| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift, clocks in each mode and the clock report (from an empty build folder at 8, 8 and 12 threads: 2 h 46 min to the end of the project's checks in closing-m; in closing-n detailed route took 50 min and the routed ECO round 81 min, on a slower machine; about 28 GB) |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the project's checks on the final database: supply points, floorplan, targets, start-up, scan shift, clocks in each mode and the clock report (from an empty build folder at 8, 8 and 12 threads: 2 h 46 min to the end of the project's checks in closing-m; in closing-o detailed route took 50 min and the routed ECO round 81 min, on a slower machine; about 28 GB) |
 | `make congestion-map` | the global route's usage per gcell, from the guides of `5_1_grt.odb`, drawn into `build/pampero_ldc/reports/congestion.png` |
 | `make clock-image` | the routed clock nets of `6_final.odb` over the placed cells, by tree level, into `build/pampero_ldc/reports/clock_tree.png` |
 | `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2`) |
