@@ -420,6 +420,26 @@ At three lanes the short last group of a 128-pixel line limits the
 workload to 992.2 pixels per 1000 cycles and lane, so the other losses come
 to 0.7%, against 1.0% at four lanes.
 
+Held write responses
+--------------------
+
+The bench ``ldc_write_hold_tb`` (``tests/bench/ldc_write_hold_tb.sv``) runs one
+good case with write responses held back, so that the write master waits
+with eight responses outstanding while complete lines queue behind it. It
+uses ``ldc_axi_memory`` with a write latency of 400 cycles and
+``ldc_axi_checker`` unchanged. The sign-off runs it as a second bench with
+``+phase=0`` (``narrow``, all ports ready) and ``+phase=1`` (``split4k``,
+20% stalls on every channel and on ``map_valid``). ``+seed=N`` and
+``+write_latency=N`` override the defaults. We check the AXI4 rules on both
+masters, among them that no W beat is presented before its burst's address,
+that each AW burst is the next line burst of the stream, that each word
+listed in ``expect.hex`` is written once and matches under ``mask.hex``,
+that ``map_done`` pulses once after all bursts are answered, and that
+``map_error`` stays low. A phase also fails with fewer than four holds
+(eight responses outstanding and a line whose beats have all been
+accepted), or when no handshake happens for 2,000 cycles plus the write
+latency. A second bench counts for the mutants but not at a release.
+
 What is not checked
 -------------------
 
@@ -500,3 +520,10 @@ kill it.
 A third survivor of an earlier run, an inverted bit of the registered drain
 word in the fetcher, was caught once the second half of the
 ``backpressure`` run (90% write stalls) was added.
+
+With the write order of release 1.5, the main testbench misses the
+register ``u_output_buffer.read_first`` inverted (28 of 30 caught). It
+shows only while a burst's address waits behind eight outstanding write
+responses, which no run of the main testbench provokes. Phase 0 of
+``ldc_write_hold_tb`` catches it, so the mutation run with both benches
+leaves ``accept_due`` as the only survivor.
