@@ -151,7 +151,10 @@ bench catches 28 of 30 and 20 of 20, above the bars. The new survivor
 changes the order of a burst's first W beat and its address only when the
 address waits behind eight outstanding write responses while the line's
 data is ready (by reading the RTL), and no run of the locked testbench holds back enough write
-responses for that. It stays as a listed weakness of the testbench.
+responses for that. A second bench, ``ldc_write_hold_tb``, holds the write
+responses for 400 cycles, and its phase 0 catches the mutant
+(``signoff run --only bench,mutants -j 2`` at 1adb273: 29 of 30, survivor
+``accept_due`` alone).
 
 The picture ``runs/pampero_ldc_routed.png`` is closing-o's final database
 (signal wires, macros red), drawn by ``klayout -zz -r flow/layout_image.py

@@ -66,7 +66,7 @@ core 145.692 x 174.96 um. The figures below are closing-o's (commit
 | throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-o sign-off bench |
 | bench runs | all pass | 12 of 12 at three lanes, and 12 of 12 at four lanes (by hand at dd3be7a) | closing-o sign-off |
 | coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-o sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 (survivors `accept_due` and `read_first`) | closing-o sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the main testbench (survivors `accept_due` and `read_first`); 29 of 30 with the second bench `ldc_write_hold_tb`, which catches `read_first` | closing-o sign-off; `signoff run --only bench,mutants` at 1adb273 |
 | read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-o |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
 | utilization at the start | 48% | 48.1% | closing-m, `scripts/check_floorplan.py` |
@@ -192,11 +192,12 @@ folder:
   at SS). The flow cuts setup from `scan_en`, since it times the
   functional period, so no stage repairs that net for setup; the shift
   mode meets it with 220 ps.
-- Surviving mutants: `u_slot_table.accept_due` stuck at 0 changes no port
-  in any legal AXI4 sequence ("Pampero-LDC testbench", Surviving mutants),
-  and `u_output_buffer.read_first` inverted, new with the write-order
-  mend, shows only when a burst's address waits behind eight outstanding
-  write responses, which no run of the testbench provokes.
+- The surviving mutant `u_slot_table.accept_due` stuck at 0 changes no
+  port in any legal AXI4 sequence ("Pampero-LDC testbench", Surviving
+  mutants). The main testbench also misses `u_output_buffer.read_first`
+  inverted, new with the write-order mend; the second bench
+  `ldc_write_hold_tb` catches it, but a second bench does not count at a
+  release, where mutants read 28 of 30 (above the bar of 26).
 - The routed ECO's change list was routed once (trial t2 on closing-l) on
   a machine that was replaced before its logs were kept; here it was only
   checked. The SRAM channel-end move did not act in closing-m or closing-o.
