@@ -120,9 +120,9 @@ whose cover has not run yet says so.
        every gate passes the clock; only ``func`` holds it at 0. The
        ``shift`` mode times ``scan_en`` as an input at its 2 ns budget.
      - ``make mode-clocks``: 10,567 of 10,567 flops clocked in each mode
-       (1,233 with ``scan_en`` held at 1). Sign-off of closing-o: shift
+       (1,233 with ``scan_en`` held at 1). Sign-off of closing-p: shift
        setup +220 ps at SS on ``scan_en``, shift hold equal to func's
-       (-22.0 ps at FF on that layout, see R4-4)
+       (+7.4 ps at FF)
    * - DR-11
      - The south row copied the north row's orientation, so all 292
        signals of each south channel left through its centre end.
@@ -327,12 +327,13 @@ whose cover has not run yet says so.
        20 ps goal at sign-off.
      - serious
      - The floor is the goal plus the measured gap, 23 ps.
-     - open: closing-m's stage read 23.4 ps and the sign-off 19.1 ps, from
-       the port reference that the SDC picked before the extraction.
+     - closing-m's stage read 23.4 ps and the sign-off 19.1 ps, from the
+       port reference that the SDC picked before the extraction.
        ``flow/port_reference.tcl`` now picks the register on an extraction
-       at SS, as sign-off does. Its first run, closing-o, left the clock
-       ideal in the stages (sign-off setup -16.2 ps, hold -22.0 ps); the
-       mend, 936a4c6, has no sign-off yet (record of release 1.5)
+       at SS, as sign-off does, and in closing-p the stage and sign-off
+       both read +14.6 ps. The goal stays open: the round's full route took
+       setup from 22.4 to 14.6 ps, and no repair follows it (record of
+       release 1.5)
    * - R4-5
      - Hold judged on the shift SDC leaves the gated registers untimed.
      - serious
@@ -340,5 +341,5 @@ whose cover has not run yet says so.
        as a bound of func, shift from the sign-off, whose shift mode now
        leaves ``scan_en`` free as well.
      - run closing-m: stage hold 7.9 ps at FF and sign-off 8.6 ps in func;
-       its shift figures covered the 1,233 ungated flops only. In
-       closing-o, shift hold equals func hold at every corner
+       its shift figures covered the ungated flops only. In closing-p, the
+       stage read 6.9 ps at FF and sign-off 7.4 ps, equal in both modes

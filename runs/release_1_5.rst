@@ -156,12 +156,111 @@ responses for 400 cycles, and its phase 0 catches the mutant
 (``signoff run --only bench,mutants -j 2`` at 1adb273: 29 of 30, survivor
 ``accept_due`` alone).
 
-The picture ``runs/pampero_ldc_routed.png`` is closing-o's final database
-(signal wires, macros red), drawn by ``klayout -zz -r flow/layout_image.py
--rd def_file=build/pampero_ldc/6_final.def -rd png_file=... -rd wires=1``.
-
 Not checked on closing-o: ``make handoff`` (started, then left since the
 layout fails), ``make handoff-sdc-check``, ``signoff run --release``,
 ``make scan-shift``, ``make mode-clocks`` and ``make clock-report`` on the
 final database. ``make mode-clocks`` ran on closing-o's floorplan database
 and in CI on the placed one.
+
+Run closing-p
+-------------
+
+Commit 936a4c6 on closing-o's build folder, from the Vt swaps on:
+``make signoff NUM_THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=14
+ECO_ROUTED_ROUNDS=1 SIGNOFF_ARGS=--record``. The stages before the Vt swaps
+are closing-o's (their scripts did not change), and the routed ECO ran one
+round, since a round took 64 to 81 minutes on this machine. A first
+attempt with three rounds was stopped two minutes into its first round to
+set that. The stages read::
+
+   routed slow: setup WNS -13.9 TNS -13.9, hold WNS -3.5 TNS -3.5 ps
+   routed fast: setup WNS 214.5 TNS 0.0, hold WNS -22.3 TNS -316.2 ps
+   eco round 1: 57 setup swaps to a faster Vt (7 resizes taken back), 0 slew swaps (data and clock) to a faster Vt, 313 hold swaps to a slower Vt
+   eco round 1 slow: setup WNS 22.4 TNS 0.0, hold WNS 15.7 TNS 0.0 ps
+   eco round 1 fast: setup WNS 214.5 TNS 0.0, hold WNS -11.4 TNS -27.9 ps
+   port reference on 5_3_eco.odb: u_pass_through.pt_out[119]_reg/CLK
+   eco route round 1: hold endpoints under 6 ps 16 before, 0 after; hold -11.4 to 6.9 ps; setup 22.4 to 14.6 ps; cells added 135, resized 0, removed 0; nets touched 267, rerouted 61426; router violations 0; slew misses 0 to 0, capacitance misses 0 to 0; 63.6 min
+
+The full detailed route of the round took setup at SS from 22.4 to 14.6 ps
+on the stage's own extraction, as the rounds of closing-m moved it by up to
+8 ps. Hold buffers: 1,238 at the tree, 2,430 after global route, 2,565 in
+the final database (135 by the routed ECO), counted by
+``scripts/count_hold_buffers.py``.
+
+Sign-off of closing-p::
+
+   PASS  slack        36 of 36 items passed, 501 s
+   FAIL  goals        4 of 6 items passed, 0 s
+         fail power_mw: 192.37 (at most 192.2)
+         fail setup_slack_ns: 0.014613 (at least 0.02) [open: ...]
+   SIGNOFF FAIL pampero_ldc (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(``lock`` reads not applicable there, since the run's folder has no lock
+beside it; ``signoff run --release`` from the repository compares it.) The
+stage's setup figure and sign-off's agree: +14.6 ps at SS on
+``u_tile_loader.queue_read_q[2]_reg`` to
+``u_tile_loader.m_axi_araddr[26]_reg``, inside the block. Hold is +7.4 ps
+at FF (``u_tile_loader.tw_data[100]_reg`` to
+``u_tile_loader.head_tile_addr_q[13]_reg``), +16.1 ps at TT and +23.3 ps at
+SS, equal in both modes. Shift setup is +220 ps at SS, on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing-m (release 1.4)
+     - closing-o
+     - closing-p (release 1.5)
+   * - setup at SS, func
+     - +19.1 ps
+     - -16.2 ps
+     - +14.6 ps
+   * - setup at SS, shift
+     - +2.49 ns (ungated flops only)
+     - +220 ps (``scan_en``)
+     - +220 ps (``scan_en``)
+   * - hold at FF / TT / SS
+     - +8.6 / +14.1 / +19.4 ps
+     - -22.0 / -14.0 / -2.7 ps
+     - +7.4 / +16.1 / +23.3 ps
+   * - flops clocked in shift
+     - 1,232 of 10,566
+     - 10,567 of 10,567
+     - 10,567 of 10,567
+   * - cells, final
+     - 60,012
+     - 60,157
+     - 60,133
+   * - cell area
+     - 9,120.9 um2
+     - 9,144.3 um2
+     - 9,141.8 um2
+   * - power
+     - 191.94 mW
+     - 192.40 mW
+     - 192.37 mW
+   * - hold buffers, final (by the routed ECO)
+     - 2,547 (118)
+     - 2,589 (159)
+     - 2,565 (135)
+   * - global skew / port registers / clock pin slew
+     - 48.0 / 15.5 / 54.0 ps
+     - 58.4 / 34.2 / 52.2 ps
+     - 57.2 / 33.0 / 51.2 ps
+   * - wire, vias
+     - 587,661 um, 734,302
+     - 590,120 um, 737,992
+     - 586,134 um, 736,414
+   * - static IR drop
+     - 1.85%
+     - 1.86%
+     - 1.86%
+
+The global skew and the port registers' spread rose with the release 1.5
+netlist at the same tree settings; the port figure (33.0 ps) is within the
+limit of 44.45 ps but over the release aim of 30 ps. This was not looked
+into further.
+
+The picture ``runs/pampero_ldc_routed.png`` is closing-p's final database
+(signal wires, macros red), drawn by ``klayout -zz -r flow/layout_image.py
+-rd def_file=build/pampero_ldc/6_final.def -rd png_file=... -rd wires=1``.

@@ -1,7 +1,7 @@
 # CLOCK ARRIVAL AT THE REGISTERS
 # Rising edge at every clocked flop, early and late, derates included. The SRAMs are left out, as for
-# the port budgets. Flops behind a clock gate whose test enable is held high get no clock in OpenSTA,
-# so in shift mode they drop out of the mean, as they do in the project's SDC.
+# the port budgets. A flop that a mode's SDC leaves unclocked drops out of the mean, as it does in the
+# project's SDC.
 proc arrivals {path} {
   set early {}
   set late {}

@@ -36,7 +36,7 @@ def arrivals(title, kind):
 
 arrivals("Clock arrival at the flops from an ideal edge at clk, rising, derated (ps)", "model")
 arrivals("The same with the func mode's BUFx4 driving clk, as the stand-alone SDCs count it (ps)", "func")
-arrivals("The same in shift, where flops behind clock gates get no clock in OpenSTA (ps)", "shift")
+arrivals("The same in shift (ps)", "shift")
 
 print("Model clock tree paths, underated (ps)")
 for corner in CORNERS:
