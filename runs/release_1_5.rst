@@ -264,3 +264,21 @@ into further.
 The picture ``runs/pampero_ldc_routed.png`` is closing-p's final database
 (signal wires, macros red), drawn by ``klayout -zz -r flow/layout_image.py
 -rd def_file=build/pampero_ldc/6_final.def -rd png_file=... -rd wires=1``.
+
+Project checks of ``make signoff`` on closing-p's final database: floorplan
+and target checks pass (SLVT 7.6% of 60,133 cells, 384 of 384 pass-through
+bits with two stages), ``make xcheck`` passes, ``make scan-shift`` passes
+(16 chains of up to 661 flops), and ``make mode-clocks`` reads::
+
+   mode clocks constraints/pampero_ldc.func.sdc: 10567 of 10567 flops clocked
+   mode clocks constraints/pampero_ldc.shift.sdc: 10567 of 10567 flops clocked
+
+Hand-off of closing-p: ``make -j2 handoff HANDOFF_RUN=closing-p`` passes
+(LEF check, models within 2 ps at every corner, largest 0.0 ps;
+``runs/handoff_summary_closing-p.txt``). ``make handoff-sdc-check
+HANDOFF_RUN=closing-p`` passes::
+
+   SDC CHECK PASS: 36 WNS figures and 15462 port slacks within 1 ps
+
+with the largest difference 0.996 ps (shift, SS, ``m_axi_araddr[11]``),
+just under the tolerance (``runs/handoff_sdc_compare_closing-p.txt``).

@@ -20,8 +20,9 @@ write), with the pass-through strips along the west and east edges.
 
 ## Status
 
-Release 1.5 is under way and **not signed off**. It mends two faults of the
-RTL and the shift-mode constraints, and lays the block out again:
+Release 1.5 mends two faults of the RTL and the shift-mode constraints,
+and lays the block out again. It is **not signed off**: every limit of the
+specification is met, but two of the release goals are not.
 
 - AXI4 write order. `m_axi_wvalid` waited for `m_axi_awready`, so a write
   slave that raises `awready` only with write data, as AXI4 allows, hung
@@ -39,54 +40,61 @@ RTL and the shift-mode constraints, and lays the block out again:
 
 The RTL freeze is commit dd3be7a, and the outline, pins, macro placement,
 grid and tree settings are those of release 1.4. Every run of the bench
-passes at both lane counts. Run closing-o, one `make signoff` from an empty
-build folder at commit 5877b9d (resumed from the Vt swaps at 8648fcf),
-ended in `SIGNOFF FAIL pampero_ldc (not signed off): 25 passed; failed:
-slack, goals`: setup -16.2 ps at SS (2 endpoints), hold -22.0 ps at FF (57
-endpoints), in both modes. The ECO stages had timed it with ideal clocks,
-because the SDC copy that names the port reference register left out
-`set_propagated_clock`. Commit 936a4c6 mends that, and its run from
-closing-o's routed database has not finished, so no layout of the release
-1.5 RTL is signed off yet. The record "Release 1.5: write order, schedule
-errors and the shift mode" gives the runs.
+passes at both lane counts. The layout is run closing-p: closing-o's
+`make signoff` from an empty build folder at commit 5877b9d, whose stages
+up to detailed route stand, with the Vt swaps, one routed ECO round, fill
+and sign-off run again at commit 936a4c6 (`make signoff NUM_THREADS=8
+BACKEND_THREADS=8 ROUTE_THREADS=14 ECO_ROUTED_ROUNDS=1
+SIGNOFF_ARGS=--record`). It ended in `SIGNOFF FAIL pampero_ldc (not signed
+off): 26 passed; failed: goals`: setup +14.6 ps at SS against the goal of
+20 ps, and power 192.37 mW against 192.2 mW, both in `signoff/pending`
+with their causes. Hold met its goal (+7.4 ps at FF), and setup and hold
+pass at every corner in both modes. Closing-o, the same run before
+936a4c6, failed on slack because its ECO stages timed ideal clocks. The
+record "Release 1.5: write order, schedule errors and the shift mode"
+gives both runs.
 
 Release 1.2 (run closing-h, commit 8c44bd6) is the last signed-off
-hand-off (`SIGNOFF PASS pampero_ldc: 27 passed`). It and every later
-release carry both RTL faults above, and their shift figures cover the
-ungated flops only. Releases 1.3 and 1.4 rebuilt the clock tree and added a
-routed ECO stage with no change of function; neither is signed off (the
-table under Release gives why).
+layout (`SIGNOFF PASS pampero_ldc: 27 passed`). It and releases 1.3 and
+1.4 carry both RTL faults above, and their shift figures cover the ungated
+flops only, so a top that takes their views must use a write slave that
+raises `awready` without waiting for `wvalid`. Releases 1.3 and 1.4
+rebuilt the clock tree and added the routed ECO stage with no change of
+function; neither is signed off (the table under Release gives why).
 
 The outline is frozen with the RTL: die 150.012 x 179.28 um (26,894 um2),
-core 145.692 x 174.96 um. The figures below are closing-o's (commit
-5877b9d, resumed at 8648fcf) unless another run is named.
+core 145.692 x 174.96 um. The figures below are closing-p's (commit
+936a4c6 on closing-o's routed database) unless another run is named.
 
 | target | value | measured | run |
 |---|---|---|---|
-| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-o sign-off bench |
-| bench runs | all pass | 12 of 12 at three lanes, and 12 of 12 at four lanes (by hand at dd3be7a) | closing-o sign-off |
-| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-o sign-off |
-| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the main testbench (survivors `accept_due` and `read_first`); 29 of 30 with the second bench `ldc_write_hold_tb`, which catches `read_first` | closing-o sign-off; `signoff run --only bench,mutants` at 1adb273 |
-| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-o |
+| throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-p sign-off bench |
+| bench runs | all pass | 12 of 12 at three lanes, and 12 of 12 at four lanes (by hand at dd3be7a) | closing-p sign-off |
+| coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-p sign-off |
+| mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the main testbench (survivors `accept_due` and `read_first`); 29 of 30 with the second bench `ldc_write_hold_tb`, which catches `read_first` | closing-p sign-off; `signoff run --only bench,mutants` at 1adb273 |
+| read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-p |
 | lane count | 4 planned, 3 after trial synthesis | 3: 53,510 cells flat against 55,613 at four lanes | synth-l3, synth-l4 |
-| utilization at the start | 48% | 48.1% | closing-m, `scripts/check_floorplan.py` |
-| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-o |
-| die area | at most 26,895 um2 | 26,894 um2 | closing-o sign-off |
-| cells | about 49,000 | 53,906 synthesized, 60,157 in the final database | closing-o |
-| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | **-16.2 ps** at SS in func (2 endpoints, ECO on ideal clocks); shift +220 ps at SS, on `scan_en` | closing-o sign-off |
-| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | **-22.0 ps** at FF, -14.0 ps at TT, -2.7 ps at SS, equal in both modes | closing-o sign-off |
-| flops clocked in each mode | every flop | 10,567 of 10,567 in func and in shift | `make mode-clocks` on closing-o's floorplan |
-| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 34.2 ps | closing-o sign-off |
-| clock pin slew at TT | at most 60 ps; release aim 55 ps | 52.2 ps | closing-o sign-off |
-| global skew | release aim 60 ps at SS | 58.4 ps | closing-o sign-off |
-| clock insertion | figures | mean register arrival 294.4 ps at SS, 216.6 at TT, 174.0 at FF | closing-o sign-off |
-| hold buffers | counted; bounded by the area and power goals | 1,238 at the tree, 2,430 after global route, 2,589 final (159 by the routed ECO, placed on ideal clocks) | closing-o, `scripts/count_hold_buffers.py` |
-| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,144.3 um2, **192.4 mW** (165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-o sign-off |
-| slew | Liberty's and the SDC's | no pin over the limit | closing-o sign-off |
-| static IR drop | 3% per rail | 1.86% (13.0 mV) on the worse rail | closing-o sign-off |
-| routing, DRC, LVS | clean | 0 router violations (590,120 um, 737,992 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-o sign-off |
-| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in CI at 8648fcf |
-| hand-off views | built and checked | release 1.2's (closing-h) are the hand-off; none of release 1.5 yet | |
+| utilization at the start | 48% | 48.2% | closing-p, `scripts/check_floorplan.py` |
+| height over width | 1.0 to 1.3 | 1.195 (die 150.012 x 179.28 um) | closing-p |
+| die area | at most 26,895 um2 | 26,894 um2 | closing-p sign-off |
+| SLVT share of cells | at most 32% | 7.6% of 60,133 cells | closing-p, `scripts/check_targets.py` |
+| pass-through stages | exactly 2 on each bit | 384 of 384 in the final database | closing-p, `scripts/check_targets.py` |
+| pin edges, pt bit heights, channels, layers | as planned | all met | closing-p, `scripts/check_floorplan.py` |
+| cells | about 49,000 | 53,906 synthesized, 60,133 in the final database | closing-p |
+| setup, extracted, 5% OCV, both modes | no negative slack; release goal 20 ps | +14.6 ps at SS in func (goal missed, pending; the ECO stage read the same); shift +220 ps at SS, on `scan_en` | closing-p sign-off |
+| hold, extracted, 5% OCV, both modes | no negative slack; release goal 5 ps | +7.4 ps at FF, +16.1 ps at TT, +23.3 ps at SS, equal in both modes | closing-p sign-off |
+| flops clocked in each mode | every flop | 10,567 of 10,567 in func and in shift (1,233 with `scan_en` held at 1) | `make mode-clocks` in closing-p |
+| port registers' clock | within 44.45 ps of the mean arrival; release aim 30 ps | 33.0 ps (aim missed) | closing-p sign-off |
+| clock pin slew at TT | at most 60 ps; release aim 55 ps | 51.2 ps | closing-p sign-off |
+| global skew | release aim 60 ps at SS | 57.2 ps | closing-p sign-off |
+| clock insertion | figures | mean register arrival 294.3 ps at SS, 216.6 at TT, 174.0 at FF | closing-p sign-off |
+| hold buffers | counted; bounded by the area and power goals | 1,238 at the tree, 2,430 after global route, 2,565 final (135 by the routed ECO) | closing-p, `scripts/count_hold_buffers.py` |
+| cell area and power | release goal no more than release 1.2 (9,250.7 um2, 192.2 mW) | 9,141.8 um2, 192.37 mW (goal missed by 0.17 mW, pending; 165.4 mW of it in the SRAMs' Liberty views, estimate) | closing-p sign-off |
+| slew | Liberty's and the SDC's | no pin over the limit | closing-p sign-off |
+| static IR drop | 3% per rail | 1.86% (13.0 mV) on the worse rail | closing-p sign-off |
+| routing, DRC, LVS | clean | 0 router violations (586,134 um, 736,414 vias); `drc` and `lvs` pass (the deck on the sampled windows; the SRAMs are black boxes) | closing-p sign-off |
+| control outputs after reset | never unknown | none unknown in 64 cycles | `make xcheck` in closing-p |
+| hand-off views | built and checked | LEF check pass; models within 2 ps at every corner (largest 0.0 ps); `make handoff-sdc-check` passes: 36 WNS figures and 15,462 port slacks within 1 ps, largest 0.996 ps (shift, SS, `m_axi_araddr[11]`) | `make -j2 handoff` and `make handoff-sdc-check` on closing-p, `runs/handoff_summary_closing-p.txt`, `runs/handoff_sdc_compare_closing-p.txt` |
 
 ### Release
 
@@ -152,19 +160,25 @@ folder:
 | 1.2 | 8c44bd6 | closing-h | SIGNOFF PASS (the hand-off) |
 | 1.3 | 6d33084 | closing-l | not signed off (hold goal) |
 | 1.4 | c8f3250 | closing-m | not signed off (setup goal, 0.9 ps) |
-| 1.5 | 5877b9d, resumed at 8648fcf (RTL freeze dd3be7a) | closing-o | not signed off (slack: the ECO stages timed ideal clocks) |
+| 1.5 (first run) | 5877b9d, resumed at 8648fcf (RTL freeze dd3be7a) | closing-o | not signed off (slack: the ECO stages timed ideal clocks) |
+| 1.5 | 936a4c6 from closing-o's routed database, `ECO_ROUTED_ROUNDS=1`, `ROUTE_THREADS=14` | closing-p | not signed off (setup goal 14.6 ps, power goal 192.37 mW) |
 
 ### Closed
 
 - AXI4 write order and the error response on a schedule beat: mended in
   the RTL (dd3be7a); runs `backpressure` and `bad_schedule` pass at three
   and four lanes with the other ten, and the sign-off's bench, gatesim and
-  mutants pass on closing-o.
+  mutants pass on closing-p.
 - Shift mode: every flop is clocked in both modes (`make mode-clocks`, which
   fails on the shift SDC of release 1.4 and runs in CI), and `scan_en` is
-  timed as an input in shift (+220 ps at SS in closing-o).
+  timed as an input in shift (+220 ps at SS in closing-p).
 - The ECO stages' port budgets refer to the register that sign-off picks
-  on the extracted clock (`flow/port_reference.tcl`).
+  on the extracted clock (`flow/port_reference.tcl`): the routed ECO
+  round read +14.6 ps of setup at SS, and sign-off read +14.6 ps, where
+  closing-m's stage read 4.3 ps more than its sign-off.
+- Timing limits of the release 1.5 layout: setup and hold pass at every
+  corner in both modes (closing-p), and hold meets its 5 ps goal (+7.4 ps
+  at FF).
 - Hold with margin on the routed database: the routed ECO stage adds
   delay cells and routes the block again (release 1.4, closing-m: 8.6 ps
   at FF). A change list of add, swap and remove is checked before any
@@ -179,15 +193,20 @@ folder:
 
 ### Open
 
-- No layout of the release 1.5 RTL is signed off. Closing-n failed on
-  slack (setup -16.2 ps at SS, hold -22.0 ps at FF, in both modes) and on
-  the goals (setup, hold, and power at 192.4 mW against 192.2), because
-  the Vt swaps and the routed ECO round timed ideal clocks. The fix
-  (936a4c6) is in the flow, and its run from closing-o's routed database
-  has not finished. The rows stand in `signoff/pending`.
-- The setup goal of 20 ps was missed by 0.9 ps in closing-m (release 1.4).
-  The port reference fix addresses its cause but has not yet been seen at
-  sign-off.
+- The setup goal of 20 ps: +14.6 ps at SS in closing-p, on a path inside
+  the block (`u_tile_loader.queue_read_q[2]_reg` to
+  `u_tile_loader.m_axi_araddr[26]_reg`). The Vt swaps left +22.4 ps, and
+  the routed ECO round's full detailed route took it to +14.6 ps; the
+  stage now reads setup as sign-off does, but no setup repair follows the
+  last routed round. Vt swaps on the routed database after the last round
+  need no new route and are the next step.
+- The power goal: 192.37 mW in closing-p against 192.2 mW (release 1.2),
+  with 313 hold swaps to a slower Vt and 135 delay cells.
+- The port registers' clock is 33.0 ps from the mean arrival, within the
+  limit of 44.45 ps but over the release aim of 30 ps (15.5 ps in
+  closing-m, with the RTL of release 1.4).
+- The routed ECO ran one round in closing-p (64 minutes here); hold met
+  the goal after it (+7.4 ps at FF).
 - `scan_en` reaches the flops through a chain of about 40 buffers (2.4 ns
   at SS). The flow cuts setup from `scan_en`, since it times the
   functional period, so no stage repairs that net for setup; the shift
@@ -200,10 +219,12 @@ folder:
   release, where mutants read 28 of 30 (above the bar of 26).
 - The routed ECO's change list was routed once (trial t2 on closing-l) on
   a machine that was replaced before its logs were kept; here it was only
-  checked. The SRAM channel-end move did not act in closing-m or closing-o.
-- `make handoff-sdc-check` failed on closing-m at SS in func (1.08 to 1.11
-  ps against a 1 ps tolerance) and has not been run on a release 1.5
-  layout.
+  checked. The SRAM channel-end move did not act in closing-m, closing-o or closing-p.
+- `make handoff-sdc-check` passes on closing-p, but its largest
+  difference (0.996 ps, shift at SS) lies 4 fs under the 1 ps tolerance:
+  the project SDC's reference register and the stand-alone mean arrival
+  can differ by about a picosecond, as on closing-m, where it failed by
+  0.11 ps.
 - The SRAM views are typical only and the SRAMs have no layout, so every
   figure through them is an estimate, and DRC and LVS take them as their
   LEF pins. The DRC deck runs on the windows that the sign-off samples.
