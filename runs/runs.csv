@@ -68,4 +68,5 @@ closing-m,c8f3250 (empty build folder),5_3_eco,23.5,0,-1.6,0,0 router violations
 closing-m,c8f3250,5_4_eco_route,23.4,0,7.9,0,0 router violations,n/a,60012,three routed rounds (29.7/30.2/30.9 min): hold at FF -1.6 to 7.3/8.7/7.9 ps; setup 19.3/14.9/23.4 ps; 118 delay cells
 closing-m,c8f3250,6_final sign-off,19.1,0,8.6,0,0 (drc on the sampled windows),9121,60012,SIGNOFF FAIL: goals (setup 19.1 ps against the 20 ps goal; hold row to remove); skew 48.0 ps; clock pin slew 54.0 ps; power 191.94 mW; project checks pass
 closing-n,03cd7c7 (closing-m's folder from the cell ECO),5_3_eco_route,n/a,n/a,n/a,n/a,not routed,n/a,n/a,crashed (signal 11) after the extraction of round 1; commit reverted in 9a48f35
-closing-o,"5877b9d, resumed at 8648fcf from 5_3",6_final sign-off,-16.2,,-22.0,0,0 (drc on the sampled windows),9144,60157,"SIGNOFF FAIL: slack and goals; the Vt swaps and the routed ECO round timed ideal clocks (SDC copy without set_propagated_clock, mended in 936a4c6); shift mode with scan_en free, +220 ps at SS on scan_en; power 192.4 mW"
+closing-o,"5877b9d, resumed at 8648fcf from 5_3",6_final sign-off,-16.2,-16.7,-22.0,0,0 (drc on the sampled windows),9144,60157,"SIGNOFF FAIL: slack and goals; the Vt swaps and the routed ECO round timed ideal clocks (SDC copy without set_propagated_clock, mended in 936a4c6); shift mode with scan_en free, +220 ps at SS on scan_en; power 192.4 mW"
+closing-p,"936a4c6 on closing-o's 5_2_route.odb, ECO_ROUTED_ROUNDS=1, ROUTE_THREADS=14",6_final sign-off,14.6,0,7.4,0,0 (drc on the sampled windows),9142,60133,"SIGNOFF FAIL: goals (setup 14.6 ps against 20, power 192.37 mW against 192.2); every timing item passes in both modes; stage and sign-off setup agree; shift clocks every flop, +220 ps on scan_en; make handoff and handoff-sdc-check pass; project checks pass"
