@@ -282,3 +282,14 @@ HANDOFF_RUN=closing-p`` passes::
 
 with the largest difference 0.996 ps (shift, SS, ``m_axi_araddr[11]``),
 just under the tolerance (``runs/handoff_sdc_compare_closing-p.txt``).
+
+``signoff run signoff/pampero_ldc.toml -D flow_out=build/pampero_ldc
+--release -j 6`` from the repository on closing-p's database, with the
+pending list of cb2e5ec::
+
+   SIGNOFF FAIL pampero_ldc (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` pass there, and the goals fail on setup (+14.6 ps)
+and power (192.37 mW). A first ``--release`` run, started while the pending
+list still held closing-o's slack row, also failed ``slack`` on that row
+alone ("nothing fails under the pending row pampero_ldc:slack").

@@ -49,8 +49,11 @@ SIGNOFF_ARGS=--record`). It ended in `SIGNOFF FAIL pampero_ldc (not signed
 off): 26 passed; failed: goals`: setup +14.6 ps at SS against the goal of
 20 ps, and power 192.37 mW against 192.2 mW, both in `signoff/pending`
 with their causes. Hold met its goal (+7.4 ps at FF), and setup and hold
-pass at every corner in both modes. Closing-o, the same run before
-936a4c6, failed on slack because its ECO stages timed ideal clocks. The
+pass at every corner in both modes. `signoff run --release` on its
+database gives `SIGNOFF FAIL pampero_ldc (not signed off): 28 passed;
+failed: goals` (`lock` and `record` pass), and `make handoff` and `make
+handoff-sdc-check` pass on it. Closing-o, the same run before 936a4c6,
+failed on slack because its ECO stages timed ideal clocks. The
 record "Release 1.5: write order, schedule errors and the shift mode"
 gives both runs.
 
