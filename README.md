@@ -151,6 +151,14 @@ one commit, 03cd7c7, changed the ECO stages and was taken back in
 9a48f35). It is **not signed off**: the setup goal of 20 ps is missed by
 0.9 ps and stands in `signoff/pending`.
 
+Release 1.5 is tagged `v1.5`. Its RTL (freeze dd3be7a), constraints and
+flow scripts are those of commit 936a4c6, on which run closing-p ran from
+closing-o's routed database. The later commits add the second bench
+`ldc_write_hold_tb` to the sign-off configuration (1adb273), change one
+label of the hand-off summary (8542fce), and change the pending list,
+documents and records. It is **not signed off**: the setup and power goals
+stand in `signoff/pending`.
+
 A fresh clone carries no tags, so each release is named by its commit.
 Each builds with `git checkout COMMIT` in a clone and `make signoff
 NUM_THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=12` from an empty build
