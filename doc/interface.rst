@@ -373,17 +373,22 @@ counts below are therefore exact, not bounds.
   ``m_axi_awready`` is high and fewer than eight write responses are
   outstanding.
 - While ``m_axi_awready`` and ``m_axi_wready`` are high and fewer than
-  eight write responses are outstanding, output word k of a line counts as
-  drained ``12 + k div 2`` cycles after the last group of the line has
-  issued. The first group of the line after next therefore waits until 12
-  cycles after that group. Lines of fewer than 11 groups are held by this,
-  and two of them take ``11 + ceil(width / LANES)`` cycles.
+  eight write responses are outstanding, words ``2m`` and ``2m + 1`` of a
+  line count as drained ``12 + m`` cycles after the last group of the line
+  has issued, or one cycle after the last two words of the line before it,
+  whichever is later. The first group of the line after next waits until
+  words 0 and 1 of the line have drained. Within a stripe, once the
+  previous stripe's words have drained, lines of fewer than 11 groups are
+  held by this, and two of them take ``11 + ceil(width / LANES)`` cycles.
 - While schedule entries remain to be accepted, the schedule condition of
   the loader is low for one cycle after each acceptance, and while the
   schedule buffer is empty. A group can then wait one cycle for each entry
   accepted, even one with ``after_lines`` above its line, and it waits for
   the next schedule beat even when every entry still to be read has an
   ``after_lines`` above its line.
+- While a load whose ``after_lines`` is the next line is pending, the last
+  group of a line that cannot issue in a cycle can issue only in every
+  second cycle after it, so an acceptance can cost that group two cycles.
 
 Load schedule
 -------------
