@@ -28,7 +28,7 @@ test-model:
 	$(PYTHON) model/gen_cases.py --check
 
 # CONTINUOUS INTEGRATION
-ci: test-model xcheck
+ci: test-model xcheck bench-lanes4
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	$(MAKE) flow-ci
 	$(PYTHON) scripts/check_floorplan.py build/pampero_ldc/3_place.odb

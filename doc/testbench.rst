@@ -83,6 +83,18 @@ give the testbench ``-GLANES=4``. The testbench then reads its cases from
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    build/bench/obj4/sim +test=workload +period_ns=0.889
 
+``make bench-lanes4`` (``scripts/bench_lanes4.py``) does this for every run
+that ``design.json`` lists, with the same sources and ``+period_ns``, and CI
+calls it. A run passes when it exits with 0, its last line before
+Verilator's closing report is ``BENCH PASS``, and it prints no ``BENCH
+FAIL``, ``%Error`` or failed assertion; a run that has not ended after 120
+seconds fails. The target also builds one copy of the four-lane RTL for each
+fault of ``tests/bench/lanes4_faults.toml``, with that one line changed, and
+fails unless at least one run of each copy fails and every run that the
+fault names in ``caught_by`` fails (see Four-lane faults). A line of the RTL
+or of a fault that is not found exactly once, or a failed build, also fails
+the target.
+
 .. list-table::
    :header-rows: 1
 
@@ -471,7 +483,13 @@ What is not checked
   masked writes into the output buffer. They are seen only in the words
   that reach memory and in the line periods.
 - The sign-off runs the testbench at the design default of three lanes
-  only. The four-lane runs are made by hand as described under Running.
+  only. ``make bench-lanes4`` makes the same runs at four lanes, in CI, and
+  checks that they catch the listed four-lane faults. The sign-off's
+  coverage and mutant draws read the design at three lanes, so the branches
+  that only four lanes build (``g_beat_groups`` in the fetcher, for one)
+  are neither counted for coverage nor drawn from for mutants. A fault
+  there is caught only if the four-lane runs show it, and only the faults
+  in ``tests/bench/lanes4_faults.toml`` are checked to be caught.
 
 Surviving mutants
 -----------------
@@ -527,3 +545,32 @@ shows only while a burst's address waits behind eight outstanding write
 responses, which no run of the main testbench provokes. Phase 0 of
 ``ldc_write_hold_tb`` catches it, so the mutation run with both benches
 leaves ``accept_due`` as the only survivor.
+
+Four-lane faults
+~~~~~~~~~~~~~~~~
+
+Two one-line faults in the four-lane branch of the fetcher show only in
+the four-lane runs, which the sign-off does not make. Both are listed in ``tests/bench/lanes4_faults.toml``, and ``make bench-lanes4``
+fails unless the four-lane runs catch them. Verilator holds the net that
+the second fault leaves undriven at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - effect
+     - result
+   * - ``assign group_present = '1;`` made ``'0`` (``g_beat_groups``)
+     - no lane of a four-lane group holds a pixel
+     - caught by 11 of 12 runs, which find every output pixel 0;
+       ``bad_schedule`` passes, as it does not check pixel data
+   * - ``assign group_ahead = ...;`` removed (``g_beat_groups``)
+     - the blocked vectors are never built ahead for the next line, so the
+       last group of a line waits one cycle whenever a load whose
+       ``after_lines`` is the next line is pending
+     - caught by ``late_load`` alone: the line period check of
+       ``line_loads`` finds lines of 31 cycles for 30 at width 120. The
+       other 11 runs pass
+
+A faults file with a changed comment and a line that the RTL does not hold
+made the target fail on both (``runs/bench_lanes4.txt`` gives the runs).

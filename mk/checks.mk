@@ -22,3 +22,10 @@ xcheck:
 .PHONY: scan-shift
 scan-shift: $(FLOW_OUT)/6_final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.json
+
+# The main testbench at four lanes, which the sign-off's bench check does not run (it takes the
+# design at three lanes), and the four-lane faults that it must catch.
+.PHONY: bench-lanes4
+bench-lanes4:
+	$(PYTHON) scripts/bench_lanes4.py --out build/bench_lanes4 --faults tests/bench/lanes4_faults.toml \
+	  --threads $(NUM_THREADS)

@@ -72,7 +72,7 @@ core 145.692 x 174.96 um. The figures below are closing-p's (commit
 | target | value | measured | run |
 |---|---|---|---|
 | throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-p sign-off bench |
-| bench runs | all pass | 12 of 12 at three lanes, and 12 of 12 at four lanes (by hand at dd3be7a) | closing-p sign-off |
+| bench runs | all pass | 12 of 12 at three lanes; 12 of 12 at four lanes, where the two listed four-lane faults are caught (11 runs and 1) | closing-p sign-off; `make bench-lanes4` at COMMIT (`runs/bench_lanes4.txt`) |
 | coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-p sign-off |
 | mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the main testbench (survivors `accept_due` and `read_first`); 29 of 30 with the second bench `ldc_write_hold_tb`, which catches `read_first` | closing-p sign-off; `signoff run --only bench,mutants` at 1adb273 |
 | read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-p |
@@ -180,6 +180,11 @@ folder:
   the RTL (dd3be7a); runs `backpressure` and `bad_schedule` pass at three
   and four lanes with the other ten, and the sign-off's bench, gatesim and
   mutants pass on closing-p.
+- Four-lane bench in CI: `make bench-lanes4` makes the main testbench's
+  12 runs at four lanes, which the sign-off does not, and fails unless
+  they catch both faults of `tests/bench/lanes4_faults.toml`
+  (`group_present` tied low and `group_ahead` removed in the fetcher's
+  four-lane branch).
 - Shift mode: every flop is clocked in both modes (`make mode-clocks`, which
   fails on the shift SDC of release 1.4 and runs in CI), and `scan_en` is
   timed as an input in shift (+220 ps at SS in closing-p).
@@ -228,6 +233,10 @@ folder:
   inverted, new with the write-order mend; the second bench
   `ldc_write_hold_tb` catches it, but a second bench does not count at a
   release, where mutants read 28 of 30 (above the bar of 26).
+- The sign-off's coverage and mutant draws read the design at three
+  lanes, so the branches that only four lanes build are neither counted
+  nor drawn from. The four-lane runs check only the two faults listed in
+  `tests/bench/lanes4_faults.toml`.
 - The routed ECO's change list was routed once (trial t2 on closing-l) on
   a machine that was replaced before its logs were kept; here it was only
   checked. The SRAM channel-end move did not act in closing-m, closing-o or closing-p.
@@ -276,7 +285,7 @@ make, rsync); `make model` also needs Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it; 28 min at commit be2c74e in a fresh clone with an empty HOME, beside a sign-off run): model tests and the case check, the four-state start-up check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py`, `make mode-clocks` on the placed database and its failure on a bad shift SDC, and `signoff run --early` on the placed database |
+| `make ci` | the test command (`.ci/run` calls it; 28 min at commit be2c74e in a fresh clone with an empty HOME, beside a sign-off run): model tests and the case check, the four-state start-up check, the bench at four lanes with its listed faults (`make bench-lanes4`), `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py`, `make mode-clocks` on the placed database and its failure on a bad shift SDC, and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make eco-route`, `make eco-changes-check ECO_CHANGES=FILE`, `make eco-image` | the routed ECO stage that adds cells (rounds of hold repair and a change list, each routed again; about 30 minutes a round), the check of a change list alone, and the picture of the added cells over the routed layout |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
@@ -285,6 +294,7 @@ make, rsync); `make model` also needs Debian's rumur.
 | `make clock-image` | the routed clock nets of `6_final.odb` over the placed cells, by tree level, into `build/pampero_ldc/reports/clock_tree.png` |
 | `make handoff` | the views for the ISP top from the final database into `build/handoff` (LEF, Liberty per corner, SPEF, netlists, SDC, scan table; about 12 minutes at `-j2`) |
 | `make handoff-sdc-check` | times the final database with the project SDC and with each stand-alone SDC of the hand-off, one session a mode and corner, and fails on a WNS or port slack more than 1 ps apart |
+| `make bench-lanes4` | the main testbench's 12 runs at four lanes (the sign-off runs three), and a copy for each fault of `tests/bench/lanes4_faults.toml`, each of which some run must fail (about 1.5 minutes at 6 threads) |
 | `make model` | the Murphi models at three and four lanes (outside CI, about ten minutes) |
 | `make cases` | regenerates `tests/cases/` for both lane counts |
 | `make xcheck` | the four-state start-up simulation alone |
