@@ -72,7 +72,7 @@ core 145.692 x 174.96 um. The figures below are closing-p's (commit
 | target | value | measured | run |
 |---|---|---|---|
 | throughput per lane (`pixels_per_kcycle / lanes`) | at least 970 | 985.3 (2,956 at three lanes) | closing-p sign-off bench |
-| bench runs | all pass | 12 of 12 at three lanes; 12 of 12 at four lanes, where the two listed four-lane faults are caught (11 runs and 1) | closing-p sign-off; `make bench-lanes4` at COMMIT (`runs/bench_lanes4.txt`) |
+| bench runs | all pass | 12 of 12 at three lanes; 12 of 12 at four lanes, where the two listed four-lane faults are caught (11 runs and 1) | closing-p sign-off; `make bench-lanes4` at c08b498 (`runs/bench_lanes4.txt`) |
 | coverage, lines / branches | 90% / 90% | 99.75% / 98.56% | closing-p sign-off |
 | mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the main testbench (survivors `accept_due` and `read_first`); 29 of 30 with the second bench `ldc_write_hold_tb`, which catches `read_first` | closing-p sign-off; `signoff run --only bench,mutants` at 1adb273 |
 | read latency L0 to C | 5 cycles | 5 (RTL assertion in every bench run, and the sign-off's rtl proof) | closing-p |
