@@ -285,7 +285,7 @@ make, rsync); `make model` also needs Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it; 28 min at commit be2c74e in a fresh clone with an empty HOME, beside a sign-off run): model tests and the case check, the four-state start-up check, the bench at four lanes with its listed faults (`make bench-lanes4`), `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py`, `make mode-clocks` on the placed database and its failure on a bad shift SDC, and `signoff run --early` on the placed database |
+| `make ci` | the test command (`.ci/run` calls it; exit 0 in 16 min at commit 29f93a1 in a fresh clone with an empty HOME, on a machine with nothing else running): model tests and the case check, the four-state start-up check, the bench at four lanes with its listed faults (`make bench-lanes4`), `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `scripts/check_floorplan.py`, `scripts/check_targets.py`, `make mode-clocks` on the placed database and its failure on a bad shift SDC, and `signoff run --early` on the placed database |
 | `make synth floorplan place` | the flow up to the placed database in `build/pampero_ldc/` |
 | `make eco-route`, `make eco-changes-check ECO_CHANGES=FILE`, `make eco-image` | the routed ECO stage that adds cells (rounds of hold repair and a change list, each routed again; about 30 minutes a round), the check of a change list alone, and the picture of the added cells over the routed layout |
 | `make scan cts groute route eco finish` | the back end: clock gate split and scan chains, clock tree, global route with repair, detailed route (12 threads, about 27 GB), Vt-swap repair on the routed database, fill and GDS |
